@@ -197,8 +197,16 @@ Done and failed responses from the host go into afu_rx_rsp with their data
 as they arrive, whatever the state of their tag. Translation pending and
 xlate_done take no entry. An error in the table leaves the state as it is
 and raises the host protocol error count. Each xlate_done also returns one
-command credit to the block, as if the host had sent a credit return for
-it.
+command credit to the block, whatever the state of its tag, as if the host
+had sent a credit return for it.
+
+A host slot of a reserved type, a host response with code 4 to 15, and a
+host packet whose data_flits is 3 are dropped, their credit is returned at
+once, and the host protocol error count rises by one. Data flits of a run
+are given to the packets of the control flit in slot order by their
+data_flits; those of a dropped packet, and any beyond the sum, are dropped.
+AFU responses are sent to the host as written, whatever their code, except
+that data_flits 3 is refused as stated above.
 
 When a tag enters reissue, the block writes a response with code 4
 (reissue) and that tag into afu_rx_rsp. The AFU then sends the command
@@ -211,7 +219,7 @@ Link-up and link-down on the AFU side
 afu_rx_link_up is 1 while the link is up. When the link goes down, every
 queue and data carrier is emptied in both directions, every tag becomes
 free, afu_rx_link_up falls, and every valid and ready of the AFU ports is
-0 from that cycle on. The AFU then abandons every outstanding command and
+0 from the first afu_clk cycle in which afu_rx_link_up is 0. The AFU then abandons every outstanding command and
 every partly transferred packet and its data. afu_rx_link_up rises again
 only when the link is up after a new init exchange, and the valid and ready
 outputs stay 0 in the first afu_clk cycle in which afu_rx_link_up is 1.
@@ -291,12 +299,13 @@ link field bits      field
 [471:464]  [23:16]   seq: replay request and replay start: a sequence number;
                      init: the init count
 [475:472]  [27:24]   due: replay start: data flits still due in the run of the
-                     flit named by seq
+                     flit named by seq, that flit included
 [511:476]  [63:28]   crc: 36-bit CRC
 ==================== ==============================================================
 
-Fields that a kind does not use are 0. A link flit with any other kind is
-bad, whatever its CRC.
+Fields that a kind does not use are 0, and so is flit[447:0] of idle,
+replay request and replay start flits; the receiver ignores them. A link
+flit with any other kind is bad, whatever its CRC.
 
 A control flit holds SLOTS_PER_FLIT slots of 112 bits; slot s is
 flit[112s+111:112s]. SLOTS_PER_FLIT is 4 in this design. The slots up to
@@ -330,7 +339,9 @@ Sequence numbers and CRC
 Control flits and data flits are numbered. Both ends count them with an
 implicit 8-bit sequence number, which starts at 0 with the first numbered
 flit after each init exchange and wraps at 256. Idle, init, replay request
-and replay start flits have no number.
+and replay start flits have no number. Number n is below number m when
+(m - n) mod 256 is 1 to 128; this holds for acknowledgements and for
+duplicates alike.
 
 The CRC is computed with the generator x^36 plus the terms of 36'hB8E4DD5C3,
 over bits in beat order and within a beat from bit 0 up. The register
@@ -340,9 +351,13 @@ the feedback is 1. The crc field receives the register as it stands after
 the last bit, with the crc field itself taken as 0 while it is computed.
 
 A control or idle flit closes a CRC span: its crc covers the data flits
-since the last control or idle flit, then the flit itself. An init, replay
-request or replay start flit covers itself alone, and does not close or
-disturb a span.
+since the last control or idle flit, then the flit itself. An init or
+replay request flit covers itself alone, and does not close or disturb a
+span. A replay start flit covers itself alone and ends any open span
+without closing it: the span's uncommitted writes are dropped, and the
+next span starts with the first flit after the replay start. The register
+starts at all ones at the first flit of every span and for every lone
+flit.
 
 Link training
 ~~~~~~~~~~~~~
@@ -372,7 +387,8 @@ Once all lanes are locked, each lane looks for the first word of an init
 flit block, {8'h00, count, 16'hA5C3}, and holds it at the head of its
 8-word deskew buffer. When every lane holds one, lanes whose count is older
 than the newest drop that block and look for the next, until all counts
-are equal. The lanes are then aligned, and every later beat is taken from
+are equal. Counts wrap at 256, and a count is older when it is 1 to 127
+behind modulo 256. The lanes are then aligned, and every later beat is taken from
 the eight buffers together. Alignment is kept until the link goes down.
 
 Acknowledgement and replay
@@ -380,15 +396,21 @@ Acknowledgement and replay
 
 Every control, idle, replay request and replay start flit carries in ack
 the sequence number that its sender expects next. A receiver frees every
-replay buffer entry below that number. The transmitter stores every
+replay buffer entry below both that number and the next entry that a
+replay in progress will read. The transmitter stores every
 numbered flit in its 128-flit replay buffer, and starts a control flit only
 when the buffer has room for it and its whole run.
 
-A receiver checks the CRC of each flit that closes a span. When it passes,
-the span's flits are delivered and their writes committed. When it fails,
-or a link flit has a reserved kind, the receiver drops all uncommitted
-writes of the span and enters discard. In discard it checks every flit as
-a lone flit and acts only on good replay request and replay start flits.
+A receiver checks the CRC of each flit that closes a span, and of each
+lone flit. When it passes, the span's flits are delivered and their writes
+committed. When a flit in the place of a link flit fails its CRC, whatever
+its kind field says, or has a reserved kind, the receiver drops all
+uncommitted writes of the span and enters discard. In discard it checks
+every flit as a lone flit and acts only on good replay request, replay
+start and init flits (an init flit takes the link down). In send init a
+flit that fails its check is ignored. From send idle on, the receiver
+numbers flits and uses discard as in up, and the transmitter sends and
+answers replay requests.
 Meanwhile its transmitter sends a replay request carrying the receiver's
 next expected number, at once and then every replay_timeout core cycles,
 each time at the end of its own current run.
@@ -396,9 +418,11 @@ each time at the end of its own current run.
 A replay request makes the far transmitter finish its current run, send a
 replay start flit and then resend every stored flit from the requested
 number on. The replay start carries that number in seq and, in due, the
-data flits still due in the run that number falls in (0 when it names a
-control flit). A replay start is sent even when no stored flit is to be
-resent. Resent flits carry the current ack and a fresh CRC.
+data flits still due in the run that number falls in, the named flit
+included (0 when it names a control flit). A replay start is sent even
+when no stored flit is to be resent. Resent flits carry the current ack
+and a fresh CRC. A replay request for a number that is neither stored nor
+the next new number is ignored.
 
 A good replay start, in discard or not, ends discard, drops all
 uncommitted writes, and sets the number of the next flit to arrive to its
@@ -495,7 +519,7 @@ reset alone    effect
 ============== ==================================================================
 core_rst_n     the link goes down, all queues, FIFOs and tag states on both
                sides of the core's crossings are emptied, registers return to
-               their reset values; an access in flight on cfg_ waits for the
+               their reset values; an access in flight on ``cfg_`` waits for the
                core and completes after it
 phy_rx_rst_n   the lanes lose lock, the elastic FIFO is emptied, and the link
                goes down with the effects of a link-down above
@@ -504,7 +528,8 @@ phy_tx_rst_n   the transmit FIFO is emptied, the lanes send link-down headers
 afu_rst_n      the link goes down, as AFU queue pointers, tags and credits
                cannot outlive one side of their crossings
 reg_rst_n      the link stays up and the registers keep their values; an
-               access in flight ends, and cfg_ack is 0
+               access in flight ends, and cfg_ack is 0; a write in flight
+               may or may not take effect, so the requester repeats it
 ============== ==================================================================
 
 While a reset behind it is asserted, each AFU valid and ready output is 0

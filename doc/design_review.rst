@@ -1,0 +1,208 @@
+Weaver-TLDL design review
+=========================
+
+The plan was reviewed against the requirements before design work began,
+and again for a second set of cases. Every finding below was shown with a
+concrete failing case and has been fixed in the Weaver-TLDL specification.
+The last column names the tests and runs that cover it. "To run" marks a
+cover that has not run on the design yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - Every flit was written into the single-port replay macros and read
+       back before CRC insertion, 4 port cycles a flit, so the transmitter
+       managed 337.5 M flits/s against the link's 390.6 M.
+     - serious
+     - A first send goes on to CRC and acknowledgement insertion while it
+       is written. The macros are read only in a replay.
+     - ``+test=workload`` (``tx_gbytes_per_s``), assertion that the replay
+       macros are read only in a replay (to run)
+   * - R2
+     - With 125 flits stored, a control flit with a run of 8 filled the
+       replay buffer after two data flits. The idles that followed were
+       taken as data, so an error-free link saw CRC errors. A missing data
+       beat did the same.
+     - serious
+     - A control flit starts only when the buffer has room for it and its
+       whole run and every data beat of the run is in the carriers.
+     - ``+test=slow_ack`` with no CRC error allowed (to run)
+   * - R3
+     - A reissued command found its tag still in reissue requested and was
+       refused, a reissue response found no free queue entry, and an
+       ``xlate_done`` that overtook its translation pending was lost.
+     - serious
+     - Five tag states with the interface's table, a reissue picker using
+       an entry not owed to the host, host response credit at most 31, and
+       the ``xlate_done`` command credit returned when applied.
+     - Murphi tag pipeline model, ``+test=xlate`` (to run), reference
+       model tag tests (pass)
+   * - R4
+     - Eight back-to-back control flits of four commands need 4 writes a
+       flit on one port while flits arrive every 3.46 core cycles, so the
+       latency grew to 10 cycles and writes collided.
+     - serious
+     - The framer reads a flit only when both beats are present and the
+       queues can take every write of the previous flit. Done and failed
+       responses are written at decode.
+     - ``+test=burst4``, assertion that a control flit's last queue write
+       falls within 8 cycles (to run)
+   * - R5
+     - Command data and response data shared one carrier, so an AFU that
+       served its queues in another order could give a read response's
+       data to an MMIO write.
+     - serious
+     - An owner bit on every data beat, data crossing in link order.
+     - ``+test=mixed`` (to run)
+   * - R6
+     - With no sequence numbers or replay marker, a receiver in discard
+       could not find the first resent flit, an empty replay or a lost
+       request left both ends waiting, and lost incremental acknowledgements
+       leaked replay entries.
+     - serious
+     - Implicit 8-bit sequence numbers, cumulative acknowledgements, a
+       replay start for every replay, a repeated replay request, duplicates
+       dropped.
+     - Murphi link replay model, ``+test=crc_errors`` (to run), reference
+       model replay tests (pass)
+   * - R7
+     - A 20-cycle ``core_rst_n`` cleared our link state while the host
+       stayed locked, and a ``phy_rx_rst_n`` dropped 62 flits that no
+       replay recovered.
+     - serious
+     - Any link down sends invalid headers for at least 64 blocks, and the
+       link comes up only through an init exchange that restarts sequence,
+       replay and credits at both ends.
+     - Murphi link replay model, ``+test=resets``, ``+test=training`` (to run)
+   * - R8
+     - A reset of the AFU side alone could tear a multi-bit Gray pointer,
+       replay twelve received commands and hand a new command's tag to an
+       old response.
+     - serious
+     - ``afu_rst_n`` takes the link down, and every port's ready is forced
+       low by the asynchronous assertion of any reset behind it.
+     - ``+test=resets`` (``afu_rst_n`` in mid-traffic, no duplicate, no
+       transfer during reset) (to run)
+   * - R9
+     - ``phy_tx_clk`` is the line rate over 32, so the link carries 25.0
+       GB/s, not 25.78. Sending a word every cycle overran the gearbox, and
+       a 25.0 GB/s goal left no room for one idle flit.
+     - serious
+     - One empty cycle in 33 with header 2'b11, goal 24.5 GB/s each way.
+     - ``+test=workload`` (both figures), ``+test=training`` (cadence)
+       (to run)
+   * - R10
+     - Split at mid-height, the south band held 5,175 um2 of macros against
+       2,366 um2 in the north and sat at 73% against 53%.
+     - serious
+     - Band boundary about 76 um above the south edge, tag tracker and
+       credit manager just north of it.
+     - floorplan check in CI, first placement's utilization and congestion
+       (to run)
+   * - R11
+     - One cycle of skew between two lanes of one elastic FIFO macro mixed
+       halves of two flits in every beat, so no CRC passed and the link
+       never came up.
+     - serious
+     - An 8-word deskew buffer for each lane, aligned during training, and
+       all four FIFOs written through one shared pointer pair.
+     - ``+test=skew`` (to run)
+   * - L1
+     - A transmit FIFO kept full added 82 ns to every acknowledgement and
+       credit return.
+     - lesser
+     - The FIFO is held between six and eight flits.
+     - ``+test=workload``, ``+test=credits`` (to run)
+   * - L2
+     - ``cfg_rdata`` came from a ``core_clk`` flop.
+     - lesser
+     - Read data is captured in ``reg_clk`` on the synchronized acknowledge.
+     - ``+test=registers``, sign-off crossing check (to run)
+   * - L3
+     - Lane lock and link state crossed as unlisted levels.
+     - lesser
+     - Status levels are a listed crossing kind, and settings are static
+       while the link is up.
+     - sign-off crossing check, ``+test=registers`` (to run)
+   * - L4
+     - Early macro clock taps had no window.
+     - lesser
+     - 40 to 150 ps ahead of the registers.
+     - clock tree run, sign-off hold at FF (to run)
+   * - L5
+     - Hold repair needs the HB delay cells, which the platform bars by
+       default, and the hold-buffer area had no estimate.
+     - lesser
+     - HB cells allowed for hold, estimate 5 to 6% of cell area.
+     - hold-buffer area report (to run)
+   * - L6
+     - The IR plan needs bumps closer than 50 um, which the block cannot
+       provide itself.
+     - lesser
+     - The pitch is a requirement on the chip's bump plan in the
+       integration notes, and M3 to M7 carry no standard-cell straps.
+     - sign-off IR check, floorplan check in CI (to run)
+   * - L7
+     - The ``core_clk`` insertion estimate of 280 to 320 ps holds only with
+       the clock wire RC set for the layers used.
+     - lesser
+     - The clock wire RC is set for M6 and M7 in the tree build.
+     - clock tree run, sign-off skew and insertion (to run)
+   * - C1
+     - A commit of 16 data beats moved the crossing Gray pointer from 0 to
+       16, two bits at once, and ``afu_clk`` could sample 31 and hand the
+       AFU stale beats. RTL simulation moves both bits together and passes.
+     - serious
+     - In ``rx_queues`` a Gray pointer follows the committed pointer by one
+       entry per core cycle, and only the follower crosses.
+     - sign-off crossing check, ``+test=burst4`` (to run), reference model
+       follower test (pass)
+   * - C2
+     - After a link down the AFU saw only valid and ready fall, took the
+       next write's beats as the rest of the old one, and waited forever
+       for responses to its outstanding commands.
+     - serious
+     - ``afu_rx_link_up`` output, every queue flushed on every link down,
+       and the AFU abandons its outstanding work.
+     - ``+test=resets``, ``+test=training`` (to run)
+   * - C3
+     - Response data waited behind write data with no command credit,
+       while the host withheld that credit until it got the response, so
+       both ends waited forever.
+     - serious
+     - Transmit carriers split into command and response halves with their
+       own pointers, ready bits and data credits. Receive keeps one shared
+       carrier with separate credits, and the AFU drains receive data
+       without waiting on other transfers.
+     - ``+test=credits``, ``+test=mixed`` (to run), reference model credit
+       tests (pass)
+   * - C4
+     - A lane that locked one init flit late aligned on the previous init
+       flit, the identical init flits passed their CRC, and every later
+       flit mixed two flits.
+     - serious
+     - Init flits carry a running count in every lane's block, and lanes
+       align on equal counts.
+     - ``+test=skew`` (late lock) (to run)
+   * - C5
+     - One end's only init flit was corrupted. It went up while the other
+       end waited for an init flit that never came.
+     - serious
+     - Three-step training: init until a good init or idle arrives, then
+       idle until a good idle or control arrives.
+     - Murphi link replay model, ``+test=training`` (to run), reference
+       model training test (pass)
+   * - C6
+     - The transmit header codes had no invalid header for link down, so
+       the far end kept lock and the link hung.
+     - serious
+     - 2'b01 is the sync header and 2'b10 the link-down header, which block
+       lock counts as bad.
+     - ``+test=training`` (link-down headers), ``+test=resets`` (to run)

@@ -1,0 +1,209 @@
+Weaver-TLDL integration notes
+=============================
+
+Weaver-TLDL is one flat hard block, ``weaver_tldl``, that terminates one x8
+host link. The accelerator carries two of them. Both instances use the same
+views without edits. The second copy may be placed mirrored, so that its
+PHY edge faces its own PHY. The block's pins, power grid and keep-outs are
+drawn so that a mirrored copy stays legal, and nothing in the views depends
+on the instance name.
+
+The ports and their behaviour are given in the Weaver-TLDL interface. The
+design and the derivation of the sizes below are in the Weaver-TLDL
+specification.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - view
+     - contents
+   * - routed database
+     - the block after detailed routing, as DEF with its technology and
+       cell LEF
+   * - GDS
+     - the merged layout with the ASAP7 cells and the 26 macros
+   * - LEF abstract
+     - outline, pins with layers and edges, obstructions on M1 to M7, and
+       the M8 and M9 supply straps as pins
+   * - Liberty
+     - timing view of the block at SS, TT and FF, one per mode
+   * - netlist
+     - the routed Verilog netlist, with scan chains stitched
+   * - SPEF
+     - parasitics of the routed block at each corner
+   * - SDC, ``func``
+     - the five functional clocks, port budgets and the crossing exceptions
+   * - SDC, ``shift``
+     - ``scan_clk`` at 100 MHz on all five trees, ``scan_mode`` at 1
+
+The macro timing views are ASAP7's own typical views with a 10% derate, so
+every figure that involves a macro is an estimate. The Makefile builds all
+of these views from a clean checkout.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - core outline
+     - about 207 x 138 um, 1.5:1 (re-derived from the first synthesis)
+   * - placed area
+     - to be measured in the first routed run
+   * - routing layers
+     - signals on M1 to M7, supply on M8 and M9
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 14 42
+
+   * - interface
+     - edge
+     - clock
+     - budget at the pin
+   * - PHY receive (``phy_rx_lane_``)
+     - east, north half
+     - ``phy_rx_clk``
+     - data arrives 60 to 500 ps after the clock at its pin
+   * - PHY transmit (``phy_tx_lane_``)
+     - east, south half
+     - ``phy_tx_clk``
+     - data is valid from 560 ps before to 60 ps after the clock at its
+       pin
+   * - AFU receive side (``afu_rx_``)
+     - west, north half
+     - ``afu_clk``
+     - 500 ps input and output delay
+   * - AFU transmit side (``afu_tx_``)
+     - west, south half
+     - ``afu_clk``
+     - 500 ps input and output delay
+   * - configuration (``cfg_``)
+     - north
+     - ``reg_clk``
+     - 5 ns input and output delay
+   * - test (``scan_``)
+     - south
+     - ``scan_clk``
+     - set by the ``shift`` constraints
+
+Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 3 fF load. The
+chip must drive and load the ports no harder than that, or re-time the
+block with its own figures.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 26 42
+
+   * - pin
+     - frequency
+     - source
+     - pin position
+   * - ``core_clk``
+     - 1.35 GHz
+     - chip PLL
+     - south edge at the southwest corner, so that the PLL stands beside it
+   * - ``phy_rx_clk``
+     - 805.66 MHz
+     - PHY receive clock
+     - east edge, centre of the receive pins
+   * - ``phy_tx_clk``
+     - 805.66 MHz
+     - PHY transmit clock
+     - east edge, centre of the transmit pins
+   * - ``afu_clk``
+     - 1.0 GHz
+     - accelerator PLL
+     - west edge, centre
+   * - ``reg_clk``
+     - 100 MHz
+     - configuration network
+     - north edge, centre
+   * - ``scan_clk``
+     - 100 MHz
+     - tester
+     - south edge
+
+The functional clocks are asynchronous to each other, and the block divides
+none of them. The PHY budgets are taken at the clock pins, so the PHY must
+deliver its clocks to the pins with the same timing as its data. The
+insertion delay of every tree is under 380 ps, and the measured figures are
+given here once the first routed run has them (to be measured).
+
+Resets
+------
+
+Each clock domain has its own asynchronous active-low reset pin
+(``core_rst_n``, ``phy_rx_rst_n``, ``phy_tx_rst_n``, ``afu_rst_n``,
+``reg_rst_n``). The pins may be asserted at any time and in any order, and
+are synchronized inside the block. A reset of the core, either PHY domain or
+the AFU takes the link down. The block then retrains with the host, which
+takes at least 256 core cycles. A reset of ``reg_clk`` alone leaves the link
+up.
+
+At the ports, the AFU valid and ready outputs and ``afu_rx_link_up`` fall at
+once, without a clock, when ``afu_rst_n`` or ``core_rst_n`` is asserted.
+``cfg_ack`` is 0 while ``reg_rst_n`` or ``core_rst_n`` is asserted. The
+outputs come back only after every domain behind the port has left reset
+and the link is up again. The full table is in the Weaver-TLDL interface,
+section Resets.
+
+Power
+-----
+
+The block's grid has standard-cell rails on M1 and M2 and straps on M8 and
+M9. It expects supply bumps on M9 at a pitch under 50 um in both
+directions, over the whole block. This is a requirement on the chip's bump
+plan: the block's 3% static drop depends on it.
+
+The IR analysis assumes 1.8 mW for each active macro, 46.8 mW for the 26
+macros, and the cells' power from the sustained workload run (to be
+measured). The requirements share the IR-drop limit between the levels of
+the hierarchy, because the drops add. The block takes the whole 3% on each
+rail, measured inside the block with the bumps as ideal sources. The drop
+from the chip's supply to the bumps is not part of that figure, and the
+chip must budget it on top. The measured drop is given here once the first
+routed run has it (to be measured).
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - port
+     - direction
+     - use
+   * - ``scan_clk``
+     - in
+     - 100 MHz test clock, on all five trees while ``scan_mode`` is 1
+   * - ``scan_mode``
+     - in
+     - 1 selects ``scan_clk`` at every tree root and holds the reset
+       synchronizers inactive; 0 in functional operation
+   * - ``scan_en``
+     - in
+     - 1 selects the scan path of every scan flop; 0 in functional
+       operation
+   * - ``scan_in[15:0]``
+     - in
+     - serial inputs of chains 0 to 15
+   * - ``scan_out[15:0]``
+     - out
+     - serial outputs of chains 0 to 15
+
+The 16 chains have lockup latches wherever they cross between clock trees,
+so they shift correctly with one test clock. The chain lengths and the flop
+count of each chain are given here once the chains are stitched (to be
+measured).

@@ -1,0 +1,919 @@
+Weaver-TLDL specification
+=========================
+
+Weaver-TLDL is the transaction- and data-link-layer endpoint of one x8
+OpenCAPI 3.0 host link. Eight 32-bit PHY lanes come in and go out on the east
+edge. In between, a 1.35 GHz core assembles 64-byte flits, checks their CRC,
+keeps the replay buffer and acknowledgements, splits control flits into
+command and response slots and packs them again on the way out. On the west
+edge the attached function unit (AFU) sees command, response and data
+queues in its own clock. A tag tracker follows the 64 commands that the AFU
+may have outstanding, and has the AFU reissue a command that the host
+answered with translation pending once the translation is done.
+
+The block is one flat level, ``weaver_tldl``, in ASAP7, with about 80,000
+placed instances and 26 SRAM macros. The accelerator carries two host links,
+so the chip places the block twice. Everything that can be seen at the ports
+and registers is given in the Weaver-TLDL interface. This document describes
+how the block is built to meet it, and where the figures come from.
+
+Because the block has one level, there is no hardened partition and no
+flat timing across a hierarchy to check. Sign-off times the block as a
+whole.
+
+A short example of one host write: the host sends a control flit with one
+command slot (``data_flits`` = 2) and a run of 2, then two data flits. The
+block checks the control flit's CRC, writes the command into the receive
+command queue, writes the four data beats into the receive data carriers
+with owner bit 0, and commits the data when the next control or idle flit
+closes the span with a good CRC. The AFU then takes the command from
+``afu_rx_cmd`` and the four beats from ``afu_rx_data``, and the block returns
+one command credit and two command-data credits to the host in a later
+control flit.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 24 30
+
+   * - clock
+     - period
+     - source
+     - pin
+     - domain holds
+   * - ``core_clk``
+     - 740.7 ps (1.35 GHz)
+     - chip PLL
+     - south edge at the southwest corner, beside the PLL
+     - flit assembly, CRC, decode, packing, replay, tag tracker, registers
+   * - ``phy_rx_clk``
+     - 1241.2 ps (805.66 MHz)
+     - PHY
+     - east edge, centre of the receive pins
+     - block lock, descrambling, deskew, elastic FIFO write side
+   * - ``phy_tx_clk``
+     - 1241.2 ps
+     - PHY
+     - east edge, centre of the transmit pins
+     - transmit FIFO read side, scrambling, headers, cadence
+   * - ``afu_clk``
+     - 1000 ps
+     - accelerator PLL
+     - west edge, centre
+     - AFU side of the queues and data carriers
+   * - ``reg_clk``
+     - 10 ns
+     - configuration network
+     - north edge, centre
+     - configuration handshake and read data
+   * - ``scan_clk``
+     - 10 ns
+     - tester
+     - south edge
+     - all five trees in scan shift
+
+The five functional clocks are asynchronous to each other. Each enters
+through a clock mux (``clock_mux``) at the root of its tree, which selects
+``scan_clk`` when ``scan_mode`` is 1. No clock is divided inside the block,
+so every port is timed on the clock that reaches it at the pin.
+
+Resets
+------
+
+Every domain has its own asynchronous active-low reset pin, synchronized in
+that domain by ``reset_sync`` and released synchronously. The flops use the
+synchronized reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. In ``shift`` the reset synchronizers are held inactive.
+
+Three further synchronizers gather the resets that lie behind a crossing:
+
+* ``u_core_peers_reset`` holds the link training machine in the core down
+  while ``phy_rx_rst_n``, ``phy_tx_rst_n`` or ``afu_rst_n`` is low.
+* ``u_afu_port_reset`` (in ``afu_clk``) is asserted asynchronously by
+  ``afu_rst_n`` or ``core_rst_n`` and forces every AFU valid and ready output
+  and ``afu_rx_link_up`` to 0 at once.
+* ``u_reg_port_reset`` (in ``reg_clk``) is asserted asynchronously by
+  ``reg_rst_n`` or ``core_rst_n`` and holds ``cfg_ack`` at 0.
+
+Each is released through its own two flops, so a port opens only after
+every domain behind it, on both sides of its crossings, has left reset.
+The port-side outcome of each reset is the table in the Weaver-TLDL
+interface, section Resets. The table below says what the design does to
+reach it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - reset alone
+     - what the design does
+   * - ``core_rst_n``
+     - The core's registers, tag states, credits and link machine return to
+       their reset values, and the link machine is in down, so ``link_down``
+       is 1 and the flush level reaches the PHY and AFU domains through
+       their synchronizers. Those domains empty their FIFO, queue and
+       carrier pointers. The AFU ports and ``cfg_ack`` are closed
+       asynchronously from the assertion on. A ``cfg_`` access in flight
+       waits and completes once the core is out of reset, on the registers'
+       reset values.
+   * - ``phy_rx_rst_n``
+     - The receive lanes lose lock and the elastic FIFO's write side is
+       cleared. The core sees the reset through ``u_core_peers_reset``, takes
+       the link down and flushes every queue, so the AFU sees
+       ``afu_rx_link_up`` fall.
+   * - ``phy_tx_rst_n``
+     - The transmit FIFO's read side is cleared and the lanes send link-down
+       headers (2'b10) from reset for at least 64 blocks. The 33-cycle
+       cadence restarts at the release. The core takes the link down as for
+       ``phy_rx_rst_n``.
+   * - ``afu_rst_n``
+     - The AFU side of every queue and carrier is cleared, and the AFU ports
+       are closed asynchronously. The core takes the link down, because
+       queue pointers, tags and credits cannot outlive one side of their
+       crossings.
+   * - ``reg_rst_n``
+     - The ``reg_clk`` handshake flops are cleared and ``cfg_ack`` is 0. The
+       registers live in ``core_clk``, so they keep their values and the link
+       stays up. An access in flight is abandoned. The core side of the
+       handshake sees the request level fall and finishes its own half.
+
+The link machine leaves down only after at least 256 core cycles in down,
+with every peer out of reset, each flush seen back from the PHY and AFU
+domains (``flush_seen_*``) and both queue crossings reporting their pointers
+back at zero (``flush_done`` of ``rx_queues`` and ``tx_queues``). So every
+pointer on both sides of every crossing has been cleared before the link
+comes up again.
+
+Modes
+-----
+
+There are two modes, each with its own constraints.
+
+* ``func``: the five functional clocks at the periods above, ``scan_mode``
+  and ``scan_en`` at 0.
+* ``shift``: scan shift at 100 MHz. ``scan_mode`` is 1, so all five roots
+  carry ``scan_clk`` and the reset synchronizers are held inactive, and
+  ``scan_en`` selects the scan path of every scan flop. Only ``scan_clk`` is
+  timed.
+
+Crossings
+---------
+
+Every signal that crosses between domains uses one of four kinds of
+crossing. Synchronizers (``sync_2ff``), clock muxes, clock gates and SRAMs
+sit behind wrapper modules, so the crossing check can find them by name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - kind
+     - how it crosses
+     - used for
+   * - two-clock macro with Gray pointers
+     - data in the macro, each pointer Gray coded and passed through a
+       two-flop synchronizer, one entry per cycle at most
+     - elastic FIFO, transmit FIFO, receive and transmit queues and data
+       carriers
+   * - request and acknowledge handshake
+     - request and acknowledge levels through two-flop synchronizers, address
+       and data held stable until the acknowledge
+     - configuration port
+   * - status level
+     - a level through a two-flop synchronizer, read only as a level
+     - lane lock, alignment, receive overflow, link flush, link up, flush
+       seen back in the core
+   * - static setting
+     - a register value that changes only while the link is down, so it is
+       stable whenever the far domain uses it
+     - lane enable, scramble enable, replay settings, credit limits
+
+A Gray pointer is safe to synchronize only when it changes by one bit
+between samples. The receive queues break that rule if the committed pointer
+crosses directly: a good CRC can commit 16 data beats at once, and a jump
+from 0 to 16 changes two Gray bits (00000000 to 00011000), so ``afu_clk``
+could catch 00010000 and decode 31. In ``rx_queues`` the committed pointer
+therefore stays in ``core_clk``. A follower pointer moves towards it by one
+entry in every core cycle, and only the follower is Gray coded and crossed.
+The carriers are written at most one beat per core cycle, and on average
+one beat every 1.28 ns (two beats a flit at 390.6 million flits a second),
+so the follower keeps up with the writes and lags a commit by at most the
+size of that commit. The transmit queues and both FIFOs move their pointers
+by one entry a cycle and need no follower.
+
+Link format
+-----------
+
+The flit, slot and link-field formats, the CRC, the scrambler, block lock,
+lane alignment, training, acknowledgement and replay are given in the
+Weaver-TLDL interface, section PHY lanes. A few points shape the design:
+
+* ``phy_tx_clk`` is the line rate over 32, so the gearbox has no data in one
+  cycle of 33, and the block itself sends that empty cycle with header
+  2'b11. The normal sync header is 2'b01 and the second word carries 2'b00.
+  During link down the lanes send 2'b10, which the far end's block lock
+  counts as a bad header, so the far end loses lock.
+* Control and data flits are numbered with an implicit 8-bit sequence.
+  With a 128-flit replay buffer, at most 128 numbers are outstanding, half
+  the sequence space, so "below" and "duplicate" are always decided within
+  a window of 128 numbers.
+* A control or idle flit closes a CRC span that covers the data flits since
+  the previous closing flit, then the flit itself. A control flit's own
+  slots are therefore committed at its own CRC, and the data of its run at
+  the CRC of the next closing flit.
+
+Receive path
+------------
+
+Each of the eight ``rx_lane`` units finds block lock on its own (lock after
+64 good blocks, loss at 16 bad blocks in a window of 64), descrambles the
+data bits and writes its words into a deskew buffer of eight words in
+flops. During training every lane looks for the first word of an init flit
+block, ``{8'h00, count, 16'hA5C3}``. Lanes whose count is older than the
+newest drop that block and look for the next, until all eight counts are
+equal. This removes up to four blocks of skew, and the running count makes
+sure that a lane that locked one init flit late cannot align on the wrong
+flit. From then on, a beat is written into the four elastic FIFO macros
+whenever all eight lanes hold an aligned word. The four macros share one
+pair of Gray pointers and always move together.
+
+In ``core_clk`` the ``rx_framer`` reads a flit only when both of its beats
+are in the FIFO and the receive queues can take every write of the previous
+flit. It pairs the beats, runs the CRC over two pipeline stages, and keeps
+the count of data flits still due. That count is loaded from a control
+flit's run, or decremented by a data flit, in the cycle that the flit's
+second beat arrives, so the decision whether the next flit is control or
+data closes in one cycle. The framer also tracks the sequence numbers, the
+acknowledgement to send, discard and replay requests.
+
+Data flits go to ``rx_data_steer``, which writes each beat into the receive
+data carriers with an owner bit (0 for command data, 1 for response data)
+taken from the slots of the control flit that owns the run. Control flits
+go to ``rx_template_decoder``, which has one decode lane for each slot. It
+writes commands into the receive command queue and done or failed responses
+into the receive response queue, and passes every response and credit
+return to the tag tracker and credit counters. Translation pending and
+``xlate_done`` take no queue entry.
+
+Writes into the receive queues and carriers are speculative. They go in
+behind the committed pointer, which moves only when the covering span's CRC
+is good. A bad CRC rolls the write pointer back to the committed pointer.
+The tag tracker and the credit counters act only on flits whose CRC is
+good. The receive data carriers are one shared queue of 64 flits, with
+separate command-data and response-data credits of 32 each. Because data
+beats leave in link order, the AFU must drain receive data without waiting
+on any other transfer.
+
+After a CRC error the framer enters discard. It checks every flit as a lone
+flit and acts only on good replay request and replay start flits, while the
+transmitter sends a replay request at the end of its current run and again
+every ``replay_timeout`` core cycles. A good replay start ends discard and
+sets the number of the next flit to arrive and the data flits still due.
+Slots and data of a flit whose number lies below the next expected number
+are dropped, so a flit that is sent twice is delivered once.
+
+The interface document leaves some cases of this protocol open. The design
+settles them as follows, and the reference model follows the same rules:
+
+* A link flit that fails its check starts discard whatever its kind field
+  says, because a corrupted control flit can look like any other kind.
+* A replay start ends the open span at both ends. The receiver drops the
+  span's writes, and both ends start the CRC register afresh at the first
+  flit after the replay start.
+* The ``due`` field of a replay start counts the flit named by ``seq`` when
+  that flit is a data flit. The owners of those data flits come from the
+  control flit of their run, which the receiver has already committed.
+* A replay request whose number lies below the oldest stored entry is stale
+  (the far receiver has since committed past it) and is ignored. Entries
+  from the replay read pointer on are freed only after they have been sent
+  again, even if an acknowledgement covers them.
+* From send idle on, the receiver numbers flits and runs discard as in up,
+  and the transmitter answers replay requests. In send init, flits that
+  fail their check are ignored.
+
+Transmit path
+-------------
+
+The AFU writes commands and responses into the transmit queues, and data
+beats into the transmit data carriers, in ``afu_clk``. The carriers are split
+into a command half and a response half of 32 flits each, with their own
+pointers, ready bits (``afu_tx_data_ready[0]`` and ``[1]``) and data
+credits. The split is needed because the packer must be able to send a
+response while a command waits for a host credit. For example, the AFU
+queues a write command with data and then a response with data to an
+earlier host read. If the host has no command credit to give until that
+read completes, a single carrier in AFU order would hold the response data
+behind the write data forever.
+
+In ``core_clk`` the ``tx_template_packer`` fills up to ``SLOTS_PER_FLIT``
+slots from the two queues and from pending credit returns. Each queue keeps
+its own order, and neither waits for the other. A packet goes into a slot
+only while the block holds the host's credits for it and its data. The
+packer sets the run and then inserts the run's data flits in slot order,
+reading each half of the carriers as the slots require. It starts a
+control flit only when the replay buffer has room for the flit and its
+whole run and every data beat of the run is already in the carriers, so an
+idle flit never falls inside a run. It can issue one flit every two core
+cycles.
+
+Each new flit goes straight on to acknowledgement and CRC insertion while
+it is written into the replay buffer, so a first send costs the single-port
+macros one access a beat. The macros are read only during a replay, and the
+packer waits while a replay is read out. Idle flits are not stored. The
+acknowledgement and CRC are inserted as each flit leaves, so a replayed flit
+carries the current acknowledgement. A cumulative acknowledgement frees
+every stored flit below its number. A replay request from the far end makes
+the transmitter finish its current run, send a replay start flit and then
+resend from the requested number. An empty replay still sends the replay
+start.
+
+The core keeps the transmit FIFOs between six and eight flits full and
+writes an idle flit when nothing else is ready. Eight flits drain in
+8 / 390.6 M = 20.5 ns, so acknowledgements and credit returns are never more
+than about 20 ns stale and the FIFO never runs dry once the link is up. The
+``tx_lane`` units scramble the data bits, add the headers and insert the empty
+cycle once in every 33.
+
+Link training
+~~~~~~~~~~~~~
+
+The link machine lives in ``replay_buffer`` and has the four states of the
+interface: down, send init, send idle and up. Sequence numbers, the replay
+buffer and credits restart at the move to send init. Training has three
+steps, so that a single corrupted flit cannot leave one end up and the
+other waiting. An end sends init flits until it receives a good init or
+idle flit, then idle flits until it receives a good idle or control flit.
+Only then does it send numbered flits. In the case where end B has locked
+first and end A's only init flit is corrupted, B still moves on when A's
+first good idle flit arrives.
+
+Any link-down event (loss of lock in send idle or up, an init flit while up,
+a receive FIFO overflow, ``replay_limit`` unanswered replay requests,
+``link_enable`` cleared, or a reset of a link domain) empties every queue,
+FIFO and data carrier in both directions, frees every tag and drops
+``afu_rx_link_up``. The AFU then abandons its outstanding commands and any
+partly transferred packet. ``afu_rx_link_up`` rises only after a new init
+exchange, and the AFU valids and readies stay 0 in its first cycle.
+
+Tag tracker
+-----------
+
+The tag tracker keeps one of five states for each of the 64 AFU tags: free,
+issued, pending (translation pending seen), early (``xlate_done`` seen while
+issued) and reissue. The transitions are the table in the Weaver-TLDL
+interface, section Commands from the AFU and the tag tracker. Both orders
+of a translation-pending response and its ``xlate_done`` end in reissue:
+issued to pending to reissue, or issued to early to reissue.
+
+The tracker is a two-stage pipeline. Stage one reads the states of the tags
+named by one flit's response slots and by the packer's next command. Stage
+two applies the flit's events in slot order, then the packer's command, and
+writes the states back. Stage two forwards its writes to stage one of the
+next flit. The packer gets ``cmd_accept`` or ``cmd_refuse`` one cycle after
+``cmd_check``. There are no other stalls or bypasses.
+
+A picker writes one reissue response (code 4) for a tag in reissue into the
+receive response queue whenever that queue has a committed free entry that
+is not owed to the host, and the decoder leaves its write port free in that
+cycle. The host's response credit limit is at most 31, so one of the 32
+entries is always free for reissues. The AFU then sends the command again
+with the same tag, which moves the tag back to issued. Each ``xlate_done``
+returns one command credit when the tracker applies it.
+
+Credits
+-------
+
+The ``credit_manager`` counts credits in both directions. The transmit
+credits start from ``TX_CREDITS`` at the move to send init, are taken by the
+packer as it commits packets to a flit, and come back in credit return
+slots and with each ``xlate_done``. The receive credits that the host starts
+with are set by ``RX_CREDITS``. As the AFU drains its queues, the freed
+entries cross back through the queues' read pointers and are returned in
+the next control flit with a credit return slot. The response credit of a
+translation pending or ``xlate_done`` response is returned at once, because
+it takes no entry.
+
+The receive capacity is 32 commands, 31 responses (one entry of 32 is kept
+for reissues) and 64 data flits shared by the two data kinds. The
+``RX_CREDITS`` fields saturate at their reset values (32, 31, 32 and 32), so
+the host can never be given more credit than the queues hold. A write that finds its queue full
+is a host credit violation. It is dropped and counted as a host protocol
+error.
+
+Registers
+---------
+
+The ``cfg_`` port is a four-phase request and acknowledge port in ``reg_clk``.
+The request level crosses to ``core_clk`` through a synchronizer, with the
+address and data held stable, and the registers live in ``core_clk``. Read
+data is captured in ``reg_clk`` on the synchronized acknowledge, so
+``cfg_rdata`` leaves a ``reg_clk`` flop. The register map is in the
+Weaver-TLDL interface, section Registers. The table below says where each
+register is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - register
+     - used by
+     - crossing
+   * - ``LINK_CTRL``
+     - link machine, ``rx_lane``, ``tx_lane``
+     - static setting in the PHY domains
+   * - ``REPLAY_CTRL``
+     - ``rx_framer``
+     - none (core)
+   * - ``RX_CREDITS``, ``TX_CREDITS``
+     - ``credit_manager``, loaded at the move to send init
+     - none (core)
+   * - ``LINK_STATUS``
+     - lane lock, alignment, link state, discard
+     - status levels from ``phy_rx_clk``
+   * - ``CRC_ERRORS``, ``REPLAY_COUNT``, ``PROTOCOL_ERRORS``, ``LINK_DOWNS``
+     - counters fed by the framer, replay buffer, tag tracker, packer and
+       decoder
+     - none (core)
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 18 40
+
+   * - module
+     - instance in ``weaver_tldl``
+     - clock
+     - contents
+   * - ``rx_lane`` (8)
+     - ``g_rx_lane[*].u_rx_lane``
+     - ``phy_rx_clk``
+     - block lock, descrambler, deskew buffer
+   * - ``rx_elastic_fifo``
+     - ``u_rx_elastic_fifo``
+     - ``phy_rx_clk``, ``core_clk``
+     - four 64x64 two-clock macros, shared pointers, lane alignment
+   * - ``rx_framer``
+     - ``u_rx_framer``
+     - ``core_clk``
+     - beat pairing, CRC check, run-length check, sequence and
+       acknowledgement tracking, discard and replay requests
+   * - ``rx_template_decoder``
+     - ``u_rx_template_decoder``
+     - ``core_clk``
+     - slot split and routing, one lane for each slot
+   * - ``rx_data_steer``
+     - ``u_rx_data_steer``
+     - ``core_clk``
+     - speculative data carrier writes with owner bits
+   * - ``rx_queues``
+     - ``u_rx_queues``
+     - ``core_clk``, ``afu_clk``
+     - receive command and response queues, data carriers, committed
+       pointer followers, AFU receive port
+   * - ``tag_tracker``
+     - ``u_tag_tracker``
+     - ``core_clk``
+     - 64 tag states, two-stage pipeline, reissue picker
+   * - ``credit_manager``
+     - ``u_credit_manager``
+     - ``core_clk``
+     - credits in both directions
+   * - ``tx_queues``
+     - ``u_tx_queues``
+     - ``afu_clk``, ``core_clk``
+     - transmit command and response queues, data carriers in two halves,
+       AFU transmit port
+   * - ``tx_template_packer``
+     - ``u_tx_template_packer``
+     - ``core_clk``
+     - slot fill, run length, data flit insertion
+   * - ``replay_buffer``
+     - ``u_replay_buffer``
+     - ``core_clk``
+     - four 256x64 single-port macros, acknowledgement and replay control,
+       CRC and acknowledgement insertion, link training machine
+   * - ``tx_fifo``
+     - ``u_tx_fifo``
+     - ``core_clk``, ``phy_tx_clk``
+     - four 64x64 two-clock macros, shared pointers, fill control
+   * - ``tx_lane_group`` with ``tx_lane`` (8)
+     - ``u_tx_lanes``
+     - ``phy_tx_clk``
+     - scramblers, headers, 33-cycle cadence, link-down headers
+   * - ``link_registers``
+     - ``u_link_registers``
+     - ``reg_clk``, ``core_clk``
+     - configuration port and registers
+   * - ``clock_mux`` (5), ``reset_sync`` (8), ``sync_2ff``
+     - ``u_*_clk_mux``, ``u_*_reset``, ``u_*_flush_*``
+     - each domain
+     - tree root muxes, reset synchronizers, flush and status synchronizers
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 8 16 12 26
+
+   * - group
+     - macro
+     - count
+     - size (um)
+     - area (um2)
+     - unit and use
+   * - elastic FIFO
+     - ``fakeregfile_64x64``
+     - 4
+     - 8.36 x 28.0
+     - 936
+     - ``rx_elastic_fifo``: two lanes each, 64 beats, 32 flits
+   * - transmit FIFO
+     - ``fakeregfile_64x64``
+     - 4
+     - 8.36 x 28.0
+     - 936
+     - ``tx_fifo``: two lanes each
+   * - replay buffer
+     - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 2,809
+     - ``replay_buffer``: 256 beats, 128 flits, single port
+   * - receive data carriers
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - 1,124
+     - ``rx_queues``: 128 beats of 256 bits, 64 flits shared
+   * - transmit data carriers
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - 1,124
+     - ``tx_queues``: command and response halves of 32 flits
+   * - receive queues
+     - ``fakeregfile_32x46``
+     - 3
+     - 6.08 x 16.8
+     - 306
+     - ``rx_queues``: two for commands (92 bits), one for responses
+   * - transmit queues
+     - ``fakeregfile_32x46``
+     - 3
+     - 6.08 x 16.8
+     - 306
+     - ``tx_queues``: two for commands, one for responses
+   * - total
+     -
+     - 26
+     -
+     - 7,541
+     -
+
+The macros' views are ASAP7's own, with one typical timing view each, so
+they carry a 10% derate, and every timing figure that involves them is an
+estimate. Read data leaves 218 ps after the clock, about 240 ps with the
+derate, so every macro output is registered at its pins and the wrappers
+give read data two cycles after the read. All pins of these macros lie on
+the west edge on M4. Orientation FN turns them east.
+
+Floorplan
+---------
+
+The main sizes follow from the cell and macro areas. The cell figures rest
+on the planned 80,000 instances and are re-derived from the first
+synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - derivation
+   * - standard cells
+     - 80,000 instances x about 0.13 um2 = 10,400 um2 (to be re-derived)
+   * - macros
+     - 7,541 um2 (table above)
+   * - core area at 63%
+     - (10,400 + 7,541) / 0.63 = 28,480 um2 (to be re-derived)
+   * - core outline at 1.5:1
+     - width = sqrt(1.5 x 28,480) = 207 um, height = 138 um
+   * - transmit band macros
+     - 936 + 2,809 + 1,124 + 306 = 5,175 um2
+   * - receive band macros
+     - 936 + 1,124 + 306 = 2,366 um2
+   * - band boundary
+     - 76 um above the south edge (to be re-derived)
+
+The block is split into two bands that follow the data. The receive band is
+the north part and flows from east to west. The transmit band is the south
+part and flows from west to east. A boundary at mid-height would leave the
+south band at 73% and the north band at 53%, because the transmit band holds
+more than twice the macro area. With the boundary 76 um above the south edge
+and the cells split evenly between the bands (5,200 um2 each), the south
+band is 207 x 76 = 15,732 um2 at (5,175 + 5,200) / 15,732 = 66%, and the
+north band is 207 x 62 = 12,834 um2 at (2,366 + 5,200) / 12,834 = 59%. The
+tag tracker and credit manager, which link decoder and packer, sit just
+north of the boundary. Moving about 500 um2 of their cells from the south
+count to the north brings both bands to about 63%.
+
+The units and macro groups are placed as follows. Each macro group is a set
+of facing pairs: the west column is in FN (pins facing east) and the east
+column in R0 (pins facing west), so both columns' pins open into one
+shared channel where their registers sit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - region
+     - contents
+     - macro groups
+   * - northeast
+     - receive PHY pins, eight ``rx_lane`` units with their deskew buffers,
+       elastic FIFO with its ``phy_rx_clk`` and ``core_clk`` registers in the
+       channel
+     - elastic FIFO, 2 x 2
+   * - north centre
+     - ``rx_framer``, ``rx_template_decoder``, ``rx_data_steer``, then
+       ``link_registers`` under the ``cfg_`` pins
+     - none
+   * - northwest
+     - receive queues and data carriers beside the AFU receive pins
+     - four carriers and three queues in facing pairs
+   * - boundary
+     - ``tag_tracker`` between decoder and packer, ``credit_manager``
+     - none
+   * - southwest
+     - transmit queues and data carriers beside the AFU transmit pins and
+       the ``core_clk`` pin
+     - four carriers and three queues in facing pairs
+   * - south centre
+     - ``tx_template_packer`` and ``replay_buffer``
+     - replay buffer, two facing pairs along the south edge
+   * - southeast
+     - ``tx_fifo``, eight ``tx_lane`` units, transmit PHY pins
+     - transmit FIFO, 2 x 2
+
+Macros keep a 2 um halo and stand flush with the core edge where they touch
+it. Where global routing overflows at the mouth of a macro channel, soft
+placement blockages are placed over it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 14 12 36
+
+   * - interface
+     - edge
+     - clock
+     - pins
+     - budget
+   * - PHY receive
+     - east, north half
+     - ``phy_rx_clk``
+     - 280
+     - arrive 60 to 500 ps after the clock at its pin
+   * - PHY transmit
+     - east, south half
+     - ``phy_tx_clk``
+     - 272
+     - needed 560 ps before to 60 ps after the clock at its pin
+   * - AFU receive side
+     - west, north half
+     - ``afu_clk``
+     - 402
+     - 500 ps input and output delay
+   * - AFU transmit side
+     - west, south half
+     - ``afu_clk``
+     - 402
+     - 500 ps input and output delay
+   * - configuration
+     - north
+     - ``reg_clk``
+     - 75
+     - 5 ns each way
+   * - test
+     - south
+     - ``scan_clk``
+     - 35
+     - set by the shift constraints
+
+Every port has a ``BUFx2_ASAP7_75t_R`` driver and a 3 fF load. The west edge
+is the densest: 402 pins along 69 um is an average pitch of 0.17 um, which
+is 3.6 tracks of M4 at 0.048 um, so the pins alternate between M4 and M6.
+The clock and reset pins sit with the interface they serve, as in the
+Clocks table.
+
+Clock trees
+-----------
+
+The ``core_clk`` tree has the longest reach, from the pin at the southwest
+corner to the elastic FIFO channel in the northeast, about 300 um. It is
+built as a trunk on M6 and M7, with double width and spacing, from the pin
+to the centroid of its sinks, and then as a balanced tree. The clock wire RC
+is set for the layers that the tree uses. The target is an insertion delay
+under 380 ps and a skew under 60 ps at the slow corner, in every tree. The
+estimate for ``core_clk`` is 280 to 320 ps, which holds only with that wire
+RC. SLVT clock buffers are held in reserve.
+
+Macro clock pins are taken off the register tree before clock tree
+synthesis and hung on taps 40 to 150 ps ahead of their registers. At least
+40 ps covers the macros' 50 ps input hold at the fast corner, and at most
+150 ps stays inside the 196 ps before read data can change at the
+registers.
+
+The two PHY trees are local to the east edge and kept short, because both
+PHY budgets are taken at the clock pin. Receive data may arrive only 60 ps
+after the clock, so the receive input paths need about 65 ps of added delay
+for hold. The ``afu_clk`` and ``reg_clk`` trees are local to their edges and
+the macro channels that they clock.
+
+Scan
+----
+
+Scan flops replace every flop except those of the synchronizers and the
+scan muxes. There are 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``),
+each inside one clock tree where possible. Where a chain crosses from one
+tree to another, a lockup latch is placed between the trees. In ``shift``
+the five trees are driven from ``scan_clk`` through their root muxes and
+reach their leaves at different times, so hold repair in shift is planned
+around the lockup latches and kept out of the decoder's and packer's slot
+muxes. The chains are stitched by location after the first global
+placement.
+
+Hold repair may use the HB delay cells, which the platform's default
+don't-use list bars. The hold-buffer estimate is 5 to 6% of standard-cell
+area (macro inputs about 2%, scan shift about 3%, receive inputs 0.5%).
+That is inside the 7% budget only with the early macro taps.
+
+Power grid
+----------
+
+Power comes in on M8 and M9 straps, fed from bumps on M9. Below M8 the grid
+keeps only the M1 and M2 standard-cell rails, the via stacks down to them
+and the straps that the macros' supply pins need, so M3 to M7 stay free for
+signals.
+
+The 26 macros draw 26 x 1.8 mW = 46.8 mW. Over the 0.0285 mm2 core that is
+1.6 W/mm2, and the cells draw about as much again. A 3% static drop on each
+rail at that density needs supply bumps closer than 50 um on M9. The pitch
+is stated in the Weaver-TLDL integration notes, section Power, as a
+requirement on the chip's bump plan. Sign-off measures the drop with the
+bumps as ideal sources, so the block's share is the whole 3%.
+
+Latency
+-------
+
+The 8-cycle budget counts from the core read of a control flit's first
+beat.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - core cycle
+     - step
+   * - 1
+     - beat 0 read from the elastic FIFO
+   * - 2
+     - beat 1 read, run-length check decides control or data
+   * - 3
+     - slots decoded, one decode lane for each slot
+   * - 4 to 7
+     - up to four queue writes, even when all four go to one queue
+   * - 8
+     - spare
+
+The read stall keeps this true in bursts. The framer reads a flit only when
+the queues can take every write of the previous flit, so four-command flits
+are taken every four core cycles, while the link delivers one every 3.46
+core cycles (1.35 GHz / 390.6 M). Eight such flits in a row arrive over 27.6
+cycles and are taken over 32, so the elastic FIFO holds at most
+(32 - 27.6) / 3.46 = 1.3 flits of backlog, against its 32 flits.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - figure
+     - derivation
+   * - link
+     - 805.66 MHz x 32 / 33 cycles with data / 2 words a flit = 390.6 M
+       flits/s, x 64 B = 25.0 GB/s each way
+   * - core
+     - one flit every two cycles, 1.35 GHz / 2 = 675 M flits/s, x 64 B =
+       43.2 GB/s each way, 1.73 times the link
+   * - replay buffer
+     - one macro access a beat on a first send, 2 accesses a flit, so 675 M
+       flits/s (reading every flit back would give 337.5 M, below the link)
+   * - goal
+     - 24.5 GB/s each way at the PHY pins in the sustained workload, 98% of
+       the link, counting control and data flits and leaving out idle, init
+       and replayed flits
+
+The workload run reports ``FIGURE tx_gbytes_per_s`` and
+``FIGURE rx_gbytes_per_s``. The 2% margin leaves room for the idle flits that
+the fill control inserts while credit returns and acknowledgements are in
+flight.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - item
+     - budget
+   * - setup
+     - SS, 0.63 V, 100 C, with 5% OCV and 3% of each period as uncertainty
+   * - hold
+     - SS, TT and FF, 10 ps uncertainty
+   * - trees
+     - skew 60 ps, insertion 380 ps, in every tree
+   * - macro clock taps
+     - 40 to 150 ps ahead of their registers
+   * - hold buffers
+     - under 7% of standard-cell area, reported with hold at TT in both
+       modes
+   * - threshold voltage
+     - SLVT at most 28% of cells, LVT free
+   * - outline
+     - rectangle 1.5:1, 63% utilization
+   * - routing
+     - signals on M1 to M7, power on M8 and M9
+   * - IR drop
+     - 3% static on each rail, 1.8 mW per active macro
+   * - latency
+     - control flit to its last queue write within 8 core cycles
+   * - throughput
+     - 24.5 GB/s each way at the PHY pins
+
+Verification
+------------
+
+A Python reference model follows the interface document's flit format, CRC,
+scrambler, slot packing, sequence numbers, acknowledgement and replay,
+credits and tag table, with the rules of the Receive path section where the
+interface leaves a case open. Its tests run two link ends against each
+other with corrupted control, data, idle, replay request and replay start
+flits and check delivery in order exactly once.
+
+Link replay and the tag protocol are model-checked in Murphi before their
+RTL is written. One model covers the messages between two link ends
+(training, corrupted flits, lost replay requests, cumulative
+acknowledgements, replay start and link down). The other covers the tag
+tracker's pipeline cycle by cycle, with forwarding, the reissue picker and
+the response-queue credit, and both orders of translation pending and
+``xlate_done``. What they find and leave out is recorded here when they have
+run.
+
+The self-checking testbench drives the PHY and AFU pins and runs the
+following tests, each selected by ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - test
+     - checks
+   * - ``workload``
+     - sustained traffic both ways, both throughput figures, no error
+   * - ``resets``
+     - each reset alone in mid-traffic and an access in the first cycle
+       after it ends, no port accepting a transfer while a reset behind it
+       is asserted, no duplicate delivery
+   * - ``crc_errors``
+     - corrupted control, data and idle flits each way, lost replay
+       requests, delivery exactly once, error and replay counters
+   * - ``xlate``
+     - translation pending in both orders, with the response queue full
+   * - ``credits``
+     - credits exhausted each way, a response passing a command that waits
+       for credit
+   * - ``registers``
+     - every register's reset value, access and clearing
+   * - ``skew``
+     - lane skews of 0 to 4 blocks, differing valid gaps, lanes that lock
+       after the far end is already sending init flits
+   * - ``mixed``
+     - command data and response data in one control flit, each way
+   * - ``slow_ack``
+     - the replay buffer held near full without a CRC error or replay
+   * - ``burst4``
+     - a full command credit of four-command flits, no loss
+   * - ``training``
+     - a corrupted init flit, link-down headers, the transmit cadence
+
+Two assertions in the RTL back these up: the replay macros are read only
+during a replay, and a control flit's last queue write falls within 8 core
+cycles of its first beat's read.
