@@ -129,6 +129,12 @@ module weaver_tldl #(
   sync_2ff #(.WIDTH(1)) u_afu_flush_sync (.clk(afu_clk_root), .rst_n(afu_reset_n), .d(link_down), .q(afu_flush));
   sync_2ff #(.WIDTH(1)) u_phy_rx_flush_sync (.clk(phy_rx_clk_root), .rst_n(phy_rx_reset_n), .d(link_down), .q(phy_rx_flush));
   sync_2ff #(.WIDTH(1)) u_phy_tx_flush_sync (.clk(phy_tx_clk_root), .rst_n(phy_tx_reset_n), .d(link_down), .q(phy_tx_flush));
+
+  // The AFU ports open only once the link is up, as seen in afu_clk
+  logic         afu_link_up_sync;
+
+  sync_2ff #(.WIDTH(1)) u_afu_link_up_sync (.clk(afu_clk_root), .rst_n(afu_reset_n), .d(link_up), .q(afu_link_up_sync));
+
   sync_2ff #(.WIDTH(1)) u_afu_flush_back (.clk(core_clk_root), .rst_n(core_reset_n), .d(afu_flush), .q(flush_seen_afu));
   sync_2ff #(.WIDTH(1)) u_phy_rx_flush_back (.clk(core_clk_root), .rst_n(core_reset_n), .d(phy_rx_flush), .q(flush_seen_phy_rx));
   sync_2ff #(.WIDTH(1)) u_phy_tx_flush_back (.clk(core_clk_root), .rst_n(core_reset_n), .d(phy_tx_flush), .q(flush_seen_phy_tx));
@@ -258,7 +264,6 @@ module weaver_tldl #(
   logic [91:0]  rxq_cmd_wdata;
   logic         rxq_rsp_write;
   logic [45:0]  rxq_rsp_wdata;
-  logic         rxq_rsp_write_committed;
   logic         rxq_data_write;
   logic         rxq_data_owner;
   logic [255:0] rxq_data_wdata;
@@ -266,6 +271,8 @@ module weaver_tldl #(
   logic         rxq_rollback;
   logic         rxq_rsp_uncommitted;
   logic [5:0]   rxq_rsp_used;
+  logic [5:0]   rxq_rsp_host_used;
+  logic         rxq_flush_done;
   logic         rxq_overflow;
   logic         dec_rsp_port_busy;
 
@@ -288,6 +295,7 @@ module weaver_tldl #(
   logic         dec_owner_valid;
   logic [3:0]   dec_owner_count;
   logic [7:0]   dec_owner_bits;
+  logic [7:0]   dec_owner_drop;
   logic         steer_host_error;
 
   rx_template_decoder #(.SLOTS_PER_FLIT(S)) u_rx_template_decoder (
@@ -318,7 +326,8 @@ module weaver_tldl #(
     .host_error        (dec_host_error),
     .owner_valid       (dec_owner_valid),
     .owner_count       (dec_owner_count),
-    .owner_bits        (dec_owner_bits)
+    .owner_bits        (dec_owner_bits),
+    .owner_drop        (dec_owner_drop)
   );
 
   rx_data_steer u_rx_data_steer (
@@ -328,6 +337,7 @@ module weaver_tldl #(
     .owner_valid       (dec_owner_valid),
     .owner_count       (dec_owner_count),
     .owner_bits        (dec_owner_bits),
+    .owner_drop        (dec_owner_drop),
     .data_valid        (fr_data_valid),
     .data_beat         (fr_data_beat),
     .data_last         (fr_data_last),
@@ -349,6 +359,8 @@ module weaver_tldl #(
     .core_clk          (core_clk_root),
     .core_rst_n        (core_reset_n),
     .core_flush        (link_down),
+    .afu_flush_seen    (flush_seen_afu),
+    .flush_done        (rxq_flush_done),
     .cmd_write         (rxq_cmd_write),
     .cmd_wdata         (rxq_cmd_wdata),
     .rsp_write         (rxq_rsp_write),
@@ -362,6 +374,7 @@ module weaver_tldl #(
     .rollback          (rxq_rollback),
     .rsp_uncommitted   (rxq_rsp_uncommitted),
     .rsp_used          (rxq_rsp_used),
+    .rsp_host_used     (rxq_rsp_host_used),
     .overflow          (rxq_overflow),
     .freed_cmd         (rxq_freed_cmd),
     .freed_rsp         (rxq_freed_rsp),
@@ -371,6 +384,7 @@ module weaver_tldl #(
     .afu_rst_n         (afu_reset_n),
     .afu_port_rst_n    (afu_port_reset_n),
     .afu_flush         (afu_flush),
+    .afu_link_up_sync  (afu_link_up_sync),
     .afu_link_up       (afu_rx_link_up),
     .afu_cmd_valid     (afu_rx_cmd_valid),
     .afu_cmd_ready     (afu_rx_cmd_ready),
@@ -399,12 +413,14 @@ module weaver_tldl #(
   logic         txq_data_read_owner;
   logic         txq_data_read_valid;
   logic [255:0] txq_data_read_beat;
+  logic         txq_flush_done;
 
   tx_queues u_tx_queues (
     .afu_clk           (afu_clk_root),
     .afu_rst_n         (afu_reset_n),
     .afu_port_rst_n    (afu_port_reset_n),
     .afu_flush         (afu_flush),
+    .afu_link_up_sync  (afu_link_up_sync),
     .afu_cmd_valid     (afu_tx_cmd_valid),
     .afu_cmd_ready     (afu_tx_cmd_ready),
     .afu_cmd_payload   (afu_tx_cmd_payload),
@@ -418,6 +434,8 @@ module weaver_tldl #(
     .core_clk          (core_clk_root),
     .core_rst_n        (core_reset_n),
     .core_flush        (link_down),
+    .afu_flush_seen    (flush_seen_afu),
+    .flush_done        (txq_flush_done),
     .cmd_valid         (txq_cmd_valid),
     .cmd_head          (txq_cmd_head),
     .cmd_pop           (txq_cmd_pop),
@@ -495,6 +513,7 @@ module weaver_tldl #(
     .freed_rsp         (rxq_freed_rsp),
     .freed_cmd_data    (rxq_freed_cmd_data),
     .freed_rsp_data    (rxq_freed_rsp_data),
+    .rsp_host_used     (rxq_rsp_host_used),
     .used_cmd          (pk_used_cmd),
     .used_rsp          (pk_used_rsp),
     .used_cmd_data     (pk_used_cmd_data),
@@ -563,6 +582,11 @@ module weaver_tldl #(
     .afu_error         (pk_afu_error)
   );
 
+  // The AFU side counts as flushed once both queue crossings are back at zero
+  logic         afu_queues_flushed;
+
+  assign afu_queues_flushed = flush_seen_afu & rxq_flush_done & txq_flush_done;
+
   logic         rb_beat_write;
   logic [255:0] rb_beat;
   logic [6:0]   txf_flits_used;
@@ -579,7 +603,7 @@ module weaver_tldl #(
     .lane_locked       (rxf_lane_locked_core),
     .lanes_aligned     (rxf_aligned_core),
     .rx_overflow       (rxf_overflow_core),
-    .flush_seen_afu    (flush_seen_afu),
+    .flush_seen_afu    (afu_queues_flushed),
     .flush_seen_phy_rx (flush_seen_phy_rx),
     .flush_seen_phy_tx (flush_seen_phy_tx),
     .good_init         (rx_good_init),
@@ -614,7 +638,6 @@ module weaver_tldl #(
   logic [255:0] txf_beat;
   logic         txf_flit_ready;
   logic         txf_beat_pop;
-  logic         txf_link_down;
 
   tx_fifo u_tx_fifo (
     .core_clk          (core_clk_root),
@@ -647,6 +670,13 @@ module weaver_tldl #(
   // ------------------------------------------------------------------
   // Registers and configuration port
   // ------------------------------------------------------------------
+  logic [3:0]   host_error_count;
+  logic         afu_error_any;
+
+  assign host_error_count = {1'b0, tt_host_errors} + {3'b0, dec_host_error} + {3'b0, steer_host_error}
+                          + {3'b0, rxq_overflow} + {3'b0, rx_reserved_kind};
+  assign afu_error_any = tt_afu_error | pk_afu_error;
+
   link_registers u_link_registers (
     .reg_clk           (reg_clk_root),
     .reg_rst_n         (reg_reset_n),
@@ -666,8 +696,8 @@ module weaver_tldl #(
     .crc_error         (rx_crc_error),
     .replay_started    (rb_replay_started),
     .replay_request_sent(rb_replay_request_sent),
-    .afu_error         (tt_afu_error | pk_afu_error),
-    .host_errors       ({1'b0, tt_host_errors} + {3'b0, dec_host_error} + {3'b0, steer_host_error} + {3'b0, rxq_overflow} + {3'b0, rx_reserved_kind}),
+    .afu_error         (afu_error_any),
+    .host_errors       (host_error_count),
     .link_down_event   (rb_link_down_event),
     .link_enable       (cfg_link_enable),
     .scramble_enable   (cfg_scramble_enable),

@@ -1,0 +1,78 @@
+// Read-ahead head of a queue held in a two-cycle RAM
+//
+// Reads are issued ahead into a three-entry buffer, so the head can be taken
+// every cycle although the RAM answers two cycles after a read. The head is a
+// flop and holds until it is popped. Data in flight is dropped by flush.
+module queue_read_ahead #(
+  parameter int WIDTH = 46
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             flush,
+  input  logic             available,
+  output logic             read,
+  input  logic [WIDTH-1:0] rdata,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head,
+  input  logic             pop
+);
+
+  logic [WIDTH-1:0] entry [3];
+  logic [1:0]       fill;
+  logic [1:0]       in_flight;
+  logic             take;
+  logic             arrive;
+  logic [2:0]       occupancy;
+  logic [1:0]       kept;
+
+  assign head_valid = fill != 2'd0;
+  assign head = entry[0];
+  assign take = pop & head_valid;
+  assign arrive = in_flight[1];
+
+  // Buffer space is reserved for every read in flight
+  assign occupancy = {1'b0, fill} + {2'b0, in_flight[0]} + {2'b0, in_flight[1]};
+  assign read = available & ~flush & ((occupancy <= 3'd2) | (take & (occupancy == 3'd3)));
+
+  assign kept = fill - {1'b0, take};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_flight <= '0;
+      fill <= '0;
+    end else if (flush) begin
+      in_flight <= '0;
+      fill <= '0;
+    end else begin
+      in_flight <= {in_flight[0], read};
+      fill <= kept + {1'b0, arrive};
+    end
+  end
+
+  // Shift down on a pop, append the arriving word behind the kept ones. The
+  // head is reset so that the outputs are known from reset on.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry[0] <= '0;
+    end else if (take && fill > 2'd1) begin
+      entry[0] <= entry[1];
+    end else if (arrive && kept == 2'd0) begin
+      entry[0] <= rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take && fill > 2'd2) begin
+      entry[1] <= entry[2];
+    end else if (arrive && kept == 2'd1) begin
+      entry[1] <= rdata;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive && kept == 2'd2) begin
+      entry[2] <= rdata;
+    end
+  end
+
+endmodule

@@ -1,0 +1,32 @@
+// Two-clock register file 64 x 64 with read data registered at the macro pins
+module ram_2clk_64x64 (
+  input  logic        wclk,
+  input  logic        wen,
+  input  logic [5:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        rclk,
+  input  logic        ren,
+  input  logic [5:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] macro_rdata;
+
+  fakeregfile_64x64 u_macro (
+    .wclk     (wclk),
+    .wen_in   (wen),
+    .waddr_in (waddr),
+    .wdata_in (wdata),
+    .wmask_in ({64{1'b1}}),
+    .rclk     (rclk),
+    .ren_in   (ren),
+    .raddr_in (raddr),
+    .rdata_out(macro_rdata)
+  );
+
+  // The macro output settles late in the cycle, so nothing but this flop loads it
+  always_ff @(posedge rclk) begin
+    rdata <= macro_rdata;
+  end
+
+endmodule
