@@ -1,0 +1,71 @@
+# Weaver-TLDL build
+#
+# Each stage is redone when the content of its inputs changes, not their dates: a stage's
+# inputs.sha256 holds the checksums of its inputs and the tool's version, and is rewritten only
+# when they differ from the last run.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+TOP := weaver_tldl
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+
+include tools/flow.mk
+
+.PHONY: all synth equiv early signoff FORCE
+all: synth
+
+# $(call update_stamp,STAMP,FILES,WORDS): the checksums of FILES and WORDS into STAMP, if they changed
+define update_stamp
+@mkdir -p $(dir $1)
+@{ sha256sum $2 && echo '$3'; } > $1.new
+@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+endef
+
+# Synthesis
+RTL_FILES := rtl/weaver_pkg.sv $(filter-out rtl/weaver_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CONSTRAINT_FILES := constraints/func.sdc constraints/ports.tcl constraints/derates.tcl
+SYNTH_INPUTS := $(SYNTH_SCRIPT) tools/flow.mk $(RTL_FILES) $(CONSTRAINT_FILES)
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call update_stamp,$@,$(SYNTH_INPUTS),$(SYNTH_TOOL_VERSION))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH_COMMAND)
+	cat $(SYNTH_DIR)/vt.txt
+
+synth: $(SYNTH_NETLIST)
+
+equiv: $(SYNTH_NETLIST)
+	$(EQUIV_COMMAND)
+	tail -1 $(SYNTH_DIR)/equiv.out
+
+# Layout, protocol models and simulation come from their own includes
+include $(wildcard flow/flow.mk model/model.mk tools/sim.mk)
+
+# Without its include a target fails, rather than passing for the folder model/
+.PHONY: floorplan place model sim
+ifeq ($(wildcard flow/flow.mk),)
+floorplan place:
+	@echo "$@: flow/flow.mk is missing" >&2; exit 1
+endif
+ifeq ($(wildcard model/model.mk),)
+model:
+	@echo "$@: model/model.mk is missing" >&2; exit 1
+endif
+ifeq ($(wildcard tools/sim.mk),)
+sim:
+	@echo "$@: tools/sim.mk is missing" >&2; exit 1
+endif
+
+# Sign-off
+early: $(SYNTH_NETLIST)
+	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth
+
+signoff:
+	signoff run signoff/$(TOP).toml
+
+FORCE:
