@@ -1,0 +1,389 @@
+// Attached function unit on the AFU ports
+module afu_model
+  import bench_pkg::*;
+(
+  input  logic         afu_clk,
+  input  logic         behind_reset,
+  input  logic         link_up,
+  input  logic         rx_cmd_valid,
+  output logic         rx_cmd_ready,
+  input  logic [91:0]  rx_cmd_payload,
+  input  logic         rx_rsp_valid,
+  output logic         rx_rsp_ready,
+  input  logic [45:0]  rx_rsp_payload,
+  input  logic         rx_data_valid,
+  output logic         rx_data_ready,
+  input  logic         rx_data_owner,
+  input  logic [255:0] rx_data_payload,
+  output logic         tx_cmd_valid,
+  input  logic         tx_cmd_ready,
+  output logic [91:0]  tx_cmd_payload,
+  output logic         tx_rsp_valid,
+  input  logic         tx_rsp_ready,
+  output logic [45:0]  tx_rsp_payload,
+  output logic         tx_data_valid,
+  output logic         tx_data_owner,
+  input  logic [1:0]   tx_data_ready,
+  output logic [255:0] tx_data_payload
+);
+
+  real drive_delay_ns = 0.1;
+
+  // Test settings
+  int cmd_ready_percent = 100;
+  int rsp_ready_percent = 100;
+  int data_ready_percent = 100;
+  bit cmd_stop = 0;
+  bit rsp_stop = 0;
+  bit data_stop = 0;
+  int data_order = 0;
+  int probe = 0;
+  bit judge = 0;
+
+  // Tags and queues
+  bit tag_busy[64];
+  logic [91:0] tag_payload[64];
+  logic [91:0] cmd_queue[$];
+  logic [255:0] cmd_beats[$];
+  logic [45:0] rsp_queue[$];
+  logic [255:0] rsp_beats[$];
+  bit offering_data = 0;
+  longint command_id = 0;
+  longint response_id = 0;
+  int next_tag = 0;
+
+  // Counters read by the tests
+  int commands_sent = 0;
+  int commands_done = 0;
+  int reissues = 0;
+  int responses_sent = 0;
+  int host_commands_taken = 0;
+  int host_responses_taken = 0;
+  int data_beats_taken = 0;
+  int accepted_in_reset = 0;
+  int link_up_checks = 0;
+  int link_falls = 0;
+  int probes_refused = 0;
+  bit probing = 0;
+
+  function automatic int tags_busy();
+    int count;
+    count = 0;
+    for (int t = 0; t < 64; t++) begin
+      count += tag_busy[t];
+    end
+    return count;
+  endfunction
+
+  function automatic void queue_beats(bit owner, logic [63:0] id, int flits);
+    for (int b = 0; b < 2 * flits; b++) begin
+      if (owner) begin
+        rsp_beats.push_back(make_beat(id, b));
+      end else begin
+        cmd_beats.push_back(make_beat(id, b));
+      end
+    end
+  endfunction
+
+  function automatic void expect_flits(stream_check flits_check, logic [63:0] id, int flits);
+    for (int f = 0; f < flits; f++) begin
+      flits_check.expect_item({make_beat(id, 2 * f + 1), make_beat(id, 2 * f)});
+    end
+  endfunction
+
+  // A new command on a free tag; returns 0 when every tag is busy
+  function automatic bit queue_command(int opcode, int data_flits, int plan, int response_flits);
+    logic [91:0] payload;
+    int tag;
+    tag = -1;
+    for (int k = 0; k < 64; k++) begin
+      if (!tag_busy[(next_tag + k) % 64]) begin
+        tag = (next_tag + k) % 64;
+        break;
+      end
+    end
+    if (tag < 0 || !link_up) begin
+      return 0;
+    end
+    next_tag = (tag + 1) % 64;
+    command_id++;
+    payload = '0;
+    payload[91:88] = opcode[3:0];
+    payload[87:82] = tag[5:0];
+    payload[81:80] = data_flits[1:0];
+    payload[79:16] = {8'h41, command_id[55:0]};
+    payload[5:4] = response_flits[1:0];
+    payload[3:0] = plan[3:0];
+    tag_busy[tag] = 1;
+    tag_payload[tag] = payload;
+    cmd_queue.push_back(payload);
+    queue_beats(0, payload[79:16], data_flits);
+    return 1;
+  endfunction
+
+  // A command with the reserved data_flits value, dropped by the block with its six beats
+  function automatic void queue_bad_command();
+    logic [91:0] payload;
+    command_id++;
+    payload = '0;
+    payload[87:82] = 6'd63;
+    payload[81:80] = 2'd3;
+    payload[79:16] = {8'h42, command_id[55:0]};
+    cmd_queue.push_back(payload);
+    queue_beats(0, payload[79:16], 3);
+  endfunction
+
+  function automatic void abandon();
+    cmd_queue.delete();
+    cmd_beats.delete();
+    rsp_queue.delete();
+    rsp_beats.delete();
+    offering_data = 0;
+    for (int t = 0; t < 64; t++) begin
+      tag_busy[t] = 0;
+      reissue_owed[t] = 0;
+    end
+  endfunction
+
+  function automatic void answer_host_command(logic [91:0] command);
+    logic [45:0] payload;
+    int flits;
+    response_id++;
+    flits = command[5:4];
+    payload = '0;
+    payload[45:42] = CODE_DONE;
+    payload[41:36] = command[87:82];
+    payload[35:34] = flits[1:0];
+    payload[33:0] = {2'b01, response_id[31:0]};
+    rsp_queue.push_back(payload);
+    queue_beats(1, {30'h0, payload[33:0]}, flits);
+  endfunction
+
+  function automatic void take_response(logic [45:0] payload);
+    int tag;
+    int code;
+    tag = payload[41:36];
+    code = payload[45:42];
+    if (code == CODE_REISSUE) begin
+      check(tag_busy[tag], $sformatf("AFU: reissue for free tag %0d", tag));
+      check(reissue_owed[tag] > 0, $sformatf("AFU: reissue for tag %0d the host never delayed", tag));
+      if (reissue_owed[tag] > 0) begin
+        reissue_owed[tag]--;
+      end
+      reissues++;
+      reissues_seen++;
+      cmd_queue.push_back(tag_payload[tag]);
+      queue_beats(0, tag_payload[tag][79:16], tag_payload[tag][81:80]);
+      return;
+    end
+    host_to_afu_rsp.deliver({466'h0, payload});
+    check(code == CODE_DONE || code == CODE_FAILED, $sformatf("AFU: response code %0d", code));
+    if (payload[33]) begin
+      return;
+    end
+    check(tag_busy[tag], $sformatf("AFU: response for free tag %0d", tag));
+    check(reissue_owed[tag] == 0, $sformatf("AFU: tag %0d completed while owed a reissue", tag));
+    tag_busy[tag] = 0;
+    commands_done++;
+  endfunction
+
+  // Block outputs, taken half a cycle before the edge that acts on them
+  logic sampled_link_up = 0;
+  logic sampled_rx_cmd_valid = 0;
+  logic [91:0] sampled_rx_cmd_payload;
+  logic sampled_rx_rsp_valid = 0;
+  logic [45:0] sampled_rx_rsp_payload;
+  logic sampled_rx_data_valid = 0;
+  logic sampled_rx_data_owner;
+  logic [255:0] sampled_rx_data_payload;
+  logic sampled_tx_cmd_ready = 0;
+  logic sampled_tx_rsp_ready = 0;
+  logic [1:0] sampled_tx_data_ready = 0;
+  logic sampled_behind_reset = 0;
+
+  always @(negedge afu_clk) begin
+    sampled_link_up = link_up;
+    sampled_rx_cmd_valid = rx_cmd_valid;
+    sampled_rx_cmd_payload = rx_cmd_payload;
+    sampled_rx_rsp_valid = rx_rsp_valid;
+    sampled_rx_rsp_payload = rx_rsp_payload;
+    sampled_rx_data_valid = rx_data_valid;
+    sampled_rx_data_owner = rx_data_owner;
+    sampled_rx_data_payload = rx_data_payload;
+    sampled_tx_cmd_ready = tx_cmd_ready;
+    sampled_tx_rsp_ready = tx_rsp_ready;
+    sampled_tx_data_ready = tx_data_ready;
+    sampled_behind_reset = behind_reset;
+  end
+
+  // Next outputs, driven a little after the edge so that the block samples them one cycle later
+  logic next_tx_cmd_valid = 0;
+  logic [91:0] next_tx_cmd_payload = '0;
+  logic next_tx_rsp_valid = 0;
+  logic [45:0] next_tx_rsp_payload = '0;
+  logic next_tx_data_valid = 0;
+  logic next_tx_data_owner = 0;
+  logic [255:0] next_tx_data_payload = '0;
+  logic next_rx_cmd_ready = 0;
+  logic next_rx_rsp_ready = 0;
+  logic next_rx_data_ready = 0;
+
+  always @(posedge afu_clk) begin
+    #(drive_delay_ns);
+    tx_cmd_valid = next_tx_cmd_valid;
+    tx_cmd_payload = next_tx_cmd_payload;
+    tx_rsp_valid = next_tx_rsp_valid;
+    tx_rsp_payload = next_tx_rsp_payload;
+    tx_data_valid = next_tx_data_valid;
+    tx_data_owner = next_tx_data_owner;
+    tx_data_payload = next_tx_data_payload;
+    rx_cmd_ready = next_rx_cmd_ready;
+    rx_rsp_ready = next_rx_rsp_ready;
+    rx_data_ready = next_rx_data_ready;
+  end
+
+  logic link_before = 0;
+  logic [91:0] probe_payload = {4'hF, 6'd0, 2'd0, 64'hDEAD_0000_0000_0001, 16'h0};
+
+  initial begin
+    rx_cmd_ready = 0;
+    rx_rsp_ready = 0;
+    rx_data_ready = 0;
+    tx_cmd_valid = 0;
+    tx_cmd_payload = '0;
+    tx_rsp_valid = 0;
+    tx_rsp_payload = '0;
+    tx_data_valid = 0;
+    tx_data_owner = 0;
+    tx_data_payload = '0;
+    for (int t = 0; t < 64; t++) begin
+      tag_busy[t] = 0;
+      reissue_owed[t] = 0;
+    end
+    forever begin
+      bit outputs_quiet;
+      @(posedge afu_clk);
+      outputs_quiet = !sampled_rx_cmd_valid && !sampled_rx_rsp_valid && !sampled_rx_data_valid && !sampled_tx_cmd_ready
+                      && !sampled_tx_rsp_ready && sampled_tx_data_ready == 2'b00;
+
+      // No transfer while a reset behind the port is asserted
+      if (sampled_behind_reset && judge) begin
+        check(outputs_quiet && !sampled_link_up, "AFU: valid, ready or link_up high while a reset is asserted");
+      end
+
+      // Link-down and first-up cycle rules
+      if (judge && (sampled_link_up === 1'b0 || (sampled_link_up && !link_before))) begin
+        link_up_checks++;
+        if (!outputs_quiet) begin
+          fail($sformatf("AFU: port valid or ready high with link_up %0d (was %0d)", sampled_link_up, link_before));
+        end
+      end
+      if (!sampled_link_up && link_before) begin
+        link_falls++;
+        link_went_down();
+        abandon();
+        progress("AFU: link down, work abandoned");
+      end
+
+      // Transfers of the cycle that ends here
+      if (probing) begin
+        if (sampled_tx_cmd_ready) begin
+          fail("AFU: probe command taken while the link is down");
+        end else begin
+          probes_refused++;
+        end
+      end else if (tx_cmd_valid && sampled_tx_cmd_ready) begin
+        if (sampled_behind_reset && judge) begin
+          accepted_in_reset++;
+        end
+        if (tx_cmd_payload[81:80] != 3) begin
+          afu_to_host_cmd.expect_item({420'h0, tx_cmd_payload});
+          expect_flits(afu_to_host_cmd_data, tx_cmd_payload[79:16], tx_cmd_payload[81:80]);
+        end
+        if (cmd_queue.size() > 0) begin
+          cmd_queue.pop_front();
+        end
+        commands_sent++;
+      end
+      if (tx_rsp_valid && sampled_tx_rsp_ready) begin
+        afu_to_host_rsp.expect_item({466'h0, tx_rsp_payload});
+        expect_flits(afu_to_host_rsp_data, {30'h0, tx_rsp_payload[33:0]}, tx_rsp_payload[35:34]);
+        if (rsp_queue.size() > 0) begin
+          rsp_queue.pop_front();
+        end
+        responses_sent++;
+      end
+      if (tx_data_valid && sampled_tx_data_ready[tx_data_owner]) begin
+        if (tx_data_owner) begin
+          if (rsp_beats.size() > 0) rsp_beats.pop_front();
+        end else begin
+          if (cmd_beats.size() > 0) cmd_beats.pop_front();
+        end
+        offering_data = 0;
+      end
+      if (sampled_rx_cmd_valid && rx_cmd_ready) begin
+        host_to_afu_cmd.deliver({420'h0, sampled_rx_cmd_payload});
+        host_commands_taken++;
+        answer_host_command(sampled_rx_cmd_payload);
+      end
+      if (sampled_rx_rsp_valid && rx_rsp_ready) begin
+        host_responses_taken++;
+        take_response(sampled_rx_rsp_payload);
+      end
+      if (sampled_rx_data_valid && rx_data_ready) begin
+        data_beats_taken++;
+        if (sampled_rx_data_owner) begin
+          host_to_afu_rsp_data.deliver({256'h0, sampled_rx_data_payload});
+        end else begin
+          host_to_afu_cmd_data.deliver({256'h0, sampled_rx_data_payload});
+        end
+      end
+      link_before = sampled_link_up;
+
+      // Next offers
+      probing = probe > 0;
+      if (probe > 0) begin
+        probe--;
+        next_tx_cmd_valid = 1'b1;
+        next_tx_cmd_payload = probe_payload;
+      end else if (sampled_link_up && cmd_queue.size() > 0) begin
+        next_tx_cmd_valid = 1'b1;
+        next_tx_cmd_payload = cmd_queue[0];
+      end else begin
+        next_tx_cmd_valid = 1'b0;
+      end
+      if (sampled_link_up && rsp_queue.size() > 0) begin
+        next_tx_rsp_valid = 1'b1;
+        next_tx_rsp_payload = rsp_queue[0];
+      end else begin
+        next_tx_rsp_valid = 1'b0;
+      end
+      if (sampled_link_up && !offering_data && (cmd_beats.size() > 0 || rsp_beats.size() > 0)) begin
+        bit owner;
+        if (cmd_beats.size() == 0) begin
+          owner = 1;
+        end else if (rsp_beats.size() == 0) begin
+          owner = 0;
+        end else begin
+          case (data_order)
+            1: owner = $urandom % 2;
+            2: owner = 0;
+            3: owner = 1;
+            default: owner = !tx_data_owner;
+          endcase
+        end
+        offering_data = 1;
+        next_tx_data_owner = owner;
+        next_tx_data_payload = owner ? rsp_beats[0] : cmd_beats[0];
+      end
+      next_tx_data_valid = sampled_link_up && offering_data;
+      if (!sampled_link_up) begin
+        offering_data = 0;
+      end
+      next_rx_cmd_ready = !cmd_stop && rsp_queue.size() < 16 && ($urandom % 100) < cmd_ready_percent;
+      next_rx_rsp_ready = !rsp_stop && ($urandom % 100) < rsp_ready_percent;
+      next_rx_data_ready = !data_stop && ($urandom % 100) < data_ready_percent;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1127 @@
+// Host end of the link: PHY lanes, link layer and host traffic
+module host_link_model
+  import bench_pkg::*;
+(
+  input  logic         phy_rx_clk,
+  input  logic         phy_tx_clk,
+  input  logic         phy_tx_rst_n,
+  output logic [255:0] lane_data,
+  output logic [15:0]  lane_header,
+  output logic [7:0]   lane_valid,
+  input  logic [255:0] block_lane_data,
+  input  logic [15:0]  block_lane_header
+);
+
+  // Lanes change a little after the edge
+  real drive_delay_ns = 0.1;
+
+  // Test settings
+  int lane_skew[8] = '{default: 0};
+  int lane_phase[8] = '{default: 0};
+  int lane_extra_gap[8] = '{default: 0};
+  int late_lock_blocks[8] = '{default: 0};
+  bit enable = 1;
+  bit scramble = 1;
+  real core_period_ns = 0.7407;
+  int replay_timeout_cycles = 1024;
+  real ack_hold_ns = 0.0;
+  bit credit_hold = 0;
+  bit send_init_while_up = 0;
+  real xlate_delay_ns = 40.0;
+  int rx_credit_init[4] = '{32, 31, 32, 32};
+  int tx_credit_init[4] = '{32, 32, 32, 32};
+
+  // Error injection: 1 control, 2 data mid-run, 3 idle, 4 init, 5 replay request
+  int corrupt_tx_kind = 0;
+  int corrupt_tx_count = 0;
+  int corrupt_rx_kind = 0;
+  int corrupt_rx_count = 0;
+  int corrupted_tx = 0;
+  int corrupted_rx = 0;
+
+  // Link state, owned by the transmit side
+  int state = STATE_DOWN;
+  int up_count = 0;
+  int down_count = 0;
+  real down_since = 0.0;
+  int down_blocks = 0;
+  int init_count = 0;
+
+  // Flags from the receive side
+  bit rx_got_init_or_idle = 0;
+  bit rx_got_idle_or_control = 0;
+  bit rx_saw_down = 0;
+
+  // Receive state
+  bit rx_locked = 0;
+  int rx_good_blocks = 0;
+  int rx_bad_blocks = 0;
+  int rx_window_blocks = 0;
+  logic [57:0] descrambler[8];
+  logic [255:0] rx_beat0;
+  bit rx_have_beat0 = 0;
+  logic [7:0] rx_next = 0;
+  logic [7:0] rx_committed = 0;
+  int rx_due = 0;
+  logic [35:0] rx_crc = '1;
+  bit rx_discard = 0;
+  int run_types[$];
+  int run_index = 0;
+  logic [511:0] span_flits[$];
+  int span_types[$];
+
+  // Transmit state
+  logic [57:0] scrambler[8];
+  logic [33:0] lane_queue[8][$];
+  bit lane_counted[8][$];
+  logic [7:0] tx_seq = 0;
+  logic [7:0] tx_acked = 0;
+  logic [511:0] replay_flit[256];
+  int replay_run[256];
+  int replay_due[256];
+  bit replay_is_data[256];
+  int run_left = 0;
+  logic [511:0] run_data[$];
+  bit resending = 0;
+  logic [7:0] resend_pointer = 0;
+  int replay_requests_in[$];
+  real request_next_ns = 0.0;
+  logic [35:0] tx_crc = '1;
+  int run_position = 0;
+  logic [7:0] ack_held = 0;
+  real ack_held_ns = 0.0;
+
+  // Credits: the block's receive queues, and this end's queues
+  int credit_returned[4];
+  int credit_used[4];
+  int owed_added[4];
+  int owed_sent[4];
+  int block_used[4];
+  int block_returned[4];
+
+  // Host traffic
+  logic [91:0] command_queue[$];
+  logic [45:0] response_queue[$];
+  real response_release[$];
+  bit xlated[64];
+  longint command_id = 0;
+  longint response_id = 0;
+
+  // Counters read by the tests
+  int rx_crc_errors = 0;
+  int rx_reserved_kinds = 0;
+  int block_requests_seen = 0;
+  int block_starts_seen = 0;
+  int host_requests_sent = 0;
+  int host_starts_sent = 0;
+  int host_requests_dropped = 0;
+  int block_requests_dropped = 0;
+  longint tx_pin_flits = 0;
+  longint rx_pin_flits = 0;
+  longint rx_resent_flits = 0;
+  int last_down_run = 0;
+  int down_run = 0;
+  int down_runs_checked = 0;
+  int cadence_checks = 0;
+  int tx_cycles_since_empty = 0;
+  int tx_cycles_after_reset = 0;
+  bit rx_replay_mode = 0;
+  bit cadence_relaxed = 0;
+  int cadence_suspect = 0;
+  int cadence_gap = 0;
+  bit enable_commands = 1;
+  int max_commands_in_flit = 0;
+  int mixed_sent = 0;
+  int mixed_received = 0;
+  int max_unacked = 0;
+  real credit_sent_ns = 0.0;
+
+  function automatic logic [7:0] ack_value();
+    logic [7:0] value;
+    value = rx_committed;
+    if (ack_hold_ns > 0.0) begin
+      if ($realtime - ack_held_ns >= ack_hold_ns) begin
+        ack_held = rx_committed;
+        ack_held_ns = $realtime;
+      end
+      value = ack_held;
+    end
+    if (int'(8'(rx_next - value)) > max_unacked) begin
+      max_unacked = 8'(rx_next - value);
+    end
+    return value;
+  endfunction
+
+  function automatic int credits_free(int kind);
+    return rx_credit_init[kind] + credit_returned[kind] - credit_used[kind];
+  endfunction
+
+  // Lane words, scrambled as they are queued
+  function automatic logic [31:0] scramble_word(int lane, logic [31:0] data);
+    logic [31:0] result;
+    logic bit_out;
+    if (!scramble) begin
+      return data;
+    end
+    for (int n = 0; n < 32; n++) begin
+      bit_out = data[n] ^ scrambler[lane][38] ^ scrambler[lane][57];
+      scrambler[lane] = {scrambler[lane][56:0], bit_out};
+      result[n] = bit_out;
+    end
+    return result;
+  endfunction
+
+  function automatic logic [31:0] descramble_word(int lane, logic [31:0] data);
+    logic [31:0] result;
+    if (!scramble) begin
+      return data;
+    end
+    for (int n = 0; n < 32; n++) begin
+      result[n] = data[n] ^ descrambler[lane][38] ^ descrambler[lane][57];
+      descrambler[lane] = {descrambler[lane][56:0], data[n]};
+    end
+    return result;
+  endfunction
+
+  int late_left[8];
+
+  function automatic void push_flit(logic [511:0] flit, bit counted);
+    for (int i = 0; i < 8; i++) begin
+      if (late_left[i] > 0) begin
+        late_left[i]--;
+        lane_queue[i].push_back({2'b10, 32'h0});
+        lane_queue[i].push_back({2'b10, 32'h0});
+      end else begin
+        lane_queue[i].push_back({2'b01, scramble_word(i, flit[32*i +: 32])});
+        lane_queue[i].push_back({2'b00, scramble_word(i, flit[256 + 32*i +: 32])});
+      end
+      lane_counted[i].push_back(1'b0);
+      lane_counted[i].push_back(counted);
+    end
+  endfunction
+
+  function automatic void push_down_block();
+    for (int i = 0; i < 8; i++) begin
+      lane_queue[i].push_back({2'b10, 32'h0});
+      lane_queue[i].push_back({2'b10, 32'h0});
+      lane_counted[i].push_back(1'b0);
+      lane_counted[i].push_back(1'b0);
+    end
+  endfunction
+
+  function automatic logic [511:0] corrupt(logic [511:0] flit);
+    logic [511:0] result;
+    result = flit;
+    result[77] = ~result[77];
+    return result;
+  endfunction
+
+  function automatic bit take_tx_corruption(int kind);
+    if (corrupt_tx_kind == kind && corrupt_tx_count > 0) begin
+      corrupt_tx_count--;
+      corrupted_tx++;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Link reset of this end
+  function automatic void go_down(string reason);
+    if (state != STATE_DOWN) begin
+      progress($sformatf("host: link down (%s)", reason));
+      link_went_down();
+      down_count++;
+    end
+    state = STATE_DOWN;
+    down_since = $realtime;
+    down_blocks = 0;
+    command_queue.delete();
+    response_queue.delete();
+    response_release.delete();
+    run_data.delete();
+    run_left = 0;
+    resending = 0;
+    replay_requests_in.delete();
+    for (int t = 0; t < 64; t++) begin
+      xlated[t] = 0;
+    end
+    rx_saw_down = 0;
+  endfunction
+
+  function automatic void enter_send_init();
+    state = STATE_SEND_INIT;
+    init_count = 0;
+    tx_seq = 0;
+    tx_acked = 0;
+    tx_crc = '1;
+    rx_next = 0;
+    rx_committed = 0;
+    rx_due = 0;
+    rx_crc = '1;
+    rx_discard = 0;
+    run_types.delete();
+    span_flits.delete();
+    span_types.delete();
+    ack_held = 0;
+    rx_got_init_or_idle = 0;
+    rx_got_idle_or_control = 0;
+    for (int k = 0; k < 4; k++) begin
+      credit_returned[k] = 0;
+      credit_used[k] = 0;
+      owed_added[k] = 0;
+      owed_sent[k] = 0;
+      block_used[k] = 0;
+      block_returned[k] = 0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      late_left[i] = late_lock_blocks[i];
+      for (int b = 0; b < lane_skew[i]; b++) begin
+        lane_queue[i].push_back({2'b10, 32'h0});
+        lane_queue[i].push_back({2'b10, 32'h0});
+        lane_counted[i].push_back(1'b0);
+        lane_counted[i].push_back(1'b0);
+      end
+    end
+    progress("host: send init");
+  endfunction
+
+  // Host commands and responses offered to the block
+  function automatic void queue_command(int opcode, int data_flits, int response_flits, int tag);
+    logic [91:0] payload;
+    command_id++;
+    payload = '0;
+    payload[91:88] = opcode[3:0];
+    payload[87:82] = tag[5:0];
+    payload[81:80] = data_flits[1:0];
+    payload[79:16] = {8'h48, command_id[55:0]};
+    payload[5:4] = response_flits[1:0];
+    command_queue.push_back(payload);
+  endfunction
+
+  function automatic void queue_response(int code, int tag, int data_flits, real delay_ns, bit stray);
+    logic [45:0] payload;
+    response_id++;
+    payload = '0;
+    payload[45:42] = code[3:0];
+    payload[41:36] = tag[5:0];
+    payload[35:34] = data_flits[1:0];
+    payload[33:0] = {stray, 1'b1, response_id[31:0]};
+    response_queue.push_back(payload);
+    response_release.push_back($realtime + delay_ns);
+  endfunction
+
+  function automatic void answer_afu_command(logic [91:0] payload);
+    int tag;
+    int plan;
+    int flits;
+    tag = payload[87:82];
+    plan = payload[3:0];
+    flits = payload[5:4];
+    if ((plan == PLAN_PENDING_FIRST || plan == PLAN_XLATE_FIRST) && !xlated[tag]) begin
+      xlated[tag] = 1;
+      reissue_owed[tag]++;
+      if (plan == PLAN_PENDING_FIRST) begin
+        queue_response(CODE_PENDING, tag, 0, 0.0, 0);
+        queue_response(CODE_XLATE_DONE, tag, 0, xlate_delay_ns, 0);
+      end else begin
+        queue_response(CODE_XLATE_DONE, tag, 0, 0.0, 0);
+        queue_response(CODE_PENDING, tag, 0, xlate_delay_ns, 0);
+      end
+      return;
+    end
+    xlated[tag] = 0;
+    queue_response(plan == PLAN_FAILED ? CODE_FAILED : CODE_DONE, tag, flits, 0.0, 0);
+  endfunction
+
+  function automatic logic [111:0] credit_slot();
+    logic [111:0] slot;
+    int amount;
+    slot = '0;
+    slot[111:108] = 4'd3;
+    for (int k = 0; k < 4; k++) begin
+      amount = owed_added[k] - owed_sent[k];
+      if (amount > 255) begin
+        amount = 255;
+      end
+      slot[8*k +: 8] = amount[7:0];
+      owed_sent[k] += amount;
+      block_returned[k] += amount;
+    end
+    return slot;
+  endfunction
+
+  function automatic bit credits_owed(int minimum);
+    for (int k = 0; k < 4; k++) begin
+      if (owed_added[k] - owed_sent[k] >= minimum) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic void expect_data(stream_check beats, logic [63:0] id, int flits);
+    for (int b = 0; b < 2 * flits; b++) begin
+      beats.expect_item({256'h0, make_beat(id, b)});
+    end
+  endfunction
+
+
+  // Control flit from the host queues; returns 0 when nothing is to be sent
+  function automatic bit build_control(output logic [511:0] flit);
+    int slots;
+    int run;
+    bit prefer_response;
+    bit took;
+    int outstanding;
+    logic [91:0] command;
+    logic [45:0] response;
+    int flits;
+    int code;
+    flit = link_flit(KIND_CONTROL, 0, 0, 0, 0);
+    slots = 0;
+    run = 0;
+    outstanding = 8'(tx_seq - tx_acked);
+    if (outstanding + 9 > 128) begin
+      return 0;
+    end
+    if (!credit_hold && (credits_owed(4) || (credits_owed(1) && ((command_queue.size() + response_queue.size()) > 0
+                                                                   || $realtime - credit_sent_ns > 60.0)))) begin
+      flit[111:0] = credit_slot();
+      credit_sent_ns = $realtime;
+      slots = 1;
+    end
+    prefer_response = tx_seq[0];
+    while (slots < 4) begin
+      took = 0;
+      for (int pass = 0; pass < 2 && !took; pass++) begin
+        if ((prefer_response ^ pass[0]) && response_queue.size() > 0 && response_release[0] <= $realtime) begin
+          response = response_queue[0];
+          flits = response[35:34];
+          code = response[45:42];
+          if (credits_free(1) >= 1 && credits_free(3) >= flits && run + flits <= 8) begin
+            response_queue.pop_front();
+            response_release.pop_front();
+            credit_used[1]++;
+            credit_used[3] += flits;
+            if (code == CODE_XLATE_DONE) begin
+              block_returned[0]++;
+            end
+            if ((code == CODE_DONE || code == CODE_FAILED) && !response[33]) begin
+              owed_added[0]++;
+            end
+            if (code == CODE_DONE || code == CODE_FAILED) begin
+              host_to_afu_rsp.expect_item({466'h0, response});
+              expect_data(host_to_afu_rsp_data, {30'h0, response[33:0]}, flits);
+            end
+            flit[112*slots +: 112] = {4'd2, 62'h0, response};
+            run += flits;
+            slots++;
+            took = 1;
+          end
+        end else if (!(prefer_response ^ pass[0]) && command_queue.size() > 0 && enable_commands) begin
+          command = command_queue[0];
+          flits = command[81:80];
+          if (credits_free(0) >= 1 && credits_free(2) >= flits && run + flits <= 8) begin
+            command_queue.pop_front();
+            credit_used[0]++;
+            credit_used[2] += flits;
+            host_to_afu_cmd.expect_item({420'h0, command});
+            expect_data(host_to_afu_cmd_data, command[79:16], flits);
+            flit[112*slots +: 112] = {4'd1, 16'h0, command};
+            run += flits;
+            slots++;
+            took = 1;
+          end
+        end
+      end
+      if (!took) begin
+        break;
+      end
+      prefer_response = !prefer_response;
+    end
+    if (slots == 0) begin
+      return 0;
+    end
+    flit[455:452] = run[3:0];
+    begin
+      int commands;
+      bit command_data;
+      bit response_data;
+      commands = 0;
+      command_data = 0;
+      response_data = 0;
+      for (int s = 0; s < slots; s++) begin
+        if (flit[112*s+108 +: 4] == 4'd1) begin
+          commands++;
+          command_data |= flit[112*s+80 +: 2] != 0;
+        end
+        if (flit[112*s+108 +: 4] == 4'd2) begin
+          response_data |= flit[112*s+34 +: 2] != 0;
+        end
+      end
+      if (commands > max_commands_in_flit) begin
+        max_commands_in_flit = commands;
+      end
+      if (command_data && response_data) begin
+        mixed_sent++;
+      end
+    end
+    run_data.delete();
+    for (int s = 0; s < slots; s++) begin
+      logic [111:0] slot;
+      logic [63:0] id;
+      slot = flit[112*s +: 112];
+      if (slot[111:108] == 4'd1) begin
+        id = slot[79:16];
+        flits = slot[81:80];
+      end else if (slot[111:108] == 4'd2) begin
+        id = {30'h0, slot[33:0]};
+        flits = slot[35:34];
+      end else begin
+        flits = 0;
+      end
+      for (int f = 0; f < flits; f++) begin
+        run_data.push_back({make_beat(id, 2 * f + 1), make_beat(id, 2 * f)});
+      end
+    end
+    return 1;
+  endfunction
+
+  // Store a numbered flit and send it
+  function automatic void send_numbered(logic [511:0] body, bit is_data, int run, int due, bit fresh);
+    logic [511:0] flit;
+    flit = body;
+    if (fresh) begin
+      replay_flit[tx_seq] = body;
+      replay_is_data[tx_seq] = is_data;
+      replay_run[tx_seq] = run;
+      replay_due[tx_seq] = due;
+      tx_seq++;
+    end
+    if (is_data) begin
+      tx_crc = crc_flit(tx_crc, flit);
+      if (run_position == 2 && take_tx_corruption(2)) begin
+        flit = corrupt(flit);
+      end
+    end else begin
+      flit[463:456] = ack_value();
+      flit = with_crc(flit, crc_flit(tx_crc, flit));
+      tx_crc = '1;
+      if (take_tx_corruption(1)) begin
+        flit = corrupt(flit);
+      end
+    end
+    push_flit(flit, fresh);
+  endfunction
+
+  function automatic void send_lone(logic [511:0] body, int kind);
+    logic [511:0] flit;
+    flit = body;
+    flit[463:456] = ack_value();
+    flit = with_crc(flit, crc_flit('1, flit));
+    if (take_tx_corruption(kind)) begin
+      flit = corrupt(flit);
+      if (kind == 5) begin
+        host_requests_dropped++;
+      end
+    end
+    push_flit(flit, 0);
+  endfunction
+
+  function automatic void produce_up();
+    logic [511:0] flit;
+    logic [7:0] start;
+    int distance;
+    int due;
+    if (run_left > 0) begin
+      run_position++;
+      run_left--;
+      if (resending) begin
+        flit = replay_flit[resend_pointer];
+        if (!replay_is_data[resend_pointer]) begin
+          fail("host: stored run holds a link flit");
+        end
+        resend_pointer++;
+        send_numbered(flit, 1, 0, 0, 0);
+      end else begin
+        flit = run_data.pop_front();
+        send_numbered(flit, 1, 0, run_left + 1, 1);
+      end
+      return;
+    end
+
+    if (replay_requests_in.size() > 0) begin
+      start = replay_requests_in.pop_front();
+      distance = 8'(tx_seq - start);
+      if (distance > 8'(tx_seq - tx_acked)) begin
+        fail($sformatf("host: replay request for %0d outside %0d..%0d", start, tx_acked, tx_seq));
+        return;
+      end
+      due = (start == tx_seq || !replay_is_data[start]) ? 0 : replay_due[start];
+      send_lone(link_flit(KIND_REPLAY_START, 0, 0, start, due[3:0]), 6);
+      host_starts_sent++;
+      tx_crc = '1;
+      resending = (start != tx_seq);
+      resend_pointer = start;
+      run_left = due;
+      run_position = 0;
+      return;
+    end
+
+    if (resending) begin
+      if (resend_pointer == tx_seq) begin
+        resending = 0;
+      end else begin
+        flit = replay_flit[resend_pointer];
+        if (replay_is_data[resend_pointer]) begin
+          fail("host: replay lost its run");
+        end
+        run_left = replay_run[resend_pointer];
+        run_position = 0;
+        resend_pointer++;
+        send_numbered(flit, 0, 0, 0, 0);
+        return;
+      end
+    end
+
+    if (rx_discard && $realtime >= request_next_ns) begin
+      request_next_ns = $realtime + replay_timeout_cycles * core_period_ns;
+      send_lone(link_flit(KIND_REPLAY_REQ, 0, 0, rx_committed, 0), 5);
+      host_requests_sent++;
+      return;
+    end
+
+    if (send_init_while_up) begin
+      send_init_while_up = 0;
+      push_flit(init_flit(8'h00), 0);
+      return;
+    end
+
+    if (build_control(flit)) begin
+      run_left = flit[455:452];
+      run_position = 0;
+      send_numbered(flit, 0, run_left, 0, 1);
+      return;
+    end
+
+    flit = link_flit(KIND_IDLE, 0, 0, 0, 0);
+    flit[463:456] = ack_value();
+    flit = with_crc(flit, crc_flit(tx_crc, flit));
+    tx_crc = '1;
+    if (take_tx_corruption(3)) begin
+      flit = corrupt(flit);
+    end
+    push_flit(flit, 0);
+  endfunction
+
+  function automatic void produce();
+    logic [511:0] flit;
+    if (rx_saw_down && state != STATE_DOWN) begin
+      go_down("far end lost");
+    end
+    case (state)
+      STATE_DOWN: begin
+        push_down_block();
+        down_blocks++;
+        if (enable && down_blocks >= 64 && $realtime - down_since >= 256 * core_period_ns) begin
+          enter_send_init();
+        end
+      end
+      STATE_SEND_INIT: begin
+        if (rx_got_init_or_idle) begin
+          state = STATE_SEND_IDLE;
+          progress("host: send idle");
+        end else begin
+          flit = init_flit(init_count[7:0]);
+          init_count++;
+          if (init_count >= 40 && init_count % 2 == 0 && take_tx_corruption(4)) begin
+            flit = corrupt(flit);
+          end
+          push_flit(flit, 0);
+        end
+      end
+      default: ;
+    endcase
+    if (state == STATE_SEND_IDLE) begin
+      if (rx_got_idle_or_control) begin
+        state = STATE_UP;
+        up_count++;
+        progress("host: link up");
+      end else begin
+        flit = link_flit(KIND_IDLE, 0, 0, 0, 0);
+        flit = with_crc(flit, crc_flit(tx_crc, flit));
+        push_flit(flit, 0);
+      end
+    end
+    if (state == STATE_UP) begin
+      produce_up();
+    end
+  endfunction
+
+  // Receive PHY lanes of the block, driven towards the block's inputs
+  longint rx_cycle = 0;
+  logic [255:0] next_data;
+  logic [15:0] next_header;
+  logic [7:0] next_valid;
+
+  initial begin
+    for (int t = 0; t < 64; t++) begin
+      xlated[t] = 0;
+    end
+    for (int k = 0; k < 4; k++) begin
+      credit_returned[k] = 0;
+      credit_used[k] = 0;
+      owed_added[k] = 0;
+      owed_sent[k] = 0;
+      block_used[k] = 0;
+      block_returned[k] = 0;
+    end
+    for (int i = 0; i < 8; i++) begin
+      scrambler[i] = '1;
+      descrambler[i] = '1;
+      late_left[i] = 0;
+    end
+    lane_data = '0;
+    lane_header = '0;
+    lane_valid = '0;
+    forever begin
+      bit room;
+      bit gap;
+      int slack;
+      logic [33:0] word;
+      @(posedge phy_rx_clk);
+      rx_cycle++;
+      room = 1;
+      for (int i = 0; i < 8; i++) begin
+        if (lane_queue[i].size() >= 2 * lane_skew[i] + 4) begin
+          room = 0;
+        end
+      end
+      if (room) begin
+        produce();
+      end
+      for (int i = 0; i < 8; i++) begin
+        slack = lane_queue[i].size() - 2 * lane_skew[i];
+        gap = (rx_cycle % 33) == lane_phase[i];
+        if (lane_extra_gap[i] > 0 && ($urandom % 1000) < lane_extra_gap[i]) begin
+          gap = 1;
+        end
+        if (gap && slack > 5) begin
+          gap = 0;
+        end
+        if (lane_queue[i].size() > 0 && !gap) begin
+          word = lane_queue[i].pop_front();
+          if (lane_counted[i].pop_front() && i == 0) begin
+            rx_pin_flits++;
+          end
+          next_data[32*i +: 32] = word[31:0];
+          next_header[2*i +: 2] = word[33:32];
+          next_valid[i] = 1'b1;
+        end else begin
+          next_data[32*i +: 32] = $urandom;
+          next_header[2*i +: 2] = 2'($urandom);
+          next_valid[i] = 1'b0;
+        end
+      end
+      #(drive_delay_ns);
+      lane_data = next_data;
+      lane_header = next_header;
+      lane_valid = next_valid;
+    end
+  end
+
+  // Received flits from the block
+  function automatic bit is_duplicate(logic [7:0] number);
+    logic [7:0] distance;
+    distance = rx_committed - number;
+    return distance != 0 && distance < 128;
+  endfunction
+
+  function automatic void enter_discard(string reason);
+    progress($sformatf("host: receive discard (%s)", reason));
+    rx_discard = 1;
+    span_flits.delete();
+    span_types.delete();
+    request_next_ns = $realtime;
+  endfunction
+
+  function automatic void take_ack(logic [7:0] ack);
+    logic [7:0] advance;
+    advance = ack - tx_acked;
+    if (advance > 8'(tx_seq - tx_acked)) begin
+      fail($sformatf("host: ack %0d outside %0d..%0d", ack, tx_acked, tx_seq));
+      return;
+    end
+    tx_acked = ack;
+  endfunction
+
+  function automatic void block_credit(int kind, int amount);
+    block_used[kind] += amount;
+    if (block_used[kind] > tx_credit_init[kind] + block_returned[kind]) begin
+      fail($sformatf("host: block overran credit kind %0d (%0d used, %0d given)", kind,
+                     block_used[kind], tx_credit_init[kind] + block_returned[kind]));
+    end
+  endfunction
+
+  function automatic void commit_span();
+    for (int i = 0; i < span_flits.size(); i++) begin
+      if (span_types[i] == 0) begin
+        afu_to_host_cmd_data.deliver(span_flits[i]);
+        block_credit(2, 1);
+        owed_added[2]++;
+      end else begin
+        afu_to_host_rsp_data.deliver(span_flits[i]);
+        block_credit(3, 1);
+        owed_added[3]++;
+      end
+    end
+    span_flits.delete();
+    span_types.delete();
+  endfunction
+
+  function automatic void take_slots(logic [511:0] flit, bit duplicate);
+    logic [111:0] slot;
+    int sum;
+    int flits;
+    sum = 0;
+    run_types.delete();
+    run_index = 0;
+    for (int s = 0; s < 4; s++) begin
+      slot = flit[112*s +: 112];
+      case (slot[111:108])
+        4'd0: check(slot == '0, "host: empty slot not zero");
+        4'd1: begin
+          flits = slot[81:80];
+          check(slot[107:92] == '0, "host: command slot pad not zero");
+          check(flits != 3, "host: command with reserved data_flits");
+          sum += flits;
+          for (int f = 0; f < flits; f++) begin
+            run_types.push_back(0);
+          end
+          if (!duplicate) begin
+            afu_to_host_cmd.deliver({420'h0, slot[91:0]});
+            block_credit(0, 1);
+            answer_afu_command(slot[91:0]);
+          end
+        end
+        4'd2: begin
+          flits = slot[35:34];
+          check(slot[107:46] == '0, "host: response slot pad not zero");
+          sum += flits;
+          for (int f = 0; f < flits; f++) begin
+            run_types.push_back(1);
+          end
+          if (!duplicate) begin
+            afu_to_host_rsp.deliver({466'h0, slot[45:0]});
+            block_credit(1, 1);
+            owed_added[1]++;
+          end
+        end
+        4'd3: begin
+          check(slot[107:32] == '0, "host: credit slot pad not zero");
+          if (!duplicate) begin
+            for (int k = 0; k < 4; k++) begin
+              credit_returned[k] += slot[8*k +: 8];
+            end
+          end
+        end
+        default: fail($sformatf("host: reserved slot type %0d", slot[111:108]));
+      endcase
+    end
+    check(sum == flit[455:452], $sformatf("host: run %0d against slot data %0d", flit[455:452], sum));
+    if (!duplicate && run_types.size() > 0 && run_types[0] != run_types[run_types.size() - 1]) begin
+      mixed_received++;
+    end
+  endfunction
+
+  function automatic void process_flit(logic [511:0] received);
+    logic [511:0] flit;
+    logic [3:0] kind;
+    bit lone_good;
+    bit span_good;
+    bit duplicate;
+    logic [7:0] number;
+    flit = received;
+    kind = flit[451:448];
+
+    if (state == STATE_DOWN) begin
+      return;
+    end
+
+    // Corruption of the block's flits on their way in
+    if (corrupt_rx_count > 0) begin
+      if ((corrupt_rx_kind == 1 && rx_due == 0 && kind == KIND_CONTROL && !rx_discard && flit[455:452] != 0)
+          || (corrupt_rx_kind == 2 && rx_due > 0 && !rx_discard && run_index == 1)
+          || (corrupt_rx_kind == 5 && rx_due == 0 && !rx_discard && kind == KIND_REPLAY_REQ)) begin
+        if (corrupt_rx_kind == 5) begin
+          block_requests_dropped++;
+          block_requests_seen++;
+        end
+        flit = corrupt(flit);
+        corrupt_rx_count--;
+        corrupted_rx++;
+      end
+    end
+
+    if (state == STATE_SEND_INIT) begin
+      lone_good = crc_flit('1, without_crc(flit)) == flit[511:476];
+      if (lone_good && (kind == KIND_INIT || kind == KIND_IDLE)) begin
+        rx_got_init_or_idle = 1;
+      end
+      return;
+    end
+
+    if (rx_due > 0 && !rx_discard) begin
+      number = rx_next;
+      rx_next++;
+      rx_due--;
+      rx_crc = crc_flit(rx_crc, flit);
+      if (!is_duplicate(number)) begin
+        if (run_index >= run_types.size()) begin
+          fail("host: data flit beyond its run");
+        end else begin
+          span_flits.push_back(flit);
+          span_types.push_back(run_types[run_index]);
+          if (rx_replay_mode) begin
+            rx_resent_flits++;
+          end else if (state == STATE_UP) begin
+            tx_pin_flits++;
+          end
+        end
+      end
+      run_index++;
+      return;
+    end
+
+    lone_good = crc_flit('1, without_crc(flit)) == flit[511:476];
+
+    if (rx_discard) begin
+      if (lone_good && kind == KIND_REPLAY_REQ) begin
+        block_requests_seen++;
+        take_ack(flit[463:456]);
+        replay_requests_in.push_back(flit[471:464]);
+      end else if (lone_good && kind == KIND_REPLAY_START) begin
+        block_starts_seen++;
+        resync(flit);
+      end else if (lone_good && kind == KIND_INIT && state == STATE_UP) begin
+        rx_saw_down = 1;
+      end
+      return;
+    end
+
+    case (kind)
+      KIND_CONTROL, KIND_IDLE: begin
+        span_good = crc_flit(rx_crc, without_crc(flit)) == flit[511:476];
+        rx_crc = '1;
+        if (!span_good) begin
+          rx_crc_errors++;
+          enter_discard("bad CRC");
+          return;
+        end
+        commit_span();
+        if (8'(rx_next - rx_committed) < 128) begin
+          rx_committed = rx_next;
+        end
+        take_ack(flit[463:456]);
+        if (kind == KIND_CONTROL) begin
+          number = rx_next;
+          rx_next++;
+          duplicate = is_duplicate(number);
+          if (!duplicate) begin
+            rx_committed = rx_next;
+            rx_replay_mode = 0;
+            if (state == STATE_UP) begin
+              tx_pin_flits++;
+            end
+          end else begin
+            rx_resent_flits++;
+          end
+          take_slots(flit, duplicate);
+          rx_due = flit[455:452];
+        end else begin
+          check(flit[455:452] == 0 && flit[475:464] == 0, "host: idle flit with fields set");
+        end
+        if (state == STATE_SEND_IDLE) begin
+          rx_got_idle_or_control = 1;
+        end
+      end
+      KIND_INIT: begin
+        if (lone_good && state == STATE_UP) begin
+          rx_saw_down = 1;
+        end
+      end
+      KIND_REPLAY_REQ: begin
+        if (lone_good) begin
+          block_requests_seen++;
+          take_ack(flit[463:456]);
+          replay_requests_in.push_back(flit[471:464]);
+        end
+      end
+      KIND_REPLAY_START: begin
+        if (lone_good) begin
+          block_starts_seen++;
+          resync(flit);
+        end
+      end
+      default: begin
+        rx_reserved_kinds++;
+        enter_discard($sformatf("reserved kind %0d", kind));
+      end
+    endcase
+  endfunction
+
+  function automatic void resync(logic [511:0] flit);
+    int due;
+    rx_discard = 0;
+    span_flits.delete();
+    span_types.delete();
+    rx_crc = '1;
+    rx_next = flit[471:464];
+    due = flit[475:472];
+    rx_due = due;
+    rx_replay_mode = 1;
+    if (due > 0) begin
+      if (due > run_types.size()) begin
+        fail($sformatf("host: replay start due %0d beyond the run of %0d", due, run_types.size()));
+        rx_due = 0;
+      end else begin
+        run_index = run_types.size() - due;
+      end
+    end
+    take_ack(flit[463:456]);
+  endfunction
+
+  // Transmit lanes of the block
+  logic [1:0] header_of[8];
+  logic [31:0] word_of[8];
+  logic [255:0] received_beat;
+
+  initial begin
+    forever begin
+      logic [1:0] header;
+      bit lanes_agree;
+      @(negedge phy_tx_clk);
+      if (!phy_tx_rst_n) begin
+        tx_cycles_after_reset = 0;
+        tx_cycles_since_empty = 0;
+        down_run = 0;
+        rx_have_beat0 = 0;
+        continue;
+      end
+      tx_cycles_after_reset++;
+      lanes_agree = 1;
+      for (int i = 0; i < 8; i++) begin
+        header_of[i] = block_lane_header[2*i +: 2];
+        if (header_of[i] !== header_of[0]) begin
+          lanes_agree = 0;
+        end
+      end
+      header = header_of[0];
+      if (!lanes_agree) begin
+        if (state == STATE_UP) begin
+          fail($sformatf("host: block transmit lanes disagree on the header %h", block_lane_header));
+        end
+        header = 2'b10;
+      end
+
+      // Transmit cadence
+      if (header == 2'b11) begin
+        if (state == STATE_UP && !cadence_relaxed && tx_cycles_since_empty != 32 && cadence_suspect == 0) begin
+          cadence_suspect = 64;
+          cadence_gap = tx_cycles_since_empty + 1;
+        end
+        cadence_checks++;
+        tx_cycles_since_empty = 0;
+        for (int i = 0; i < 8; i++) begin
+          if (block_lane_data[32*i +: 32] !== 32'h0) begin
+            fail("host: empty cycle with data bits set");
+            break;
+          end
+        end
+      end else begin
+        tx_cycles_since_empty++;
+        if (tx_cycles_since_empty > 32 && tx_cycles_after_reset > 40) begin
+          fail($sformatf("host: no empty cycle in %0d transmit cycles", tx_cycles_since_empty));
+          tx_cycles_since_empty = 0;
+        end
+      end
+
+      // A cadence break counts only when no link-down header follows it
+      if (cadence_suspect > 0) begin
+        if (header == 2'b10 || state != STATE_UP) begin
+          cadence_suspect = 0;
+        end else begin
+          cadence_suspect--;
+          if (cadence_suspect == 0) begin
+            fail($sformatf("host: transmit empty cycle after %0d cycles while up", cadence_gap));
+          end
+        end
+      end
+
+      // Link-down headers
+      if (header == 2'b10) begin
+        down_run++;
+        rx_have_beat0 = 0;
+        rx_bad_blocks++;
+        if (rx_bad_blocks >= 32 && rx_locked) begin
+          rx_locked = 0;
+          rx_good_blocks = 0;
+          if (state == STATE_SEND_IDLE || state == STATE_UP) begin
+            rx_saw_down = 1;
+          end
+        end
+      end else if (header != 2'b11) begin
+        if (down_run > 0) begin
+          last_down_run = down_run;
+          down_runs_checked++;
+          if (down_run < 128) begin
+            fail($sformatf("host: link-down headers for %0d cycles, under 64 blocks", down_run));
+          end
+          down_run = 0;
+        end
+      end
+
+      if (header == 2'b01 || header == 2'b00) begin
+        for (int i = 0; i < 8; i++) begin
+          word_of[i] = descramble_word(i, block_lane_data[32*i +: 32]);
+        end
+      end
+      if (header == 2'b01) begin
+        if (rx_have_beat0) begin
+          rx_good_blocks = 0;
+          if (rx_locked && state == STATE_UP) begin
+            fail("host: first word without its second word");
+          end
+        end
+        for (int i = 0; i < 8; i++) begin
+          rx_beat0[32*i +: 32] = word_of[i];
+        end
+        rx_have_beat0 = 1;
+      end else if (header == 2'b00) begin
+        if (rx_have_beat0) begin
+          for (int i = 0; i < 8; i++) begin
+            received_beat[32*i +: 32] = word_of[i];
+          end
+          rx_have_beat0 = 0;
+          rx_window_blocks++;
+          if (rx_window_blocks >= 64) begin
+            rx_window_blocks = 0;
+            rx_bad_blocks = 0;
+          end
+          if (!rx_locked) begin
+            rx_good_blocks++;
+            if (rx_good_blocks >= 64) begin
+              rx_locked = 1;
+              rx_bad_blocks = 0;
+            end
+          end else begin
+            process_flit({received_beat, rx_beat0});
+          end
+        end else begin
+          rx_good_blocks = 0;
+        end
+      end
+    end
+  end
+
+endmodule

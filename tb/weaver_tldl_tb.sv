@@ -1,0 +1,870 @@
+`timescale 1ns/1ps
+
+module weaver_tldl_tb;
+  import bench_pkg::*;
+
+  // Clocks
+  real core_period_ns = 0.7407;
+  real phy_period_ns = 1.2412;
+  real afu_period_ns = 1.0;
+  real reg_period_ns = 10.0;
+
+  logic core_clk = 0;
+  logic phy_rx_clk = 0;
+  logic phy_tx_clk = 0;
+  logic afu_clk = 0;
+  logic reg_clk = 0;
+  logic scan_clk = 0;
+
+  logic core_rst_n = 0;
+  logic phy_rx_rst_n = 0;
+  logic phy_tx_rst_n = 0;
+  logic afu_rst_n = 0;
+  logic reg_rst_n = 0;
+
+  string test_name = "workload";
+  int seed = 1;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+    end
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+  end
+
+  initial begin
+    #0.01;
+    forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+  end
+  initial begin
+    #0.13;
+    forever #(phy_period_ns / 2.0) phy_rx_clk = ~phy_rx_clk;
+  end
+  initial begin
+    #0.47;
+    forever #(phy_period_ns / 2.0) phy_tx_clk = ~phy_tx_clk;
+  end
+  initial begin
+    #0.29;
+    forever #(afu_period_ns / 2.0) afu_clk = ~afu_clk;
+  end
+  initial begin
+    #1.7;
+    forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
+  end
+
+  // Design
+  logic [15:0] scan_out;
+  logic [255:0] phy_rx_lane_data;
+  logic [15:0] phy_rx_lane_header;
+  logic [7:0] phy_rx_lane_valid;
+  logic [255:0] phy_tx_lane_data;
+  logic [15:0] phy_tx_lane_header;
+  logic afu_rx_link_up;
+  logic afu_rx_cmd_valid;
+  logic afu_rx_cmd_ready;
+  logic [91:0] afu_rx_cmd_payload;
+  logic afu_rx_rsp_valid;
+  logic afu_rx_rsp_ready;
+  logic [45:0] afu_rx_rsp_payload;
+  logic afu_rx_data_valid;
+  logic afu_rx_data_ready;
+  logic afu_rx_data_owner;
+  logic [255:0] afu_rx_data_payload;
+  logic afu_tx_cmd_valid;
+  logic afu_tx_cmd_ready;
+  logic [91:0] afu_tx_cmd_payload;
+  logic afu_tx_rsp_valid;
+  logic afu_tx_rsp_ready;
+  logic [45:0] afu_tx_rsp_payload;
+  logic afu_tx_data_valid;
+  logic afu_tx_data_owner;
+  logic [1:0] afu_tx_data_ready;
+  logic [255:0] afu_tx_data_payload;
+  logic cfg_req;
+  logic cfg_write;
+  logic [7:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic cfg_ack;
+  logic [31:0] cfg_rdata;
+
+  weaver_tldl dut (
+    .core_clk(core_clk),
+    .phy_rx_clk(phy_rx_clk),
+    .phy_tx_clk(phy_tx_clk),
+    .afu_clk(afu_clk),
+    .reg_clk(reg_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .phy_rx_rst_n(phy_rx_rst_n),
+    .phy_tx_rst_n(phy_tx_rst_n),
+    .afu_rst_n(afu_rst_n),
+    .reg_rst_n(reg_rst_n),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(16'h0),
+    .scan_out(scan_out),
+    .phy_rx_lane_data(phy_rx_lane_data),
+    .phy_rx_lane_header(phy_rx_lane_header),
+    .phy_rx_lane_valid(phy_rx_lane_valid),
+    .phy_tx_lane_data(phy_tx_lane_data),
+    .phy_tx_lane_header(phy_tx_lane_header),
+    .afu_rx_link_up(afu_rx_link_up),
+    .afu_rx_cmd_valid(afu_rx_cmd_valid),
+    .afu_rx_cmd_ready(afu_rx_cmd_ready),
+    .afu_rx_cmd_payload(afu_rx_cmd_payload),
+    .afu_rx_rsp_valid(afu_rx_rsp_valid),
+    .afu_rx_rsp_ready(afu_rx_rsp_ready),
+    .afu_rx_rsp_payload(afu_rx_rsp_payload),
+    .afu_rx_data_valid(afu_rx_data_valid),
+    .afu_rx_data_ready(afu_rx_data_ready),
+    .afu_rx_data_owner(afu_rx_data_owner),
+    .afu_rx_data_payload(afu_rx_data_payload),
+    .afu_tx_cmd_valid(afu_tx_cmd_valid),
+    .afu_tx_cmd_ready(afu_tx_cmd_ready),
+    .afu_tx_cmd_payload(afu_tx_cmd_payload),
+    .afu_tx_rsp_valid(afu_tx_rsp_valid),
+    .afu_tx_rsp_ready(afu_tx_rsp_ready),
+    .afu_tx_rsp_payload(afu_tx_rsp_payload),
+    .afu_tx_data_valid(afu_tx_data_valid),
+    .afu_tx_data_owner(afu_tx_data_owner),
+    .afu_tx_data_ready(afu_tx_data_ready),
+    .afu_tx_data_payload(afu_tx_data_payload),
+    .cfg_req(cfg_req),
+    .cfg_write(cfg_write),
+    .cfg_addr(cfg_addr),
+    .cfg_wdata(cfg_wdata),
+    .cfg_ack(cfg_ack),
+    .cfg_rdata(cfg_rdata)
+  );
+
+  // Link partner, AFU and configuration requester
+  host_link_model host (
+    .phy_rx_clk(phy_rx_clk),
+    .phy_tx_clk(phy_tx_clk),
+    .phy_tx_rst_n(phy_tx_rst_n),
+    .lane_data(phy_rx_lane_data),
+    .lane_header(phy_rx_lane_header),
+    .lane_valid(phy_rx_lane_valid),
+    .block_lane_data(phy_tx_lane_data),
+    .block_lane_header(phy_tx_lane_header)
+  );
+
+  logic afu_behind_reset;
+  assign afu_behind_reset = !core_rst_n || !afu_rst_n;
+
+  afu_model afu (
+    .afu_clk(afu_clk),
+    .behind_reset(afu_behind_reset),
+    .link_up(afu_rx_link_up),
+    .rx_cmd_valid(afu_rx_cmd_valid),
+    .rx_cmd_ready(afu_rx_cmd_ready),
+    .rx_cmd_payload(afu_rx_cmd_payload),
+    .rx_rsp_valid(afu_rx_rsp_valid),
+    .rx_rsp_ready(afu_rx_rsp_ready),
+    .rx_rsp_payload(afu_rx_rsp_payload),
+    .rx_data_valid(afu_rx_data_valid),
+    .rx_data_ready(afu_rx_data_ready),
+    .rx_data_owner(afu_rx_data_owner),
+    .rx_data_payload(afu_rx_data_payload),
+    .tx_cmd_valid(afu_tx_cmd_valid),
+    .tx_cmd_ready(afu_tx_cmd_ready),
+    .tx_cmd_payload(afu_tx_cmd_payload),
+    .tx_rsp_valid(afu_tx_rsp_valid),
+    .tx_rsp_ready(afu_tx_rsp_ready),
+    .tx_rsp_payload(afu_tx_rsp_payload),
+    .tx_data_valid(afu_tx_data_valid),
+    .tx_data_owner(afu_tx_data_owner),
+    .tx_data_ready(afu_tx_data_ready),
+    .tx_data_payload(afu_tx_data_payload)
+  );
+
+  cfg_driver cfg (
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .req(cfg_req),
+    .write(cfg_write),
+    .addr(cfg_addr),
+    .wdata(cfg_wdata),
+    .ack(cfg_ack),
+    .rdata(cfg_rdata)
+  );
+
+  // Register map
+  localparam logic [7:0] LINK_CTRL = 8'h00;
+  localparam logic [7:0] REPLAY_CTRL = 8'h01;
+  localparam logic [7:0] RX_CREDITS = 8'h02;
+  localparam logic [7:0] TX_CREDITS = 8'h03;
+  localparam logic [7:0] LINK_STATUS = 8'h04;
+  localparam logic [7:0] CRC_ERRORS = 8'h05;
+  localparam logic [7:0] REPLAY_COUNT = 8'h06;
+  localparam logic [7:0] PROTOCOL_ERRORS = 8'h07;
+  localparam logic [7:0] LINK_DOWNS = 8'h08;
+
+  // cfg_ack stays low while the core or register domain is in reset
+  int cfg_reset_checks = 0;
+  always @(posedge reg_clk or negedge core_rst_n or negedge reg_rst_n) begin
+    #0.02;
+    if ((!core_rst_n || !reg_rst_n) && $time > 20) begin
+      cfg_reset_checks++;
+      check(cfg_ack === 1'b0, "cfg_ack high while core_rst_n or reg_rst_n is asserted");
+    end
+  end
+
+  // AFU outputs fall at a reset assertion without a clock
+  int async_reset_checks = 0;
+  always @(negedge core_rst_n or negedge afu_rst_n) begin
+    if ($time > 20) begin
+      #0.03;
+      async_reset_checks++;
+      check(!afu_rx_link_up && !afu_rx_cmd_valid && !afu_rx_rsp_valid && !afu_rx_data_valid
+            && !afu_tx_cmd_ready && !afu_tx_rsp_ready && afu_tx_data_ready == 2'b00,
+            "AFU outputs not low 30 ps after a reset assertion");
+    end
+  end
+
+  // Traffic generators
+  bit host_traffic = 0;
+  bit afu_traffic = 0;
+  int host_write_flits = 2;
+  int host_read_percent = 50;
+  int host_read_flits = 2;
+  int afu_write_flits = 2;
+  int afu_read_percent = 50;
+  int afu_read_flits = 2;
+  int afu_plan = PLAN_DONE;
+  int host_command_limit = 0;
+  int afu_command_limit = 0;
+  int host_commands_queued = 0;
+  int afu_commands_queued = 0;
+  int host_tag = 0;
+
+  initial begin
+    forever begin
+      @(posedge phy_rx_clk);
+      if (host_traffic && host.state == STATE_UP && host.command_queue.size() < 8
+          && (host_command_limit == 0 || host_commands_queued < host_command_limit)) begin
+        if (($urandom % 100) < host_read_percent) begin
+          host.queue_command(0, 0, host_read_flits, host_tag);
+        end else begin
+          host.queue_command(1, host_write_flits, 0, host_tag);
+        end
+        host_tag = (host_tag + 1) % 64;
+        host_commands_queued++;
+      end
+    end
+  end
+
+  initial begin
+    forever begin
+      @(posedge afu_clk);
+      if (afu_traffic && afu_rx_link_up && afu.cmd_queue.size() < 4
+          && (afu_command_limit == 0 || afu_commands_queued < afu_command_limit)) begin
+        bit queued;
+        if (($urandom % 100) < afu_read_percent) begin
+          queued = afu.queue_command(0, 0, afu_plan, afu_read_flits);
+        end else begin
+          queued = afu.queue_command(1, afu_write_flits, afu_plan, 0);
+        end
+        if (queued) begin
+          afu_commands_queued++;
+        end
+      end
+    end
+  end
+
+  // Helpers
+  task automatic wait_link_up(real limit_ns);
+    real start;
+    start = $realtime;
+    while (!(host.state == STATE_UP && afu_rx_link_up === 1'b1) && $realtime - start < limit_ns) begin
+      #10;
+    end
+    check(host.state == STATE_UP && afu_rx_link_up === 1'b1,
+          $sformatf("link not up within %0.0f ns (host state %0d, afu_rx_link_up %b)", limit_ns, host.state, afu_rx_link_up));
+    #20;
+  endtask
+
+  task automatic drain(real limit_ns);
+    real start;
+    host_traffic = 0;
+    afu_traffic = 0;
+    start = $realtime;
+    while ((streams_outstanding() != 0 || afu.tags_busy() != 0 || host.command_queue.size() != 0
+            || host.response_queue.size() != 0) && $realtime - start < limit_ns) begin
+      #20;
+    end
+    check(streams_outstanding() == 0, $sformatf("%0d items still in flight after %0.0f ns", streams_outstanding(), limit_ns));
+    check(afu.tags_busy() == 0, $sformatf("%0d AFU tags still busy after %0.0f ns", afu.tags_busy(), limit_ns));
+  endtask
+
+  task automatic release_resets();
+    #5;
+    reg_rst_n = 1;
+    #3;
+    phy_tx_rst_n = 1;
+    #2;
+    phy_rx_rst_n = 1;
+    #2;
+    afu_rst_n = 1;
+    #2;
+    core_rst_n = 1;
+  endtask
+
+  int required_checks = 0;
+  int required_done = 0;
+
+  function automatic void require(bit condition, string what);
+    required_checks++;
+    if (condition) begin
+      required_done++;
+    end else begin
+      fail($sformatf("check did not run or failed: %s", what));
+    end
+  endfunction
+
+  task automatic read_counter(logic [7:0] address, output logic [31:0] value);
+    cfg.read(address, value);
+    cfg.write_register(address, 32'h0);
+  endtask
+
+  real window_start;
+  longint tx_start_flits;
+  longint rx_start_flits;
+
+  // Runs
+  task automatic run_workload();
+    real tx_rate;
+    real rx_rate;
+    host_read_percent = 0;
+    afu_read_percent = 0;
+    host_traffic = 1;
+    afu_traffic = 1;
+    #1500;
+    tx_start_flits = host.tx_pin_flits;
+    rx_start_flits = host.rx_pin_flits;
+    window_start = $realtime;
+    #6000;
+    tx_rate = (host.tx_pin_flits - tx_start_flits) * 64.0 / ($realtime - window_start);
+    rx_rate = (host.rx_pin_flits - rx_start_flits) * 64.0 / ($realtime - window_start);
+    $display("FIGURE tx_gbytes_per_s %0.3f", tx_rate);
+    $display("FIGURE rx_gbytes_per_s %0.3f", rx_rate);
+    drain(4000);
+    require(host.down_count == 0 && afu.link_falls == 0, "link stayed up");
+    require(host.rx_crc_errors == 0 && host.block_requests_seen == 0, "no CRC error or replay");
+    require(afu.commands_done > 200 && afu.host_commands_taken > 200,
+            $sformatf("traffic flowed both ways (%0d AFU commands done, %0d host commands taken)", afu.commands_done, afu.host_commands_taken));
+    require(host.rx_resent_flits == 0, "no replayed flit");
+  endtask
+
+  int in_flight_done = 0;
+
+  task automatic pulse_reset(int which, real width_ns);
+    string names[5] = '{"core_rst_n", "phy_rx_rst_n", "phy_tx_rst_n", "afu_rst_n", "reg_rst_n"};
+    int host_downs;
+    int afu_falls;
+    logic [31:0] value;
+    bit ok;
+    host_downs = host.down_count;
+    afu_falls = afu.link_falls;
+    progress($sformatf("reset: %s in mid-traffic", names[which]));
+    host.cadence_relaxed = (which != 4);
+    if (which == 4) begin
+      fork
+        begin
+          logic [31:0] cut_value;
+          bit cut_ok;
+          cfg.access(0, LINK_STATUS, 32'h0, cut_value, cut_ok);
+          check(cfg_ack === 1'b0, "cfg_ack high after an access cut by reg_rst_n");
+          in_flight_done++;
+        end
+      join_none
+      repeat (3) @(posedge reg_clk);
+    end
+    case (which)
+      0: begin @(posedge core_clk); core_rst_n = 0; end
+      1: begin @(posedge phy_rx_clk); phy_rx_rst_n = 0; end
+      2: begin @(posedge phy_tx_clk); phy_tx_rst_n = 0; end
+      3: begin @(posedge afu_clk); afu_rst_n = 0; end
+      4: begin @(posedge reg_clk); reg_rst_n = 0; end
+    endcase
+    if (which == 0) begin
+      fork
+        begin
+          logic [31:0] in_flight_value;
+          bit in_flight_ok;
+          cfg.access(0, REPLAY_CTRL, 32'h0, in_flight_value, in_flight_ok);
+          check(in_flight_ok && in_flight_value == 32'h0008_0400,
+                $sformatf("cfg read in flight over core_rst_n: ok %0d, %08h", in_flight_ok, in_flight_value));
+          in_flight_done++;
+        end
+      join_none
+    end
+    #(width_ns);
+    if (which < 4) begin
+      check(afu_rx_link_up === 1'b0, $sformatf("afu_rx_link_up still high during %s", names[which]));
+    end
+    if (which != 4) begin
+      @(negedge afu_clk);
+      afu.probe = 3;
+    end
+    case (which)
+      0: begin @(posedge core_clk); #0.1; core_rst_n = 1; end
+      1: begin @(posedge phy_rx_clk); #0.1; phy_rx_rst_n = 1; end
+      2: begin @(posedge phy_tx_clk); #0.1; phy_tx_rst_n = 1; end
+      3: begin @(posedge afu_clk); #0.1; afu_rst_n = 1; end
+      4: begin @(posedge reg_clk); #0.1; reg_rst_n = 1; end
+    endcase
+
+    // Access in the first cycle after the release
+    if (which == 0) begin
+      wait (!cfg.busy);
+    end
+    check(!cfg.busy, $sformatf("cfg access still in flight after %s", names[which]));
+    if (which == 4 || which == 0) begin
+      cfg.access(0, REPLAY_CTRL, 32'h0, value, ok, 1);
+      check(ok, $sformatf("cfg read right after %s did not complete", names[which]));
+      if (which == 4) begin
+        check(value == 32'h0008_0300, $sformatf("REPLAY_CTRL %08h after reg_rst_n, written value lost", value));
+      end else begin
+        check(value == 32'h0008_0400, $sformatf("REPLAY_CTRL %08h after core_rst_n, not its reset value", value));
+      end
+    end
+    if (which != 4) begin
+      repeat (4) @(posedge afu_clk);
+      require(afu.probes_refused > 0, $sformatf("AFU probe right after %s", names[which]));
+    end
+
+    if (which == 4) begin
+      #500;
+      require(host.down_count == host_downs && afu.link_falls == afu_falls, "link stayed up through reg_rst_n");
+    end else begin
+      wait_link_up(8000);
+      require(afu.link_falls == afu_falls + 1, $sformatf("afu_rx_link_up fell once for %s", names[which]));
+      require(host.down_count > host_downs, $sformatf("host saw the link go down for %s", names[which]));
+      #100;
+    end
+    host.cadence_relaxed = 0;
+  endtask
+
+  task automatic run_resets();
+    cfg.write_register(REPLAY_CTRL, 32'h0008_0300);
+    host_traffic = 1;
+    afu_traffic = 1;
+    host_read_flits = 1;
+    afu_write_flits = 1;
+    #1000;
+    for (int which = 0; which < 5; which++) begin
+      if (which == 4) begin
+        cfg.write_register(REPLAY_CTRL, 32'h0008_0300);
+      end
+      host_traffic = 1;
+      afu_traffic = 1;
+      #800;
+      pulse_reset(which, which == 4 ? 45.0 : 25.0);
+      #600;
+    end
+    drain(4000);
+    require(afu.accepted_in_reset == 0, "no transfer accepted in reset");
+    require(in_flight_done == 2, "cfg accesses in flight over core_rst_n and reg_rst_n");
+    require(async_reset_checks >= 2 && cfg_reset_checks > 0, "reset assertion checks ran");
+    require(afu.host_commands_taken > 20 && afu.commands_sent > 20, "traffic flowed");
+  endtask
+
+  task automatic wait_corrupted(ref int counter, input int target, input string what);
+    real start;
+    start = $realtime;
+    while (counter < target && $realtime - start < 3000) begin
+      #10;
+    end
+    require(counter >= target, what);
+  endtask
+
+  task automatic crc_phase(string name, int tx_kind, int rx_kind, int expect_block_errors, bit block_errors_exact,
+                           int expect_host_errors);
+    logic [31:0] errors_count;
+    logic [31:0] replays;
+    int host_sent;
+    int host_dropped;
+    int block_seen;
+    int host_errors;
+    int tx_before;
+    int rx_before;
+    host_sent = host.host_requests_sent;
+    host_dropped = host.host_requests_dropped;
+    block_seen = host.block_requests_seen;
+    host_errors = host.rx_crc_errors;
+    tx_before = host.corrupted_tx;
+    rx_before = host.corrupted_rx;
+    progress($sformatf("crc: %s", name));
+    if (tx_kind != 0) begin
+      host.corrupt_tx_kind = tx_kind;
+      host.corrupt_tx_count = 1;
+    end
+    if (rx_kind != 0) begin
+      host.corrupt_rx_kind = rx_kind;
+      host.corrupt_rx_count = 1;
+    end
+    if (tx_kind == 5) begin
+      host.corrupt_rx_kind = 1;
+      host.corrupt_rx_count = 1;
+    end
+    if (tx_kind != 0) begin
+      wait_corrupted(host.corrupted_tx, tx_before + 1, $sformatf("%s injected", name));
+    end
+    if (rx_kind != 0 || tx_kind == 5) begin
+      wait_corrupted(host.corrupted_rx, rx_before + 1, $sformatf("%s injected on receive", name));
+    end
+    #3000;
+    host.corrupt_tx_kind = 0;
+    host.corrupt_rx_kind = 0;
+    read_counter(CRC_ERRORS, errors_count);
+    read_counter(REPLAY_COUNT, replays);
+    if (block_errors_exact) begin
+      check(errors_count == expect_block_errors, $sformatf("%s: CRC_ERRORS %0d, expected %0d", name, errors_count, expect_block_errors));
+    end else begin
+      check(errors_count <= expect_block_errors, $sformatf("%s: CRC_ERRORS %0d, expected at most %0d", name, errors_count, expect_block_errors));
+    end
+    check(replays[15:0] == (host.host_requests_sent - host_sent) - (host.host_requests_dropped - host_dropped),
+          $sformatf("%s: block sent %0d replay starts for %0d good requests", name, replays[15:0],
+                    (host.host_requests_sent - host_sent) - (host.host_requests_dropped - host_dropped)));
+    check(replays[31:16] == host.block_requests_seen - block_seen,
+          $sformatf("%s: REPLAY_COUNT says %0d requests, host saw %0d", name, replays[31:16], host.block_requests_seen - block_seen));
+    if (tx_kind == 5) begin
+      require(host.host_requests_sent - host_sent >= 2, $sformatf("%s: host repeated its replay request", name));
+    end
+    if (rx_kind == 5) begin
+      require(host.block_requests_seen - block_seen >= 2, $sformatf("%s: block repeated its replay request", name));
+    end
+    check(host.rx_crc_errors - host_errors == expect_host_errors,
+          $sformatf("%s: host saw %0d CRC errors, expected %0d", name, host.rx_crc_errors - host_errors, expect_host_errors));
+    require(host.state == STATE_UP && host.rx_discard == 0, $sformatf("%s: link recovered", name));
+  endtask
+
+  task automatic run_crc_errors();
+    logic [31:0] cleared;
+    host_traffic = 1;
+    afu_traffic = 1;
+    #1000;
+    read_counter(CRC_ERRORS, cleared);
+    read_counter(REPLAY_COUNT, cleared);
+    crc_phase("corrupted control flit from the host", 1, 0, 1, 1, 0);
+    crc_phase("corrupted data flit mid-run from the host", 2, 0, 1, 1, 0);
+    host_traffic = 0;
+    afu_traffic = 0;
+    #800;
+    crc_phase("corrupted idle flit from the host", 3, 0, 1, 1, 0);
+    host_traffic = 1;
+    afu_traffic = 1;
+    #500;
+    crc_phase("corrupted control flit from the block", 0, 1, 0, 1, 1);
+    crc_phase("corrupted data flit mid-run from the block", 0, 2, 0, 1, 1);
+    crc_phase("lost replay request from the host", 5, 0, 1, 0, 1);
+    crc_phase("lost replay request from the block", 1, 5, 1, 1, 0);
+    drain(4000);
+    require(host.down_count == 0, "link stayed up through the CRC errors");
+    require(afu.commands_done > 20 && afu.host_commands_taken > 20, "traffic flowed");
+  endtask
+
+  task automatic run_xlate();
+    int reissues_before;
+    afu_read_percent = 0;
+    afu_write_flits = 1;
+    host.xlate_delay_ns = 60.0;
+    host_traffic = 1;
+
+    progress("xlate: translation pending, then xlate_done");
+    afu_plan = PLAN_PENDING_FIRST;
+    afu_command_limit = 6;
+    afu_commands_queued = 0;
+    afu_traffic = 1;
+    #3000;
+    progress("xlate: xlate_done before translation pending");
+    afu_plan = PLAN_XLATE_FIRST;
+    afu_command_limit = 12;
+    #3000;
+    drain(4000);
+    require(afu.reissues == 12, $sformatf("12 reissues seen (%0d)", afu.reissues));
+
+    progress("xlate: translation pending with the response queue held full");
+    afu.rsp_stop = 1;
+    reissues_before = afu.reissues;
+    afu_plan = PLAN_DONE;
+    afu_command_limit = 0;
+    afu_commands_queued = 0;
+    for (int i = 0; i < 30; i++) begin
+      void'(afu.queue_command(0, 0, PLAN_DONE, 0));
+    end
+    void'(afu.queue_command(0, 0, PLAN_PENDING_FIRST, 0));
+    void'(afu.queue_command(0, 0, PLAN_DONE, 0));
+    #3000;
+    check(afu.reissues == reissues_before, "reissue delivered while the response port was stopped");
+    afu.rsp_stop = 0;
+    #2000;
+    require(afu.reissues == reissues_before + 1, "reissue with the response queue full");
+    drain(4000);
+    for (int t = 0; t < 64; t++) begin
+      check(reissue_owed[t] == 0, $sformatf("tag %0d still owed a reissue", t));
+    end
+  endtask
+
+  task automatic run_credits();
+    int taken;
+    progress("credits: host withholds credit returns");
+    host_read_percent = 0;
+    afu_read_percent = 0;
+    afu_write_flits = 1;
+    host.credit_hold = 1;
+    afu_traffic = 1;
+    #4000;
+    require(host.block_used[0] == 32 || host.block_used[2] == 32,
+            $sformatf("block used its full credit (commands %0d, command data %0d)", host.block_used[0], host.block_used[2]));
+    host.credit_hold = 0;
+    #2000;
+    drain(6000);
+
+    progress("credits: AFU stops reading");
+    afu.cmd_stop = 1;
+    afu.data_stop = 1;
+    host_write_flits = 2;
+    host_traffic = 1;
+    #4000;
+    taken = afu.host_commands_taken;
+    require(host.credits_free(0) == 0 || host.credits_free(2) < 2,
+            $sformatf("host ran out of credit (commands %0d, data %0d)", host.credits_free(0), host.credits_free(2)));
+    afu.cmd_stop = 0;
+    afu.data_stop = 0;
+    #2000;
+    drain(6000);
+    require(afu.host_commands_taken > taken + 10, "host commands flowed again");
+    require(host.rx_crc_errors == 0 && host.down_count == 0, "no error or link down");
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    progress("registers: reset values");
+    cfg.expect_read(LINK_CTRL, 32'h0000_FF03);
+    cfg.expect_read(REPLAY_CTRL, 32'h0008_0400);
+    cfg.expect_read(RX_CREDITS, 32'h2020_1F20);
+    cfg.expect_read(TX_CREDITS, 32'h2020_2020);
+    cfg.expect_read(LINK_STATUS, 32'h0000_07FF);
+    cfg.expect_read(CRC_ERRORS, 32'h0);
+    cfg.expect_read(REPLAY_COUNT, 32'h0);
+    cfg.expect_read(PROTOCOL_ERRORS, 32'h0);
+
+    progress("registers: read and write");
+    cfg.write_register(REPLAY_CTRL, 32'h0010_0200);
+    cfg.expect_read(REPLAY_CTRL, 32'h0010_0200);
+    cfg.write_register(REPLAY_CTRL, 32'hFFFF_FFFF);
+    cfg.expect_read(REPLAY_CTRL, 32'h00FF_FFFF, 32'h00FF_FFFF);
+    cfg.write_register(REPLAY_CTRL, 32'h0008_0400);
+    cfg.write_register(RX_CREDITS, 32'h1011_0F12);
+    cfg.expect_read(RX_CREDITS, 32'h1011_0F12);
+    cfg.write_register(RX_CREDITS, 32'hFFFF_FFFF);
+    cfg.expect_read(RX_CREDITS, 32'h2020_1F20);
+    cfg.write_register(TX_CREDITS, 32'h1112_1314);
+    cfg.expect_read(TX_CREDITS, 32'h1112_1314);
+    cfg.write_register(TX_CREDITS, 32'h2020_2020);
+    cfg.write_register(LINK_CTRL, 32'h0000_FF03);
+    cfg.expect_read(LINK_CTRL, 32'h0000_FF03, 32'h0000_FF03);
+    cfg.write_register(LINK_STATUS, 32'h0);
+    cfg.expect_read(LINK_STATUS, 32'h0000_07FF);
+
+    progress("registers: unmapped addresses");
+    for (int a = 9; a < 256; a += 37) begin
+      cfg.write_register(a[7:0], 32'hA5A5_5A5A);
+      cfg.expect_read(a[7:0], 32'h0);
+    end
+    cfg.expect_read(8'hFF, 32'h0);
+
+    progress("registers: counters clear on write");
+    afu.queue_bad_command();
+    host.queue_response(CODE_DONE, 17, 0, 0.0, 1);
+    #1500;
+    cfg.expect_read(PROTOCOL_ERRORS, 32'h0001_0001);
+    cfg.write_register(PROTOCOL_ERRORS, 32'h1234);
+    cfg.expect_read(PROTOCOL_ERRORS, 32'h0);
+    host.corrupt_tx_kind = 3;
+    host.corrupt_tx_count = 1;
+    #2000;
+    require(host.corrupted_tx == 1, "idle flit corrupted");
+    cfg.expect_read(CRC_ERRORS, 32'h1);
+    cfg.expect_read(REPLAY_COUNT, 32'h0001_0000);
+    cfg.write_register(CRC_ERRORS, 32'h0);
+    cfg.write_register(REPLAY_COUNT, 32'h0);
+    cfg.expect_read(CRC_ERRORS, 32'h0);
+    cfg.expect_read(REPLAY_COUNT, 32'h0);
+    cfg.read(LINK_DOWNS, value);
+    cfg.write_register(LINK_DOWNS, 32'h0);
+    cfg.expect_read(LINK_DOWNS, 32'h0);
+    host.send_init_while_up = 1;
+    #100;
+    wait_link_up(8000);
+    cfg.expect_read(LINK_DOWNS, 32'h1);
+    cfg.expect_read(LINK_STATUS, 32'h0000_07FF);
+    require(host.down_count == 1, "one link down");
+    host_traffic = 1;
+    afu_traffic = 1;
+    #1000;
+    drain(4000);
+  endtask
+
+  task automatic run_skew();
+    int skews[8] = '{0, 1, 2, 3, 4, 0, 2, 1};
+    host_traffic = 1;
+    afu_traffic = 1;
+    #2000;
+    progress("skew: retrain with other skews and gaps");
+    for (int i = 0; i < 8; i++) begin
+      host.lane_skew[i] = skews[7 - i];
+      host.lane_phase[i] = (i * 7) % 33;
+      host.lane_extra_gap[i] = skews[7 - i] <= 2 ? 20 : 0;
+    end
+    host.late_lock_blocks[2] = 0;
+    host.late_lock_blocks[6] = 4;
+    host.send_init_while_up = 1;
+    #200;
+    wait_link_up(10000);
+    cfg.expect_read(LINK_STATUS, 32'h0000_07FF);
+    #3000;
+    drain(4000);
+    require(host.down_count == 1 && afu.link_falls == 1, "one retrain");
+    require(afu.host_commands_taken > 30, "host traffic through skewed lanes");
+  endtask
+
+  task automatic run_mixed();
+    host_read_percent = 50;
+    afu_read_percent = 50;
+    host_write_flits = 1;
+    host_read_flits = 1;
+    afu_write_flits = 1;
+    afu_read_flits = 1;
+    afu.data_order = 1;
+    afu.data_ready_percent = 70;
+    host_traffic = 1;
+    afu_traffic = 1;
+    #5000;
+    drain(5000);
+    require(host.mixed_sent > 0, $sformatf("host control flits with both data kinds (%0d)", host.mixed_sent));
+    require(host.mixed_received > 0, $sformatf("block control flits with both data kinds (%0d)", host.mixed_received));
+  endtask
+
+  task automatic run_slow_ack();
+    host.ack_hold_ns = 400.0;
+    host_read_percent = 100;
+    afu_read_percent = 0;
+    host_read_flits = 2;
+    afu_write_flits = 2;
+    host_traffic = 1;
+    afu_traffic = 1;
+    #6000;
+    drain(5000);
+    host.ack_hold_ns = 0.0;
+    require(host.max_unacked >= 100, $sformatf("replay buffer held near full (%0d flits unacknowledged)", host.max_unacked));
+    cfg.expect_read(CRC_ERRORS, 32'h0);
+    cfg.expect_read(REPLAY_COUNT, 32'h0);
+    require(host.rx_crc_errors == 0 && host.block_requests_seen == 0 && host.rx_reserved_kinds == 0,
+            "no CRC error or replay on either side");
+  endtask
+
+  task automatic run_burst4();
+    for (int round = 0; round < 3; round++) begin
+      progress($sformatf("burst4: round %0d", round));
+      host.credit_hold = 1;
+      host.enable_commands = 0;
+      for (int i = 0; i < 32; i++) begin
+        host.queue_command(2, 0, 0, i);
+      end
+      #50;
+      host.enable_commands = 1;
+      #3000;
+      require(afu.host_commands_taken == 32 * (round + 1), $sformatf("AFU took all 32 commands (%0d)", afu.host_commands_taken));
+      require(host.max_commands_in_flit == 4, "four-command flits sent");
+      host.credit_hold = 0;
+      #1500;
+      require(host.credits_free(0) == 32, $sformatf("command credit back to 32 (%0d)", host.credits_free(0)));
+      require(host.down_count == 0, "link stayed up through the burst");
+      drain(3000);
+    end
+  endtask
+
+  task automatic run_training();
+    logic [31:0] downs_before;
+    require(host.corrupted_tx > 0, $sformatf("init flits corrupted during training (%0d)", host.corrupted_tx));
+    require(host.down_runs_checked >= 1, "link-down headers at start-up");
+    cfg.read(LINK_DOWNS, downs_before);
+    host_traffic = 1;
+    afu_traffic = 1;
+    #1500;
+    host.send_init_while_up = 1;
+    #200;
+    wait_link_up(8000);
+    require(host.down_runs_checked >= 2, "link-down headers after a link down");
+    require(host.last_down_run >= 128, $sformatf("link-down run of %0d cycles", host.last_down_run));
+    #1500;
+    drain(4000);
+    require(host.cadence_checks > 100, "transmit cadence checked");
+    cfg.expect_read(LINK_DOWNS, downs_before + 1);
+  endtask
+
+  // Watchdog and sequencing
+  initial begin
+    #60000;
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL watchdog");
+    $finish(0);
+  end
+
+  initial begin
+    #0;
+    void'($urandom(seed));
+    host.core_period_ns = core_period_ns;
+    if (test_name == "training") begin
+      host.corrupt_tx_kind = 4;
+      host.corrupt_tx_count = 8;
+    end
+    if (test_name == "skew") begin
+      int skews[8];
+      skews = '{0, 1, 2, 3, 4, 0, 2, 1};
+      for (int i = 0; i < 8; i++) begin
+        host.lane_skew[i] = skews[i];
+        host.lane_phase[i] = (i * 4) % 33;
+        host.lane_extra_gap[i] = skews[i] <= 2 ? 15 : 0;
+      end
+      host.late_lock_blocks[2] = 3;
+    end
+    progress($sformatf("test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns));
+    #12;
+    afu.judge = 1;
+    release_resets();
+    wait_link_up(8000);
+    host.corrupt_tx_kind = 0;
+    progress("link up");
+    case (test_name)
+      "workload": run_workload();
+      "resets": run_resets();
+      "crc_errors": run_crc_errors();
+      "xlate": run_xlate();
+      "credits": run_credits();
+      "registers": run_registers();
+      "skew": run_skew();
+      "mixed": run_mixed();
+      "slow_ack": run_slow_ack();
+      "burst4": run_burst4();
+      "training": run_training();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_streams();
+    require(checks > 0, "scoreboard checks");
+    require(host.cadence_checks > 0, "transmit cadence checked");
+    require(afu.link_up_checks > 0, "AFU port checked while the link was down");
+    progress($sformatf("%0d checks, %0d required checks, %0d errors", checks, required_checks, errors));
+    if (errors == 0 && required_checks > 0 && required_done == required_checks) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish(0);
+  end
+
+endmodule
