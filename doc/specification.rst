@@ -229,8 +229,11 @@ Receive path
 
 Each of the eight ``rx_lane`` units finds block lock on its own (lock after
 64 good blocks, loss at 16 bad blocks in a window of 64), descrambles the
-data bits and writes its words into a deskew buffer of eight words in
-flops. During training every lane looks for the first word of an init flit
+data bits and writes its words into a deskew buffer of twelve words in
+flops. Four blocks of skew are eight words. The other four hold the init
+word that a lane keeps while it waits for the others, and the words that
+valid gaps put between lanes. The plan's eight words would overflow in
+that case. During training every lane looks for the first word of an init flit
 block, ``{8'h00, count, 16'hA5C3}``. Lanes whose count is older than the
 newest drop that block and look for the next, until all eight counts are
 equal. This removes up to four blocks of skew, and the running count makes
@@ -585,9 +588,12 @@ the west edge on M4. Orientation FN turns them east.
 Floorplan
 ---------
 
-The main sizes follow from the cell and macro areas. The cell figures rest
-on the planned 80,000 instances and are re-derived from the first
-synthesis.
+The main sizes follow from the cell and macro areas. The plan started from
+80,000 instances. The first synthesis at ``SLOTS_PER_FLIT`` = 4, the top of
+the accepted range, gave 61,923 cells, and placement 72,598 instances with
+taps and repair buffers, so the corrected planned size is about 73,000 placed
+instances. The floorplan script sizes the core from the cell area after the
+scan flop swap (runs 1 and 2 of the run records).
 
 .. list-table::
    :header-rows: 1
@@ -596,31 +602,32 @@ synthesis.
    * - item
      - derivation
    * - standard cells
-     - 80,000 instances x about 0.13 um2 = 10,400 um2 (to be re-derived)
+     - 61,923 cells after the scan swap = 11,041 um2
    * - macros
      - 7,541 um2 (table above)
    * - core area at 63%
-     - (10,400 + 7,541) / 0.63 = 28,480 um2 (to be re-derived)
+     - (11,041 + 7,542) / 0.63 = 29,497 um2
    * - core outline at 1.5:1
-     - width = sqrt(1.5 x 28,480) = 207 um, height = 138 um
+     - height = sqrt(29,497 / 1.5) = 140.2 um, rounded up to 65 rows of
+       2.16 um = 140.40 um, width 210.82 um
    * - transmit band macros
      - 936 + 2,809 + 1,124 + 306 = 5,175 um2
    * - receive band macros
      - 936 + 1,124 + 306 = 2,366 um2
    * - band boundary
-     - 76 um above the south edge (to be re-derived)
+     - 76/138 of the core height, 77.3 um above the south edge
 
 The block is split into two bands that follow the data. The receive band is
 the north part and flows from east to west. The transmit band is the south
 part and flows from west to east. A boundary at mid-height would leave the
 south band at 73% and the north band at 53%, because the transmit band holds
-more than twice the macro area. With the boundary 76 um above the south edge
-and the cells split evenly between the bands (5,200 um2 each), the south
-band is 207 x 76 = 15,732 um2 at (5,175 + 5,200) / 15,732 = 66%, and the
-north band is 207 x 62 = 12,834 um2 at (2,366 + 5,200) / 12,834 = 59%. The
-tag tracker and credit manager, which link decoder and packer, sit just
-north of the boundary. Moving about 500 um2 of their cells from the south
-count to the north brings both bands to about 63%.
+more than twice the macro area. With the boundary 77.3 um above the south
+edge and the cells split evenly between the bands (5,520 um2 each), the
+south band is 210.8 x 77.3 = 16,295 um2 at (5,175 + 5,520) / 16,295 = 66%,
+and the north band is 210.8 x 63.1 = 13,302 um2 at (2,366 + 5,520) / 13,302
+= 59%. The tag tracker and credit manager, which link decoder and packer,
+sit just north of the boundary. Moving about 500 um2 of their cells from the
+south count to the north brings both bands to about 63%.
 
 The units and macro groups are placed as follows. Each macro group is a set
 of facing pairs: the west column is in FN (pins facing east) and the east

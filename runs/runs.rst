@@ -1,0 +1,40 @@
+Runs of weaver_tldl
+===================
+
+Each row is one full-size run. Slack is the worst over all clocks at the
+slow corner unless the record says otherwise. "n/r" means the stage does not
+report the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um\ :sup:`2`)
+     - record
+   * - 1
+     - aba4881
+     - synthesis
+     - -109.7 (680 ps aim)
+     - -37,147
+     - n/r
+     - n/r
+     - n/r
+     - 17,130
+     - ``r01_first_synthesis.rst``
+   * - 2
+     - 468cdba
+     - placement
+     - -6.8
+     - -7.3
+     - n/r (ideal clocks)
+     - n/r
+     - n/r
+     - 19,047
+     - ``r02_placement.rst``
