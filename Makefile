@@ -13,7 +13,7 @@ SYNTH_DIR := $(BUILD)/synth
 
 include tools/flow.mk
 
-.PHONY: all synth equiv early signoff FORCE
+.PHONY: all synth equiv early signoff ci ci_flow FORCE
 all: synth
 
 # $(call update_stamp,STAMP,FILES,WORDS): the checksums of FILES and WORDS into STAMP, if they changed
@@ -60,6 +60,12 @@ ifeq ($(wildcard tools/sim.mk),)
 sim:
 	@echo "$@: tools/sim.mk is missing" >&2; exit 1
 endif
+
+# Continuous integration: the checks of scripts/ci.sh, and the layout as far as CI takes it
+ci:
+	scripts/ci.sh
+
+ci_flow: place equiv
 
 # Sign-off
 early: $(SYNTH_NETLIST)

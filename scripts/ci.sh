@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Continuous integration checks of weaver_tldl. Every step runs, and the script fails if any failed.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+OUT=build/ci
+rm -rf "$OUT"
+mkdir -p "$OUT"
+
+passed=()
+failed=()
+
+# step NAME COMMAND...: runs the command with its output in build/ci/NAME.log
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" > "$OUT/$name.log" 2>&1; then
+    passed+=("$name")
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
+    tail -n 25 "$OUT/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# signoff_step NAME ARGS...: a sign-off run as a step, judged by its last line
+signoff_step() {
+  local name=$1
+  shift
+  step "$name" signoff_verdict "$OUT/$name" "$@"
+}
+
+signoff_verdict() {
+  local out=$1
+  shift
+  signoff run signoff/weaver_tldl.toml "$@" --out "$out" | tee "$out.txt"
+  [ "${PIPESTATUS[0]}" -eq 0 ] && tail -n 1 "$out.txt" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL) "
+}
+
+for tool in signoff python3 make; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "missing tool: $tool"
+    failed+=("tool-$tool")
+  fi
+done
+
+# Models and scripts
+step pytest python3 -m pytest -q tests
+
+# Function: lock, design, testbench and mutants on the RTL
+signoff_step signoff_function --only lock,design,bench,mutants
+
+# Layout at full size, as far as the flow goes
+step flow make ci_flow
+
+# Constraints and taps on the placed design
+signoff_step signoff_early --early build/pnr/place.def
+
+# Floorplan and scan targets on the placed design
+step check_floorplan make check_floorplan
+
+echo
+echo "passed: ${passed[*]:-none}"
+echo "failed: ${failed[*]:-none}"
+echo "$(echo "${passed[@]}" | wc -w) passed, ${#failed[@]} failed"
+[ ${#failed[@]} -eq 0 ]
