@@ -50,3 +50,64 @@ ifneq ($(filter poppy,$(SIM_TOOLS)),)
 	  $(SIM_PLUSARGS) > $(SIM_DIR)/$*.poppy.log 2>&1
 	$(call sim_verdict,$(SIM_DIR)/$*.poppy.log,$* poppy)
 endif
+
+# Four-state reset check and scan shift check
+#   make reset_x                                  the RTL
+#   make reset_x RESET_X_NETLIST=build/synth/weaver_tldl.v
+#   make reset_x RESET_X_PLUSARGS=+unapplied_reset=reg_rst_n    must fail
+#   make scan_shift NETLIST=build/pnr/STAGE.v [SCAN_CHAINS=build/pnr/scan_chains.txt]
+
+POPPY ?= poppy
+CHECK_DIR ?= build/sim_checks
+CHECK_THREADS ?= 4
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_CHAINS ?= build/pnr/scan_chains.txt
+RESET_X_NETLIST ?=
+RESET_X_PLUSARGS ?=
+
+CHECK_SIM = $(POPPY) sim --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS)
+
+# A netlist is simulated with the kit's cell models in every threshold-voltage flavour, without
+# their timing, and with 10 ps on flop and latch outputs so that the clock trees cannot race them.
+define cell_models
+	python3 scripts/cell_models.py $(CELL_MODEL_DIR) $(1) --netlist $(2) --output-delay 0.01
+endef
+
+# A run passes only when the simulator exits 0 and the log ends in BENCH PASS
+define check_verdict
+	@if [ "$$(cat $(1).status)" = 0 ] && [ "$$(tail -n 1 $(1))" = "BENCH PASS" ]; then \
+	  echo "PASS $(2)"; else echo "FAIL $(2) (exit $$(cat $(1).status), see $(1))"; exit 1; fi
+endef
+
+.PHONY: reset_x scan_shift
+
+RESET_X_DIR = $(CHECK_DIR)/reset_x$(if $(RESET_X_NETLIST),_$(basename $(notdir $(RESET_X_NETLIST))))
+
+reset_x:
+	@mkdir -p $(RESET_X_DIR)
+ifneq ($(RESET_X_NETLIST),)
+	$(call cell_models,$(RESET_X_DIR)/cells.v,$(RESET_X_NETLIST))
+	@printf '%s\n' $(RESET_X_DIR)/cells.v $(SIM_MODELS) $(RESET_X_NETLIST) tb/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+else
+	@printf '%s\n' $(SIM_RTL) $(SIM_MODELS) tb/reset_x_tb.sv > $(RESET_X_DIR)/files.f
+endif
+	status=0; $(CHECK_SIM) -f $(RESET_X_DIR)/files.f --top reset_x_tb $(if $(RESET_X_NETLIST),-nospecify) \
+	  $(RESET_X_PLUSARGS) > $(RESET_X_DIR)/reset_x.log 2>&1 || status=$$?; echo $$status > $(RESET_X_DIR)/reset_x.log.status
+	$(call check_verdict,$(RESET_X_DIR)/reset_x.log,reset_x $(or $(RESET_X_NETLIST),RTL) $(RESET_X_PLUSARGS))
+
+# The netlist must be named on the command line, since the layout's own NETLIST defaults to
+# the synthesized one, which has no chains.
+SCAN_NETLIST = $(if $(filter command line,$(origin NETLIST)),$(NETLIST))
+SCAN_DIR = $(CHECK_DIR)/scan_shift_$(basename $(notdir $(SCAN_NETLIST)))
+
+scan_shift:
+	@if [ -z "$(SCAN_NETLIST)" ]; then echo "scan_shift: give the layout netlist, as NETLIST=build/pnr/STAGE.v" >&2; exit 1; fi
+	@mkdir -p $(SCAN_DIR)
+	$(call cell_models,$(SCAN_DIR)/cells.v,$(SCAN_NETLIST))
+	python3 scripts/scan_chain_include.py $(SCAN_CHAINS) $(SCAN_NETLIST) --models $(SCAN_DIR)/cells.v \
+	  --output $(SCAN_DIR)/scan_chains.svh > $(SCAN_DIR)/chains.log 2>&1 || { tail -5 $(SCAN_DIR)/chains.log; exit 1; }
+	@tail -n 1 $(SCAN_DIR)/chains.log
+	@printf '%s\n' $(SCAN_DIR)/cells.v $(SIM_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv > $(SCAN_DIR)/files.f
+	status=0; $(CHECK_SIM) -f $(SCAN_DIR)/files.f +incdir+$(SCAN_DIR) --top scan_shift_tb -nospecify \
+	  > $(SCAN_DIR)/scan_shift.log 2>&1 || status=$$?; echo $$status > $(SCAN_DIR)/scan_shift.log.status
+	$(call check_verdict,$(SCAN_DIR)/scan_shift.log,scan_shift $(SCAN_NETLIST))
