@@ -34,7 +34,7 @@ reg_rst_n      in    1     asynchronous active-low reset of the reg_clk domain
 scan_mode      in    1     1 selects scan_clk at the root of all five clock trees
 scan_en        in    1     1 selects the scan path of every scan flop
 scan_in        in    16    serial input of scan chains 0 to 15
-scan_out       out   16    serial output of scan chains 0 to 15
+scan_out       out   16    serial output of scan chains 0 to 15, defined while scan_mode is 1
 ============== ===== ===== ========================================================
 
 The five clocks are asynchronous to each other. scan_mode and scan_en are
