@@ -44,7 +44,7 @@ equiv: $(SYNTH_NETLIST)
 	tail -1 $(SYNTH_DIR)/equiv.out
 
 # Layout, protocol models and simulation come from their own includes
-include $(wildcard flow/flow.mk model/model.mk tools/sim.mk)
+include $(wildcard flow/flow.mk model/model.mk tools/sim.mk tools/equiv.mk)
 
 # Without its include a target fails, rather than passing for the folder model/
 .PHONY: floorplan place model sim
