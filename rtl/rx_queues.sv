@@ -50,7 +50,9 @@ module rx_queues (
 );
 
   // AFU side flush and port gate. A reset behind the port closes it at once
-  // through afu_port_rst_n, which is asserted without a clock.
+  // through afu_port_rst_n, which is asserted without a clock. Link-up falls
+  // with the flush itself, in the same cycle as the valids, so that no valid
+  // is withdrawn while the AFU still sees the link up.
   logic afu_stop;
   logic afu_up;
   logic afu_up_before;
@@ -68,7 +70,7 @@ module rx_queues (
     end
   end
 
-  assign afu_link_up = afu_up & afu_port_rst_n;
+  assign afu_link_up = afu_up & ~afu_stop;
   assign afu_open = afu_up & afu_up_before & ~afu_stop;
 
   // Pointers
