@@ -23,8 +23,9 @@ cover that has not run on the design yet.
      - serious
      - A first send goes on to CRC and acknowledgement insertion while it
        is written. The macros are read only in a replay.
-     - ``+test=workload`` (``tx_gbytes_per_s``), assertion that the replay
-       macros are read only in a replay (to run)
+     - ``+test=workload``: ``tx_gbytes_per_s`` 24.98 against 24.5, and
+       the replay buffer's assertion that its macros are read only in a
+       replay, in every run (pass)
    * - R2
      - With 125 flits stored, a control flit with a run of 8 filled the
        replay buffer after two data flits. The idles that followed were
@@ -33,7 +34,9 @@ cover that has not run on the design yet.
      - serious
      - A control flit starts only when the buffer has room for it and its
        whole run and every data beat of the run is in the carriers.
-     - ``+test=slow_ack`` with no CRC error allowed (to run)
+     - ``+test=slow_ack``: at least 100 flits unacknowledged with no CRC
+       error or replay request at either end. ``+test=mixed``: command
+       data written 150 ns after its command, no CRC error (pass)
    * - R3
      - A reissued command found its tag still in reissue requested and was
        refused, a reissue response found no free queue entry, and an
@@ -42,7 +45,9 @@ cover that has not run on the design yet.
      - Five tag states with the interface's table, a reissue picker using
        an entry not owed to the host, host response credit at most 31, and
        the ``xlate_done`` command credit returned when applied.
-     - Murphi tag pipeline model, ``+test=xlate`` (to run), reference
+     - Murphi tag pipeline model. ``+test=xlate``: both orders, a reissue
+       with the response queue held full, and eight reissues against a
+       full host response credit with no response lost (pass). Reference
        model tag tests (pass)
    * - R4
      - Eight back-to-back control flits of four commands need 4 writes a
@@ -52,15 +57,17 @@ cover that has not run on the design yet.
      - The framer reads a flit only when both beats are present and the
        queues can take every write of the previous flit. Done and failed
        responses are written at decode.
-     - ``+test=burst4``, assertion that a control flit's last queue write
-       falls within 8 cycles (to run)
+     - ``+test=burst4``: a full command credit of four-command flits,
+       three times, and the decoder's assertion that a control flit's last
+       queue write falls within 8 cycles, in every run (pass)
    * - R5
      - Command data and response data shared one carrier, so an AFU that
        served its queues in another order could give a read response's
        data to an MMIO write.
      - serious
      - An owner bit on every data beat, data crossing in link order.
-     - ``+test=mixed`` (to run)
+     - ``+test=mixed``: both data kinds in one control flit each way,
+       owner bit checked on every beat (pass)
    * - R6
      - With no sequence numbers or replay marker, a receiver in discard
        could not find the first resent flit, an empty replay or a lost
@@ -70,8 +77,10 @@ cover that has not run on the design yet.
      - Implicit 8-bit sequence numbers, cumulative acknowledgements, a
        replay start for every replay, a repeated replay request, duplicates
        dropped.
-     - Murphi link replay model, ``+test=crc_errors`` (to run), reference
-       model replay tests (pass)
+     - Murphi link replay model. ``+test=crc_errors``: corrupted control,
+       data and idle flits each way and lost replay requests, delivery
+       exactly once, error and replay counters (pass). Reference model
+       replay tests (pass)
    * - R7
      - A 20-cycle ``core_rst_n`` cleared our link state while the host
        stayed locked, and a ``phy_rx_rst_n`` dropped 62 flits that no
@@ -80,7 +89,9 @@ cover that has not run on the design yet.
      - Any link down sends invalid headers for at least 64 blocks, and the
        link comes up only through an init exchange that restarts sequence,
        replay and credits at both ends.
-     - Murphi link replay model, ``+test=resets``, ``+test=training`` (to run)
+     - Murphi link replay model. ``+test=resets``: each reset alone in
+       mid-traffic, with link-down headers for 64 blocks after each (pass).
+       ``+test=training``: link-down headers after a retrain (pass)
    * - R8
      - A reset of the AFU side alone could tear a multi-bit Gray pointer,
        replay twelve received commands and hand a new command's tag to an
@@ -88,16 +99,17 @@ cover that has not run on the design yet.
      - serious
      - ``afu_rst_n`` takes the link down, and every port's ready is forced
        low by the asynchronous assertion of any reset behind it.
-     - ``+test=resets`` (``afu_rst_n`` in mid-traffic, no duplicate, no
-       transfer during reset) (to run)
+     - ``+test=resets``: ``afu_rst_n`` in mid-traffic, no item delivered
+       twice or after the link down, no transfer while a reset is asserted,
+       an AFU command offered in the first cycle after the release (pass)
    * - R9
      - ``phy_tx_clk`` is the line rate over 32, so the link carries 25.0
        GB/s, not 25.78. Sending a word every cycle overran the gearbox, and
        a 25.0 GB/s goal left no room for one idle flit.
      - serious
      - One empty cycle in 33 with header 2'b11, goal 24.5 GB/s each way.
-     - ``+test=workload`` (both figures), ``+test=training`` (cadence)
-       (to run)
+     - ``+test=workload``: both figures 24.98 against 24.5. Every run: one
+       empty cycle in 33 with data bits 0 while up (pass)
    * - R10
      - Split at mid-height, the south band held 5,175 um2 of macros against
        2,366 um2 in the north and sat at 73% against 53%.
@@ -113,24 +125,29 @@ cover that has not run on the design yet.
      - serious
      - An 8-word deskew buffer for each lane, aligned during training, and
        all four FIFOs written through one shared pointer pair.
-     - ``+test=skew`` (to run)
+     - ``+test=skew``: skews of 0 to 4 blocks with differing valid gaps,
+       then one block of skew with lanes locking at different times, no CRC
+       error (pass)
    * - L1
      - A transmit FIFO kept full added 82 ns to every acknowledgement and
        credit return.
      - lesser
      - The FIFO is held between six and eight flits.
-     - ``+test=workload``, ``+test=credits`` (to run)
+     - ``+test=workload`` throughput only (pass). The FIFO level and the
+       age of acknowledgements have no check yet
    * - L2
      - ``cfg_rdata`` came from a ``core_clk`` flop.
      - lesser
      - Read data is captured in ``reg_clk`` on the synchronized acknowledge.
-     - ``+test=registers``, sign-off crossing check (to run)
+     - ``+test=registers``: reset values, read back and clearing (pass).
+       Sign-off crossing check (to run)
    * - L3
      - Lane lock and link state crossed as unlisted levels.
      - lesser
      - Status levels are a listed crossing kind, and settings are static
        while the link is up.
-     - sign-off crossing check, ``+test=registers`` (to run)
+     - Sign-off crossing check (to run). ``+test=registers``: lane lock,
+       alignment and link state in ``LINK_STATUS`` (pass)
    * - L4
      - Early macro clock taps had no window.
      - lesser
@@ -162,8 +179,10 @@ cover that has not run on the design yet.
      - serious
      - In ``rx_queues`` a Gray pointer follows the committed pointer by one
        entry per core cycle, and only the follower crosses.
-     - sign-off crossing check, ``+test=burst4`` (to run), reference model
-       follower test (pass)
+     - Sign-off crossing check (to run). ``+test=burst4``: a control flit
+       with a run of 8 and exactly its 16 beats at the AFU, and every run
+       fails on a stale or repeated beat (pass). Reference model follower
+       test (pass). The torn pointer itself cannot show in RTL simulation
    * - C2
      - After a link down the AFU saw only valid and ready fall, took the
        next write's beats as the rest of the old one, and waited forever
@@ -171,7 +190,13 @@ cover that has not run on the design yet.
      - serious
      - ``afu_rx_link_up`` output, every queue flushed on every link down,
        and the AFU abandons its outstanding work.
-     - ``+test=resets``, ``+test=training`` (to run)
+     - ``+test=resets``: every link reset cuts a receive data packet at
+       the AFU, ``afu_rx_link_up`` is low for at least one cycle, and
+       nothing sent before the link down arrives after it. This run first
+       failed with ``afu_rx_data_valid`` falling one ``afu_clk`` cycle
+       before ``afu_rx_link_up``. Link-up now falls with the flush itself
+       (pass). ``+test=training``, ``+test=skew`` and ``+test=registers``
+       retrains (pass)
    * - C3
      - Response data waited behind write data with no command credit,
        while the host withheld that credit until it got the response, so
@@ -181,8 +206,10 @@ cover that has not run on the design yet.
        own pointers, ready bits and data credits. Receive keeps one shared
        carrier with separate credits, and the AFU drains receive data
        without waiting on other transfers.
-     - ``+test=credits``, ``+test=mixed`` (to run), reference model credit
-       tests (pass)
+     - ``+test=credits``: with the host's credit returns held back, 16
+       responses with data pass the AFU's writes that wait for command
+       credit, and the block stops at its response data credit (pass).
+       ``+test=mixed`` (pass). Reference model credit tests (pass)
    * - C4
      - A lane that locked one init flit late aligned on the previous init
        flit, the identical init flits passed their CRC, and every later
@@ -190,19 +217,24 @@ cover that has not run on the design yet.
      - serious
      - Init flits carry a running count in every lane's block, and lanes
        align on equal counts.
-     - ``+test=skew`` (late lock) (to run)
+     - ``+test=skew``: lanes that lock one to four init flits late (pass)
    * - C5
      - One end's only init flit was corrupted. It went up while the other
        end waited for an init flit that never came.
      - serious
      - Three-step training: init until a good init or idle arrives, then
        idle until a good idle or control arrives.
-     - Murphi link replay model, ``+test=training`` (to run), reference
-       model training test (pass)
+     - Murphi link replay model. ``+test=training``: host init flits
+       corrupted at start-up, and every init flit of the block corrupted at
+       a retrain, so that only its idle flits end the host's send init
+       (pass). Reference model training test (pass)
    * - C6
      - The transmit header codes had no invalid header for link down, so
        the far end kept lock and the link hung.
      - serious
      - 2'b01 is the sync header and 2'b10 the link-down header, which block
        lock counts as bad.
-     - ``+test=training`` (link-down headers), ``+test=resets`` (to run)
+     - ``+test=training``: link-down headers with data bits 0 for 64
+       blocks after every link down, 2'b01 then 2'b00 on every block while
+       up, lock kept at 15 bad headers in a window and lost after 40 (pass).
+       ``+test=resets``: the same after each reset (pass)

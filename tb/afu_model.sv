@@ -36,7 +36,9 @@ module afu_model
   bit cmd_stop = 0;
   bit rsp_stop = 0;
   bit data_stop = 0;
+  bit hold_mid_packet = 0;
   int data_order = 0;
+  real data_lag_ns = 0.0;
   int probe = 0;
   bit judge = 0;
 
@@ -45,6 +47,7 @@ module afu_model
   logic [91:0] tag_payload[64];
   logic [91:0] cmd_queue[$];
   logic [255:0] cmd_beats[$];
+  real cmd_beat_release[$];
   logic [45:0] rsp_queue[$];
   logic [255:0] rsp_beats[$];
   bit offering_data = 0;
@@ -65,6 +68,10 @@ module afu_model
   int link_falls = 0;
   int probes_refused = 0;
   bit probing = 0;
+  int holds_checked = 0;
+  int owner_switches = 0;
+  int lagged_commands = 0;
+  int odd_beats_at_fall = 0;
 
   function automatic int tags_busy();
     int count;
@@ -75,14 +82,36 @@ module afu_model
     return count;
   endfunction
 
+  // With a data lag, command data waits until its command has been taken
+  localparam real HELD_BACK = 1.0e15;
+
   function automatic void queue_beats(bit owner, logic [63:0] id, int flits);
     for (int b = 0; b < 2 * flits; b++) begin
       if (owner) begin
         rsp_beats.push_back(make_beat(id, b));
       end else begin
         cmd_beats.push_back(make_beat(id, b));
+        cmd_beat_release.push_back(data_lag_ns > 0.0 ? HELD_BACK : 0.0);
       end
     end
+  endfunction
+
+  function automatic void release_beats(logic [63:0] id);
+    bit any;
+    any = 0;
+    for (int i = 0; i < cmd_beats.size(); i++) begin
+      if (cmd_beat_release[i] == HELD_BACK && cmd_beats[i][127:64] == id) begin
+        cmd_beat_release[i] = $realtime + data_lag_ns;
+        any = 1;
+      end
+    end
+    if (any) begin
+      lagged_commands++;
+    end
+  endfunction
+
+  function automatic bit command_beat_ready();
+    return cmd_beats.size() > 0 && cmd_beat_release[0] <= $realtime;
   endfunction
 
   function automatic void expect_flits(stream_check flits_check, logic [63:0] id, int flits);
@@ -121,6 +150,19 @@ module afu_model
     return 1;
   endfunction
 
+  // A response with the reserved data_flits value, dropped by the block with its six beats
+  function automatic void queue_bad_response();
+    logic [45:0] payload;
+    response_id++;
+    payload = '0;
+    payload[45:42] = CODE_DONE;
+    payload[41:36] = 6'd62;
+    payload[35:34] = 2'd3;
+    payload[33:0] = {2'b01, response_id[31:0]};
+    rsp_queue.push_back(payload);
+    queue_beats(1, {30'h0, payload[33:0]}, 3);
+  endfunction
+
   // A command with the reserved data_flits value, dropped by the block with its six beats
   function automatic void queue_bad_command();
     logic [91:0] payload;
@@ -136,6 +178,7 @@ module afu_model
   function automatic void abandon();
     cmd_queue.delete();
     cmd_beats.delete();
+    cmd_beat_release.delete();
     rsp_queue.delete();
     rsp_beats.delete();
     offering_data = 0;
@@ -243,6 +286,14 @@ module afu_model
   end
 
   logic link_before = 0;
+
+  // Offers of the previous edge that were not taken
+  logic waiting_cmd = 0;
+  logic [91:0] waiting_cmd_payload;
+  logic waiting_rsp = 0;
+  logic [45:0] waiting_rsp_payload;
+  logic waiting_data = 0;
+  logic [256:0] waiting_data_payload;
   logic [91:0] probe_payload = {4'hF, 6'd0, 2'd0, 64'hDEAD_0000_0000_0001, 16'h0};
 
   initial begin
@@ -262,6 +313,7 @@ module afu_model
     end
     forever begin
       bit outputs_quiet;
+      bit switch_owner;
       @(posedge afu_clk);
       outputs_quiet = !sampled_rx_cmd_valid && !sampled_rx_rsp_valid && !sampled_rx_data_valid && !sampled_tx_cmd_ready
                       && !sampled_tx_rsp_ready && sampled_tx_data_ready == 2'b00;
@@ -270,6 +322,31 @@ module afu_model
       if (sampled_behind_reset && judge) begin
         check(outputs_quiet && !sampled_link_up, "AFU: valid, ready or link_up high while a reset is asserted");
       end
+
+      // An offered item stays offered, unchanged, until it is taken
+      if (judge && sampled_link_up && link_before) begin
+        if (waiting_cmd) begin
+          holds_checked++;
+          check(sampled_rx_cmd_valid && sampled_rx_cmd_payload == waiting_cmd_payload,
+                "AFU: afu_rx_cmd valid or payload changed before the transfer");
+        end
+        if (waiting_rsp) begin
+          holds_checked++;
+          check(sampled_rx_rsp_valid && sampled_rx_rsp_payload == waiting_rsp_payload,
+                "AFU: afu_rx_rsp valid or payload changed before the transfer");
+        end
+        if (waiting_data) begin
+          holds_checked++;
+          check(sampled_rx_data_valid && {sampled_rx_data_owner, sampled_rx_data_payload} == waiting_data_payload,
+                "AFU: afu_rx_data valid, owner or payload changed before the transfer");
+        end
+      end
+      waiting_cmd = sampled_rx_cmd_valid && !rx_cmd_ready;
+      waiting_cmd_payload = sampled_rx_cmd_payload;
+      waiting_rsp = sampled_rx_rsp_valid && !rx_rsp_ready;
+      waiting_rsp_payload = sampled_rx_rsp_payload;
+      waiting_data = sampled_rx_data_valid && !rx_data_ready;
+      waiting_data_payload = {sampled_rx_data_owner, sampled_rx_data_payload};
 
       // Link-down and first-up cycle rules
       if (judge && (sampled_link_up === 1'b0 || (sampled_link_up && !link_before))) begin
@@ -280,7 +357,11 @@ module afu_model
       end
       if (!sampled_link_up && link_before) begin
         link_falls++;
+        if (data_beats_taken % 2 == 1) begin
+          odd_beats_at_fall++;
+        end
         link_went_down();
+        purge_after_afu_fall();
         abandon();
         progress("AFU: link down, work abandoned");
       end
@@ -300,14 +381,17 @@ module afu_model
           afu_to_host_cmd.expect_item({420'h0, tx_cmd_payload});
           expect_flits(afu_to_host_cmd_data, tx_cmd_payload[79:16], tx_cmd_payload[81:80]);
         end
+        release_beats(tx_cmd_payload[79:16]);
         if (cmd_queue.size() > 0) begin
           cmd_queue.pop_front();
         end
         commands_sent++;
       end
       if (tx_rsp_valid && sampled_tx_rsp_ready) begin
-        afu_to_host_rsp.expect_item({466'h0, tx_rsp_payload});
-        expect_flits(afu_to_host_rsp_data, {30'h0, tx_rsp_payload[33:0]}, tx_rsp_payload[35:34]);
+        if (tx_rsp_payload[35:34] != 3) begin
+          afu_to_host_rsp.expect_item({466'h0, tx_rsp_payload});
+          expect_flits(afu_to_host_rsp_data, {30'h0, tx_rsp_payload[33:0]}, tx_rsp_payload[35:34]);
+        end
         if (rsp_queue.size() > 0) begin
           rsp_queue.pop_front();
         end
@@ -317,7 +401,10 @@ module afu_model
         if (tx_data_owner) begin
           if (rsp_beats.size() > 0) rsp_beats.pop_front();
         end else begin
-          if (cmd_beats.size() > 0) cmd_beats.pop_front();
+          if (cmd_beats.size() > 0) begin
+            cmd_beats.pop_front();
+            cmd_beat_release.pop_front();
+          end
         end
         offering_data = 0;
       end
@@ -358,12 +445,22 @@ module afu_model
       end else begin
         next_tx_rsp_valid = 1'b0;
       end
-      if (sampled_link_up && !offering_data && (cmd_beats.size() > 0 || rsp_beats.size() > 0)) begin
+      // A beat that its half refuses gives way to one that the other half takes
+      switch_owner = 0;
+      if (sampled_link_up && offering_data && !sampled_tx_data_ready[tx_data_owner]
+          && sampled_tx_data_ready[!tx_data_owner] && (tx_data_owner ? command_beat_ready() : rsp_beats.size() > 0)) begin
+        offering_data = 0;
+        switch_owner = 1;
+        owner_switches++;
+      end
+      if (sampled_link_up && !offering_data && (command_beat_ready() || rsp_beats.size() > 0)) begin
         bit owner;
-        if (cmd_beats.size() == 0) begin
+        if (!command_beat_ready()) begin
           owner = 1;
         end else if (rsp_beats.size() == 0) begin
           owner = 0;
+        end else if (switch_owner) begin
+          owner = !tx_data_owner;
         end else begin
           case (data_order)
             1: owner = $urandom % 2;
@@ -382,7 +479,7 @@ module afu_model
       end
       next_rx_cmd_ready = !cmd_stop && rsp_queue.size() < 16 && ($urandom % 100) < cmd_ready_percent;
       next_rx_rsp_ready = !rsp_stop && ($urandom % 100) < rsp_ready_percent;
-      next_rx_data_ready = !data_stop && ($urandom % 100) < data_ready_percent;
+      next_rx_data_ready = !data_stop && !(hold_mid_packet && data_beats_taken % 2 == 1) && ($urandom % 100) < data_ready_percent;
     end
   end
 

@@ -171,6 +171,13 @@ package bench_pkg;
       return count;
     endfunction
 
+    // A link down empties every queue of the block, so nothing sent before it may arrive later
+    function void purge();
+      lost += values.size();
+      values.delete();
+      epochs.delete();
+    endfunction
+
     function void finish();
       int count;
       count = outstanding();
@@ -198,6 +205,33 @@ package bench_pkg;
     afu_to_host_cmd_data.finish();
     afu_to_host_rsp.finish();
     afu_to_host_rsp_data.finish();
+  endfunction
+
+  // Host link down: nothing queued before it may reach either end afterwards
+  function automatic void purge_after_host_down();
+    host_to_afu_cmd.purge();
+    host_to_afu_cmd_data.purge();
+    host_to_afu_rsp.purge();
+    host_to_afu_rsp_data.purge();
+    afu_to_host_cmd.purge();
+    afu_to_host_cmd_data.purge();
+    afu_to_host_rsp.purge();
+    afu_to_host_rsp_data.purge();
+  endfunction
+
+  // afu_rx_link_up fall: the receive queues are empty from here on. Items
+  // towards the host may still leave the transmit FIFO until the host sees
+  // the link go down.
+  function automatic void purge_after_afu_fall();
+    host_to_afu_cmd.purge();
+    host_to_afu_cmd_data.purge();
+    host_to_afu_rsp.purge();
+    host_to_afu_rsp_data.purge();
+  endfunction
+
+  function automatic int streams_lost();
+    return host_to_afu_cmd.lost + host_to_afu_cmd_data.lost + host_to_afu_rsp.lost + host_to_afu_rsp_data.lost
+         + afu_to_host_cmd.lost + afu_to_host_cmd_data.lost + afu_to_host_rsp.lost + afu_to_host_rsp_data.lost;
   endfunction
 
   function automatic int streams_outstanding();

@@ -31,6 +31,17 @@ module host_link_model
   int rx_credit_init[4] = '{32, 31, 32, 32};
   int tx_credit_init[4] = '{32, 32, 32, 32};
 
+  // Bad sync headers with intact data on one lane, counted in blocks from send init
+  int bad_header_lane = -1;
+  int bad_header_from = 0;
+  int bad_header_blocks = 0;
+  int bad_headers_sent = 0;
+  int lane_blocks[8] = '{default: 0};
+
+  // Control flits built by the test, slot by slot
+  logic [447:0] raw_controls[$];
+  int raw_controls_sent = 0;
+
   // Error injection: 1 control, 2 data mid-run, 3 idle, 4 init, 5 replay request
   int corrupt_tx_kind = 0;
   int corrupt_tx_count = 0;
@@ -134,6 +145,13 @@ module host_link_model
   int mixed_sent = 0;
   int mixed_received = 0;
   int max_unacked = 0;
+  int full_runs_sent = 0;
+  int init_ended_by_idle = 0;
+  int bad_header_start_state = -1;
+  bit monitor_off = 0;
+  int reset_edges = 0;
+  int reset_headers_checked = 0;
+  int down_words_checked = 0;
   real credit_sent_ns = 0.0;
 
   function automatic logic [7:0] ack_value();
@@ -192,7 +210,17 @@ module host_link_model
         lane_queue[i].push_back({2'b10, 32'h0});
         lane_queue[i].push_back({2'b10, 32'h0});
       end else begin
-        lane_queue[i].push_back({2'b01, scramble_word(i, flit[32*i +: 32])});
+        logic [1:0] sync;
+        sync = 2'b01;
+        if (i == bad_header_lane && lane_blocks[i] >= bad_header_from && lane_blocks[i] < bad_header_from + bad_header_blocks) begin
+          if (lane_blocks[i] == bad_header_from) begin
+            bad_header_start_state = state;
+          end
+          sync = 2'b11;
+          bad_headers_sent++;
+        end
+        lane_blocks[i]++;
+        lane_queue[i].push_back({sync, scramble_word(i, flit[32*i +: 32])});
         lane_queue[i].push_back({2'b00, scramble_word(i, flit[256 + 32*i +: 32])});
       end
       lane_counted[i].push_back(1'b0);
@@ -230,6 +258,7 @@ module host_link_model
     if (state != STATE_DOWN) begin
       progress($sformatf("host: link down (%s)", reason));
       link_went_down();
+      purge_after_host_down();
       down_count++;
     end
     state = STATE_DOWN;
@@ -274,6 +303,7 @@ module host_link_model
       block_returned[k] = 0;
     end
     for (int i = 0; i < 8; i++) begin
+      lane_blocks[i] = 0;
       late_left[i] = late_lock_blocks[i];
       for (int b = 0; b < lane_skew[i]; b++) begin
         lane_queue[i].push_back({2'b10, 32'h0});
@@ -443,6 +473,9 @@ module host_link_model
       return 0;
     end
     flit[455:452] = run[3:0];
+    if (run == 8) begin
+      full_runs_sent++;
+    end
     begin
       int commands;
       bit command_data;
@@ -485,6 +518,58 @@ module host_link_model
       end
     end
     return 1;
+  endfunction
+
+  // Control flit with slots chosen by the test. Dropped packets still get data flits, which nobody expects.
+  function automatic logic [511:0] build_raw_control(logic [447:0] slots);
+    logic [511:0] flit;
+    logic [111:0] slot;
+    logic [63:0] id;
+    int run;
+    int flits;
+    int code;
+    bit kept;
+    flit = link_flit(KIND_CONTROL, 0, 0, 0, 0);
+    flit[447:0] = slots;
+    run = 0;
+    run_data.delete();
+    for (int s = 0; s < 4; s++) begin
+      slot = slots[112*s +: 112];
+      flits = 0;
+      kept = 0;
+      id = '0;
+      if (slot[111:108] == 4'd1) begin
+        id = slot[79:16];
+        flits = slot[81:80];
+        kept = flits != 3;
+        credit_used[0]++;
+        credit_used[2] += flits;
+        if (kept) begin
+          host_to_afu_cmd.expect_item({420'h0, slot[91:0]});
+          expect_data(host_to_afu_cmd_data, id, flits);
+        end
+      end else if (slot[111:108] == 4'd2) begin
+        id = {30'h0, slot[33:0]};
+        flits = slot[35:34];
+        code = slot[45:42];
+        kept = (code == CODE_DONE || code == CODE_FAILED) && flits != 3;
+        credit_used[1]++;
+        credit_used[3] += flits;
+        if (kept) begin
+          host_to_afu_rsp.expect_item({466'h0, slot[45:0]});
+          expect_data(host_to_afu_rsp_data, id, flits);
+        end
+      end
+      for (int f = 0; f < flits; f++) begin
+        run_data.push_back({make_beat(id, 2 * f + 1), make_beat(id, 2 * f)});
+      end
+      run += flits;
+    end
+    flit[455:452] = run[3:0];
+    if (run == 8) begin
+      full_runs_sent++;
+    end
+    return flit;
   endfunction
 
   // Store a numbered flit and send it
@@ -594,6 +679,15 @@ module host_link_model
     if (send_init_while_up) begin
       send_init_while_up = 0;
       push_flit(init_flit(8'h00), 0);
+      return;
+    end
+
+    if (raw_controls.size() > 0 && 8'(tx_seq - tx_acked) + 9 <= 128) begin
+      flit = build_raw_control(raw_controls.pop_front());
+      raw_controls_sent++;
+      run_left = flit[455:452];
+      run_position = 0;
+      send_numbered(flit, 0, run_left, 0, 1);
       return;
     end
 
@@ -852,7 +946,8 @@ module host_link_model
     if (corrupt_rx_count > 0) begin
       if ((corrupt_rx_kind == 1 && rx_due == 0 && kind == KIND_CONTROL && !rx_discard && flit[455:452] != 0)
           || (corrupt_rx_kind == 2 && rx_due > 0 && !rx_discard && run_index == 1)
-          || (corrupt_rx_kind == 5 && rx_due == 0 && !rx_discard && kind == KIND_REPLAY_REQ)) begin
+          || (corrupt_rx_kind == 5 && rx_due == 0 && !rx_discard && kind == KIND_REPLAY_REQ)
+          || (corrupt_rx_kind == 4 && state == STATE_SEND_INIT && kind == KIND_INIT)) begin
         if (corrupt_rx_kind == 5) begin
           block_requests_dropped++;
           block_requests_seen++;
@@ -866,6 +961,9 @@ module host_link_model
     if (state == STATE_SEND_INIT) begin
       lone_good = crc_flit('1, without_crc(flit)) == flit[511:476];
       if (lone_good && (kind == KIND_INIT || kind == KIND_IDLE)) begin
+        if (!rx_got_init_or_idle && kind == KIND_IDLE) begin
+          init_ended_by_idle++;
+        end
         rx_got_init_or_idle = 1;
       end
       return;
@@ -1001,13 +1099,29 @@ module host_link_model
       logic [1:0] header;
       bit lanes_agree;
       @(negedge phy_tx_clk);
+      if (monitor_off) begin
+        continue;
+      end
       if (!phy_tx_rst_n) begin
+        // After the first edge in reset every lane shows a link-down or empty cycle with data bits 0
+        reset_edges++;
+        if (reset_edges > 2) begin
+          reset_headers_checked++;
+          for (int i = 0; i < 8; i++) begin
+            if (!(block_lane_header[2*i +: 2] inside {2'b10, 2'b11}) || block_lane_data[32*i +: 32] !== 32'h0) begin
+              fail($sformatf("host: lane %0d sends header %b data %h in phy_tx_rst_n", i,
+                             block_lane_header[2*i +: 2], block_lane_data[32*i +: 32]));
+              break;
+            end
+          end
+        end
         tx_cycles_after_reset = 0;
         tx_cycles_since_empty = 0;
         down_run = 0;
         rx_have_beat0 = 0;
         continue;
       end
+      reset_edges = 0;
       tx_cycles_after_reset++;
       lanes_agree = 1;
       for (int i = 0; i < 8; i++) begin
@@ -1060,6 +1174,13 @@ module host_link_model
 
       // Link-down headers
       if (header == 2'b10) begin
+        down_words_checked++;
+        for (int i = 0; i < 8; i++) begin
+          if (header_of[i] == 2'b10 && block_lane_data[32*i +: 32] !== 32'h0) begin
+            fail($sformatf("host: lane %0d sends a link-down header with data bits set", i));
+            break;
+          end
+        end
         down_run++;
         rx_have_beat0 = 0;
         rx_bad_blocks++;
@@ -1119,6 +1240,9 @@ module host_link_model
           end
         end else begin
           rx_good_blocks = 0;
+          if (rx_locked && state == STATE_UP) begin
+            fail("host: second word without its first word");
+          end
         end
       end
     end

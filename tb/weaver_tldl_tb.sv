@@ -21,6 +21,7 @@ module weaver_tldl_tb;
   logic phy_tx_rst_n = 0;
   logic afu_rst_n = 0;
   logic reg_rst_n = 0;
+  logic scan_mode = 0;
 
   string test_name = "workload";
   int seed = 1;
@@ -100,7 +101,7 @@ module weaver_tldl_tb;
     .phy_tx_rst_n(phy_tx_rst_n),
     .afu_rst_n(afu_rst_n),
     .reg_rst_n(reg_rst_n),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_en(1'b0),
     .scan_in(16'h0),
     .scan_out(scan_out),
@@ -220,6 +221,23 @@ module weaver_tldl_tb;
       check(!afu_rx_link_up && !afu_rx_cmd_valid && !afu_rx_rsp_valid && !afu_rx_data_valid
             && !afu_tx_cmd_ready && !afu_tx_rsp_ready && afu_tx_data_ready == 2'b00,
             "AFU outputs not low 30 ps after a reset assertion");
+    end
+  end
+
+  // In scan mode every register runs on scan_clk, so outputs move only at its rising edge
+  real scan_rise_ns = 0.0;
+  bit scan_judge = 0;
+  int scan_output_changes = 0;
+
+  always @(posedge scan_clk) begin
+    scan_rise_ns = $realtime;
+  end
+
+  always @(phy_tx_lane_header or phy_tx_lane_data or afu_rx_link_up or afu_rx_cmd_valid or afu_rx_rsp_valid
+           or afu_rx_data_valid or afu_tx_cmd_ready or afu_tx_rsp_ready or afu_tx_data_ready or cfg_ack) begin
+    if (scan_judge) begin
+      scan_output_changes++;
+      check($realtime == scan_rise_ns, "output changed away from a rising edge of scan_clk in scan mode");
     end
   end
 
@@ -363,11 +381,28 @@ module weaver_tldl_tb;
     string names[5] = '{"core_rst_n", "phy_rx_rst_n", "phy_tx_rst_n", "afu_rst_n", "reg_rst_n"};
     int host_downs;
     int afu_falls;
+    int down_runs;
+    int lost;
+    int odd_falls;
+    real start;
     logic [31:0] value;
     bit ok;
     host_downs = host.down_count;
     afu_falls = afu.link_falls;
-    progress($sformatf("reset: %s in mid-traffic", names[which]));
+    down_runs = host.down_runs_checked;
+    lost = streams_lost();
+    odd_falls = afu.odd_beats_at_fall;
+
+    // The AFU stops inside a receive data packet, so that the link down cuts one in two
+    if (which != 4) begin
+      afu.hold_mid_packet = 1;
+      start = $realtime;
+      while (afu.data_beats_taken % 2 == 0 && $realtime - start < 400.0) begin
+        @(posedge afu_clk);
+      end
+      repeat (3) @(posedge afu_clk);
+    end
+    progress($sformatf("reset: %s in mid-traffic, %0d receive beats taken", names[which], afu.data_beats_taken));
     host.cadence_relaxed = (which != 4);
     if (which == 4) begin
       fork
@@ -401,6 +436,7 @@ module weaver_tldl_tb;
       join_none
     end
     #(width_ns);
+    afu.hold_mid_packet = 0;
     if (which < 4) begin
       check(afu_rx_link_up === 1'b0, $sformatf("afu_rx_link_up still high during %s", names[which]));
     end
@@ -416,19 +452,16 @@ module weaver_tldl_tb;
       4: begin @(posedge reg_clk); #0.1; reg_rst_n = 1; end
     endcase
 
-    // Access in the first cycle after the release
+    // Access in the first cycle after the release. The read in flight over core_rst_n is the
+    // first access there.
     if (which == 0) begin
       wait (!cfg.busy);
     end
     check(!cfg.busy, $sformatf("cfg access still in flight after %s", names[which]));
-    if (which == 4 || which == 0) begin
+    if (which != 0) begin
       cfg.access(0, REPLAY_CTRL, 32'h0, value, ok, 1);
       check(ok, $sformatf("cfg read right after %s did not complete", names[which]));
-      if (which == 4) begin
-        check(value == 32'h0008_0300, $sformatf("REPLAY_CTRL %08h after reg_rst_n, written value lost", value));
-      end else begin
-        check(value == 32'h0008_0400, $sformatf("REPLAY_CTRL %08h after core_rst_n, not its reset value", value));
-      end
+      check(value == 32'h0008_0300, $sformatf("REPLAY_CTRL %08h after %s, written value lost", value, names[which]));
     end
     if (which != 4) begin
       repeat (4) @(posedge afu_clk);
@@ -442,6 +475,9 @@ module weaver_tldl_tb;
       wait_link_up(8000);
       require(afu.link_falls == afu_falls + 1, $sformatf("afu_rx_link_up fell once for %s", names[which]));
       require(host.down_count > host_downs, $sformatf("host saw the link go down for %s", names[which]));
+      require(host.down_runs_checked > down_runs, $sformatf("link-down headers for 64 blocks after %s", names[which]));
+      require(streams_lost() > lost, $sformatf("items in flight abandoned at %s", names[which]));
+      require(afu.odd_beats_at_fall > odd_falls, $sformatf("%s cut a receive data packet at the AFU", names[which]));
       #100;
     end
     host.cadence_relaxed = 0;
@@ -455,9 +491,7 @@ module weaver_tldl_tb;
     afu_write_flits = 1;
     #1000;
     for (int which = 0; which < 5; which++) begin
-      if (which == 4) begin
-        cfg.write_register(REPLAY_CTRL, 32'h0008_0300);
-      end
+      cfg.write_register(REPLAY_CTRL, 32'h0008_0300);
       host_traffic = 1;
       afu_traffic = 1;
       #800;
@@ -469,6 +503,7 @@ module weaver_tldl_tb;
     require(in_flight_done == 2, "cfg accesses in flight over core_rst_n and reg_rst_n");
     require(async_reset_checks >= 2 && cfg_reset_checks > 0, "reset assertion checks ran");
     require(afu.host_commands_taken > 20 && afu.commands_sent > 20, "traffic flowed");
+    require(host.reset_headers_checked > 0, "transmit lanes checked in phy_tx_rst_n");
   endtask
 
   task automatic wait_corrupted(ref int counter, input int target, input string what);
@@ -603,6 +638,26 @@ module weaver_tldl_tb;
     #2000;
     require(afu.reissues == reissues_before + 1, "reissue with the response queue full");
     drain(4000);
+
+    // Eight tags reach reissue while the AFU reads no responses. The three-entry read-ahead at
+    // the port takes three, and only one more may take a queue entry, because the host may then
+    // fill the other 31 with its full response credit.
+    progress("xlate: eight reissues, then a full response credit of host responses");
+    afu.rsp_stop = 1;
+    reissues_before = afu.reissues;
+    for (int i = 0; i < 8; i++) begin
+      void'(afu.queue_command(0, 0, PLAN_PENDING_FIRST, 0));
+    end
+    #800;
+    for (int i = 0; i < 31; i++) begin
+      void'(afu.queue_command(0, 0, PLAN_DONE, 0));
+    end
+    #3000;
+    check(host.credits_free(1) == 0, $sformatf("host used its whole response credit (%0d left)", host.credits_free(1)));
+    afu.rsp_stop = 0;
+    #3000;
+    require(afu.reissues == reissues_before + 8, $sformatf("eight reissues after the queue drained (%0d)", afu.reissues - reissues_before));
+    drain(4000);
     for (int t = 0; t < 64; t++) begin
       check(reissue_owed[t] == 0, $sformatf("tag %0d still owed a reissue", t));
     end
@@ -610,6 +665,7 @@ module weaver_tldl_tb;
 
   task automatic run_credits();
     int taken;
+    int rsp_before;
     progress("credits: host withholds credit returns");
     host_read_percent = 0;
     afu_read_percent = 0;
@@ -619,6 +675,18 @@ module weaver_tldl_tb;
     #4000;
     require(host.block_used[0] == 32 || host.block_used[2] == 32,
             $sformatf("block used its full credit (commands %0d, command data %0d)", host.block_used[0], host.block_used[2]));
+
+    // The host keeps its command credits back until it has its read data, so responses with
+    // data must pass the AFU's writes that wait for credit, up to the response data credit
+    progress("credits: host reads while the AFU's writes wait for command credit");
+    rsp_before = afu_to_host_rsp.delivered;
+    for (int i = 0; i < 24; i++) begin
+      host.queue_command(0, 0, 2, i);
+    end
+    #3000;
+    require(afu_to_host_rsp.delivered - rsp_before == 16,
+            $sformatf("16 responses with data passed the waiting writes (%0d)", afu_to_host_rsp.delivered - rsp_before));
+    require(host.block_used[3] == 32, $sformatf("block stopped at its response data credit (%0d)", host.block_used[3]));
     host.credit_hold = 0;
     #2000;
     drain(6000);
@@ -639,6 +707,27 @@ module weaver_tldl_tb;
     require(afu.host_commands_taken > taken + 10, "host commands flowed again");
     require(host.rx_crc_errors == 0 && host.down_count == 0, "no error or link down");
   endtask
+
+  // Host control flit whose third packet is dropped: a response with a reserved code and two data
+  // flits, at places 3 and 4 of a run of 6, between kept commands with data
+  function automatic logic [447:0] dropped_packet_slots();
+    logic [447:0] slots;
+    logic [91:0] command;
+    slots = '0;
+    for (int s = 0; s < 4; s++) begin
+      if (s == 2) begin
+        slots[112*s +: 112] = {4'd2, 62'h0, 4'd7, 6'd5, 2'd2, 34'h2_DEAD_0001};
+      end else begin
+        command = '0;
+        command[91:88] = 4'd1;
+        command[87:82] = 6'(40 + s);
+        command[81:80] = (s == 0) ? 2'd2 : 2'd1;
+        command[79:16] = {8'h52, 56'(s)};
+        slots[112*s +: 112] = {4'd1, 16'h0, command};
+      end
+    end
+    return slots;
+  endfunction
 
   task automatic run_registers();
     logic [31:0] value;
@@ -679,9 +768,14 @@ module weaver_tldl_tb;
 
     progress("registers: counters clear on write");
     afu.queue_bad_command();
+    afu.queue_bad_response();
     host.queue_response(CODE_DONE, 17, 0, 0.0, 1);
+    host.raw_controls.push_back(dropped_packet_slots());
     #1500;
-    cfg.expect_read(PROTOCOL_ERRORS, 32'h0001_0001);
+    require(host.raw_controls_sent == 1 && afu.rsp_queue.size() == 0 && afu.rsp_beats.size() == 0,
+            "dropped host packet and AFU response sent");
+    cfg.expect_read(PROTOCOL_ERRORS, 32'h0002_0002);
+    drain(3000);
     cfg.write_register(PROTOCOL_ERRORS, 32'h1234);
     cfg.expect_read(PROTOCOL_ERRORS, 32'h0);
     host.corrupt_tx_kind = 3;
@@ -711,6 +805,7 @@ module weaver_tldl_tb;
 
   task automatic run_skew();
     int skews[8] = '{0, 1, 2, 3, 4, 0, 2, 1};
+    int taken;
     host_traffic = 1;
     afu_traffic = 1;
     #2000;
@@ -730,6 +825,29 @@ module weaver_tldl_tb;
     drain(4000);
     require(host.down_count == 1 && afu.link_falls == 1, "one retrain");
     require(afu.host_commands_taken > 30, "host traffic through skewed lanes");
+
+    // One block of skew on every other lane, and lanes that lock one and two init flits late,
+    // so that the lanes hold init words of different counts when they first compare them
+    progress("skew: one block of skew, lanes locking at different times");
+    taken = afu.host_commands_taken;
+    for (int i = 0; i < 8; i++) begin
+      host.lane_skew[i] = i % 2;
+      host.lane_phase[i] = (i * 5) % 33;
+      host.lane_extra_gap[i] = 0;
+      host.late_lock_blocks[i] = 0;
+    end
+    host.late_lock_blocks[1] = 1;
+    host.late_lock_blocks[4] = 2;
+    host_traffic = 1;
+    afu_traffic = 1;
+    host.send_init_while_up = 1;
+    #200;
+    wait_link_up(10000);
+    cfg.expect_read(LINK_STATUS, 32'h0000_07FF);
+    #2000;
+    drain(4000);
+    require(host.down_count == 2 && afu.link_falls == 2, "second retrain");
+    require(afu.host_commands_taken > taken + 30, "host traffic after lanes locked at different times");
   endtask
 
   task automatic run_mixed();
@@ -747,6 +865,17 @@ module weaver_tldl_tb;
     drain(5000);
     require(host.mixed_sent > 0, $sformatf("host control flits with both data kinds (%0d)", host.mixed_sent));
     require(host.mixed_received > 0, $sformatf("block control flits with both data kinds (%0d)", host.mixed_received));
+    require(afu.holds_checked > 100, $sformatf("offers held until taken (%0d)", afu.holds_checked));
+
+    // The AFU writes command data only after its command, so the packer must wait for the beats
+    progress("mixed: command data 150 ns after its command");
+    afu.data_lag_ns = 150.0;
+    afu_read_percent = 0;
+    afu_traffic = 1;
+    host_traffic = 1;
+    #3000;
+    drain(5000);
+    require(afu.lagged_commands > 20, $sformatf("commands with late data (%0d)", afu.lagged_commands));
   endtask
 
   task automatic run_slow_ack();
@@ -768,6 +897,24 @@ module weaver_tldl_tb;
   endtask
 
   task automatic run_burst4();
+    int taken;
+    // One control flit with four writes of two flits, a run of 8, whose 16 beats commit at the
+    // next control or idle flit
+    progress("burst4: run of 8 data flits");
+    host.credit_hold = 1;
+    host.enable_commands = 0;
+    for (int i = 0; i < 4; i++) begin
+      host.queue_command(1, 2, 0, i);
+    end
+    #50;
+    host.enable_commands = 1;
+    #1500;
+    require(host.full_runs_sent == 1, $sformatf("one control flit with a run of 8 (%0d)", host.full_runs_sent));
+    require(host_to_afu_cmd_data.outstanding() == 0 && host_to_afu_cmd_data.delivered == 16, "AFU took the 16 beats of the run");
+    host.credit_hold = 0;
+    drain(3000);
+    taken = afu.host_commands_taken;
+
     for (int round = 0; round < 3; round++) begin
       progress($sformatf("burst4: round %0d", round));
       host.credit_hold = 1;
@@ -778,7 +925,8 @@ module weaver_tldl_tb;
       #50;
       host.enable_commands = 1;
       #3000;
-      require(afu.host_commands_taken == 32 * (round + 1), $sformatf("AFU took all 32 commands (%0d)", afu.host_commands_taken));
+      require(afu.host_commands_taken == taken + 32 * (round + 1),
+              $sformatf("AFU took all 32 commands (%0d)", afu.host_commands_taken - taken - 32 * round));
       require(host.max_commands_in_flit == 4, "four-command flits sent");
       host.credit_hold = 0;
       #1500;
@@ -790,21 +938,102 @@ module weaver_tldl_tb;
 
   task automatic run_training();
     logic [31:0] downs_before;
+    int host_downs;
+    int idle_ends;
     require(host.corrupted_tx > 0, $sformatf("init flits corrupted during training (%0d)", host.corrupted_tx));
     require(host.down_runs_checked >= 1, "link-down headers at start-up");
     cfg.read(LINK_DOWNS, downs_before);
     host_traffic = 1;
     afu_traffic = 1;
     #1500;
+
+    // Retrain with the host held down until it has locked on the block's init flits, and every
+    // one of those corrupted, so that only the block's idle flits move the host on. Lane 6 locks
+    // about 67 blocks after send init, and then gets 15 bad sync headers well inside its second
+    // window of 64 blocks, which must keep lock.
+    progress("training: retrain, block init flits corrupted, 15 bad headers on lane 6");
+    idle_ends = host.init_ended_by_idle;
+    host.corrupt_rx_kind = 4;
+    host.corrupt_rx_count = 1000;
+    host.bad_header_lane = 6;
+    host.bad_header_from = 150;
+    host.bad_header_blocks = 15;
+    host.enable = 0;
     host.send_init_while_up = 1;
-    #200;
+    wait (host.state == STATE_DOWN);
+    #1000;
+    host.enable = 1;
     wait_link_up(8000);
+    host.corrupt_rx_count = 0;
+    host.corrupt_rx_kind = 0;
+    require(host.corrupted_rx > 0 && host.init_ended_by_idle == idle_ends + 1,
+            $sformatf("host left send init on an idle flit (%0d block init flits corrupted)", host.corrupted_rx));
     require(host.down_runs_checked >= 2, "link-down headers after a link down");
     require(host.last_down_run >= 128, $sformatf("link-down run of %0d cycles", host.last_down_run));
     #1500;
+    require(host.bad_headers_sent == 15 && host.bad_header_start_state == STATE_UP,
+            $sformatf("15 bad headers in one lock window of lane 6 while up (%0d sent, host state %0d)",
+                      host.bad_headers_sent, host.bad_header_start_state));
+    require(host.down_count == 1, "lane 6 kept lock through 15 bad headers in one window");
+
+    // 40 bad headers in a row take lane 5 out of lock and the link down
+    progress("training: 40 bad headers on lane 5");
+    host_downs = host.down_count;
+    host.bad_headers_sent = 0;
+    host.bad_header_lane = 5;
+    host.bad_header_from = host.lane_blocks[5] + 20;
+    host.bad_header_blocks = 40;
+    #1000;
+    wait_link_up(8000);
+    host.bad_header_lane = -1;
+    require(host.bad_headers_sent >= 16 && host.down_count == host_downs + 1, "lane 5 lost lock and the link went down");
+    #1500;
     drain(4000);
     require(host.cadence_checks > 100, "transmit cadence checked");
-    cfg.expect_read(LINK_DOWNS, downs_before + 1);
+    cfg.expect_read(LINK_DOWNS, downs_before + 2);
+  endtask
+
+  // Scan mode: the five roots take scan_clk. This ends the run, since the link is lost.
+  task automatic run_scan_mode();
+    progress("training: scan mode");
+    afu.judge = 0;
+    afu.cmd_stop = 1;
+    afu.rsp_stop = 1;
+    afu.data_stop = 1;
+    host.monitor_off = 1;
+    #20;
+    scan_mode = 1;
+    repeat (3) begin
+      #5 scan_clk = 1;
+      #5 scan_clk = 0;
+    end
+    scan_judge = 1;
+    repeat (70) begin
+      #5 scan_clk = 1;
+      #5 scan_clk = 0;
+    end
+    scan_judge = 0;
+    require(scan_output_changes > 2, $sformatf("outputs moved in scan mode (%0d changes)", scan_output_changes));
+  endtask
+
+  // Error counters at the end of a run, for runs that inject no such error
+  task automatic check_error_counters();
+    logic [31:0] value;
+    if (test_name != "registers") begin
+      cfg.read(PROTOCOL_ERRORS, value);
+      check(value == 32'h0, $sformatf("PROTOCOL_ERRORS %08h at the end of the run", value));
+    end
+    if (test_name != "registers" && test_name != "crc_errors") begin
+      cfg.read(CRC_ERRORS, value);
+      check(value == 32'h0, $sformatf("CRC_ERRORS %08h at the end of the run", value));
+    end
+    if (test_name != "crc_errors") begin
+      check(host.rx_crc_errors == 0 && host.rx_reserved_kinds == 0,
+            $sformatf("host saw %0d CRC errors and %0d reserved kinds", host.rx_crc_errors, host.rx_reserved_kinds));
+    end
+    if (test_name != "registers" && test_name != "crc_errors") begin
+      check(host.block_requests_seen == 0, $sformatf("block sent %0d replay requests", host.block_requests_seen));
+    end
   endtask
 
   // Watchdog and sequencing
@@ -854,6 +1083,10 @@ module weaver_tldl_tb;
       "training": run_training();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    check_error_counters();
+    if (test_name == "training") begin
+      run_scan_mode();
+    end
     finish_streams();
     require(checks > 0, "scoreboard checks");
     require(host.cadence_checks > 0, "transmit cadence checked");
