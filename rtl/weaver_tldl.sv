@@ -126,14 +126,30 @@ module weaver_tldl #(
   logic         flush_seen_phy_rx;
   logic         flush_seen_phy_tx;
 
-  sync_2ff #(.WIDTH(1)) u_afu_flush_sync (.clk(afu_clk_root), .rst_n(afu_reset_n), .d(link_down), .q(afu_flush));
-  sync_2ff #(.WIDTH(1)) u_phy_rx_flush_sync (.clk(phy_rx_clk_root), .rst_n(phy_rx_reset_n), .d(link_down), .q(phy_rx_flush));
-  sync_2ff #(.WIDTH(1)) u_phy_tx_flush_sync (.clk(phy_tx_clk_root), .rst_n(phy_tx_reset_n), .d(link_down), .q(phy_tx_flush));
+  // The link state crosses from flops of its own. link_down and link_up are
+  // decoded from the training state, and a decode can glitch into a
+  // synchronizer as the state changes.
+  logic         link_down_crossing;
+  logic         link_up_crossing;
+
+  always_ff @(posedge core_clk_root) begin
+    if (!core_reset_n) begin
+      link_down_crossing <= 1'b1;
+      link_up_crossing <= 1'b0;
+    end else begin
+      link_down_crossing <= link_down;
+      link_up_crossing <= link_up;
+    end
+  end
+
+  sync_2ff #(.WIDTH(1)) u_afu_flush_sync (.clk(afu_clk_root), .rst_n(afu_reset_n), .d(link_down_crossing), .q(afu_flush));
+  sync_2ff #(.WIDTH(1)) u_phy_rx_flush_sync (.clk(phy_rx_clk_root), .rst_n(phy_rx_reset_n), .d(link_down_crossing), .q(phy_rx_flush));
+  sync_2ff #(.WIDTH(1)) u_phy_tx_flush_sync (.clk(phy_tx_clk_root), .rst_n(phy_tx_reset_n), .d(link_down_crossing), .q(phy_tx_flush));
 
   // The AFU ports open only once the link is up, as seen in afu_clk
   logic         afu_link_up_sync;
 
-  sync_2ff #(.WIDTH(1)) u_afu_link_up_sync (.clk(afu_clk_root), .rst_n(afu_reset_n), .d(link_up), .q(afu_link_up_sync));
+  sync_2ff #(.WIDTH(1)) u_afu_link_up_sync (.clk(afu_clk_root), .rst_n(afu_reset_n), .d(link_up_crossing), .q(afu_link_up_sync));
 
   sync_2ff #(.WIDTH(1)) u_afu_flush_back (.clk(core_clk_root), .rst_n(core_reset_n), .d(afu_flush), .q(flush_seen_afu));
   sync_2ff #(.WIDTH(1)) u_phy_rx_flush_back (.clk(core_clk_root), .rst_n(core_reset_n), .d(phy_rx_flush), .q(flush_seen_phy_rx));
