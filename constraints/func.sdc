@@ -100,3 +100,17 @@ set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks reg_clk] 740.7
 # The synchronizers take care of hold between asynchronous clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+
+# Scan ports
+set scan_inputs [get_ports scan_in[*]]
+set scan_outputs [get_ports scan_out[*]]
+# The tester holds scan_in in functional operation, and scan_en keeps every scan input out of use,
+# so scan_in is bounded to one core_clk period as the other asynchronous inputs are.
+set_max_delay -ignore_clock_latency -from $scan_inputs 740.7
+# Held inputs have no hold relation to any clock.
+set_false_path -hold -from $scan_inputs
+# scan_out shows the last flop of each chain and is not sampled in functional operation; it is
+# bounded to one core_clk period.
+set_max_delay -ignore_clock_latency -to $scan_outputs 740.7
+# Unsampled outputs have no hold requirement.
+set_false_path -hold -to $scan_outputs
