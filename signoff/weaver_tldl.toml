@@ -87,3 +87,15 @@ reason = "owner bit of each receive data entry, written before the entry's commi
 scheme = "static"
 from = ["u_link_registers.scramble_enable", "u_link_registers.lane_enable"]
 reason = "settings in use change only while the link is down (interface, Registers); the lanes then send and receive link-down blocks for at least 256 core cycles, and the self-synchronous scrambler recovers within 58 bits"
+
+# Scan ports in shift. The specification gives no tester budget; the shift constraints take 2 ns
+# each way, a fifth of the 10 ns shift period, against the mean clock arrival.
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
