@@ -20,3 +20,7 @@ EQUIV_COMMAND = cd $(realpath $(BUILD)) && $(EQCHECK) --config $(notdir $(SYNTH_
 
 # Place and route: the layout stages run their scripts as $(PNR) -exit SCRIPT
 PNR = $(LAYPNR) -threads $(PNR_THREADS) -no_init
+
+# The tree builder spends skew on setup unless it is bounded. 45 ps leaves
+# 15 ps of the 60 ps target for routing and the derates.
+PNR_CTS_OPTIONS = -max_skew 45
