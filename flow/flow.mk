@@ -6,27 +6,36 @@ PNR_DIR := build/pnr
 FLOW_DIR := flow
 NETLIST ?= build/synth/weaver_tldl.v
 SDC_FILE ?= constraints/func.sdc
+SHIFT_SDC_FILE ?= constraints/shift.sdc
 PICTURE ?= openroad
+PYTHON_EXE ?= python3
 
 PNR_ENV = FLOW_DIR=$(FLOW_DIR) PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
-  NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
+  NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
 
 FLOW_LIB := $(FLOW_DIR)/lib/stage.tcl $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan.tcl \
-  $(FLOW_DIR)/lib/clock.tcl
-CONSTRAINTS := $(SDC_FILE) $(wildcard constraints/*.tcl)
+  $(FLOW_DIR)/lib/clock.tcl $(FLOW_DIR)/lib/report.tcl
+CONSTRAINTS := $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard constraints/*.tcl)
 FLOORPLAN_INPUTS := $(NETLIST) $(CONSTRAINTS) $(FLOW_LIB) \
   $(FLOW_DIR)/weaver_tldl/setup.tcl $(FLOW_DIR)/weaver_tldl/floorplan.tcl
 PLACE_INPUTS := $(PNR_DIR)/floorplan.odb $(CONSTRAINTS) $(FLOW_LIB) \
   $(FLOW_DIR)/weaver_tldl/setup.tcl $(FLOW_DIR)/weaver_tldl/place.tcl
 CTS_INPUTS := $(PNR_DIR)/place.odb $(CONSTRAINTS) $(FLOW_LIB) \
   $(FLOW_DIR)/weaver_tldl/setup.tcl $(FLOW_DIR)/weaver_tldl/clock.tcl
+ROUTE_INPUTS := $(PNR_DIR)/cts.odb $(CONSTRAINTS) $(FLOW_LIB) \
+  $(FLOW_DIR)/weaver_tldl/setup.tcl $(FLOW_DIR)/weaver_tldl/route.tcl
+ECO_INPUTS := $(PNR_DIR)/route.odb $(CONSTRAINTS) $(FLOW_LIB) \
+  $(FLOW_DIR)/weaver_tldl/setup.tcl $(FLOW_DIR)/weaver_tldl/eco.tcl
 PICTURE_INPUTS := $(PNR_DIR)/place.def $(FLOW_DIR)/lib/picture.tcl
 
-.PHONY: floorplan place cts picture pnr_inputs_changed
+.PHONY: floorplan place cts route eco gds picture pnr_inputs_changed
 
 floorplan: $(PNR_DIR)/floorplan.odb
 place: $(PNR_DIR)/place.odb $(PNR_DIR)/place.png
 cts: $(PNR_DIR)/cts.odb
+route: $(PNR_DIR)/route.odb
+eco: $(PNR_DIR)/final.odb
+gds: $(PNR_DIR)/final.gds
 picture: $(PNR_DIR)/place.png
 
 $(PNR_DIR):
@@ -42,11 +51,15 @@ INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
 INPUTS_cts = $(CTS_INPUTS)
 OPTIONS_cts = $(PNR_CTS_OPTIONS)
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_eco = $(ECO_INPUTS)
 INPUTS_picture = $(PICTURE_INPUTS)
 
 $(PNR_DIR)/floorplan.sum: $(FLOORPLAN_INPUTS)
 $(PNR_DIR)/place.sum: $(PLACE_INPUTS)
 $(PNR_DIR)/cts.sum: $(CTS_INPUTS)
+$(PNR_DIR)/route.sum: $(ROUTE_INPUTS)
+$(PNR_DIR)/eco.sum: $(ECO_INPUTS)
 $(PNR_DIR)/picture.sum: $(PICTURE_INPUTS)
 
 $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.sum
@@ -61,6 +74,27 @@ $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.sum
 	$(PNR_ENV) $(PNR) -exit $(FLOW_DIR)/weaver_tldl/clock.tcl > $(PNR_DIR)/cts.log 2>&1 \
 	  || { tail -40 $(PNR_DIR)/cts.log; exit 1; }
 
+$(PNR_DIR)/route.odb: $(PNR_DIR)/route.sum
+	$(PNR_ENV) $(PNR) -exit $(FLOW_DIR)/weaver_tldl/route.tcl > $(PNR_DIR)/route.log 2>&1 \
+	  || { tail -40 $(PNR_DIR)/route.log; exit 1; }
+
+$(PNR_DIR)/final.odb: $(PNR_DIR)/eco.sum
+	$(PNR_ENV) $(PNR) -exit $(FLOW_DIR)/weaver_tldl/eco.tcl > $(PNR_DIR)/eco.log 2>&1 \
+	  || { tail -40 $(PNR_DIR)/eco.log; exit 1; }
+
+# GDS: the routed DEF with the cells' layouts. The SRAM macros have no
+# layout in the platform and stay empty cells.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(FLOW_DIR)/lib/merge_gds.py
+	$(PYTHON_EXE) $(FLOW_DIR)/lib/merge_gds.py $(PNR_DIR)/final.def $@ --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) --allow-empty 'fake(ram|regfile)_.*' \
+	  > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+
 $(PNR_DIR)/floorplan.def: $(PNR_DIR)/floorplan.odb
 $(PNR_DIR)/place.def: $(PNR_DIR)/place.odb
 
@@ -71,5 +105,41 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/picture.sum
 # Floorplan and scan targets on the placed design
 .PHONY: check_floorplan
 check_floorplan: $(PNR_DIR)/place.def
-	python3 scripts/check_floorplan.py $(PNR_DIR)/place.def \
+	python3 scripts/check_floorplan.py $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt \
 	  --settings $(FLOW_DIR)/weaver_tldl/setup.tcl --settings $(FLOW_DIR)/weaver_tldl/floorplan.tcl
+
+# Hand-off views in build/handoff: each mode's timing model at each corner
+# comes from a run with that corner alone loaded. A run of each mode at SS
+# writes its constraints, the functional one the abstract and netlist too.
+HANDOFF_DIR := build/handoff
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/weaver_tldl_$(mode)_$(corner).lib))
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/weaver_tldl_$(mode).sdc)
+HANDOFF_COPIES := $(HANDOFF_DIR)/weaver_tldl.gds $(HANDOFF_DIR)/weaver_tldl.def \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/weaver_tldl_$(corner).spef)
+
+.PHONY: handoff
+handoff: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_COPIES)
+
+$(HANDOFF_DIR):
+	mkdir -p $@
+
+$(HANDOFF_DIR)/weaver_tldl_%.lib: $(PNR_DIR)/final.odb $(FLOW_DIR)/weaver_tldl/handoff.tcl | $(HANDOFF_DIR)
+	$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PART=model HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
+	  PNR_CORNERS=$(word 2,$(subst _, ,$*)) $(PNR) -exit $(FLOW_DIR)/weaver_tldl/handoff.tcl \
+	  > $(HANDOFF_DIR)/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$*.log; exit 1; }
+
+$(HANDOFF_DIR)/weaver_tldl_%.sdc: $(PNR_DIR)/final.odb $(FLOW_DIR)/weaver_tldl/handoff.tcl | $(HANDOFF_DIR)
+	$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PART=views HANDOFF_MODE=$* PNR_CORNERS=SS \
+	  $(PNR) -exit $(FLOW_DIR)/weaver_tldl/handoff.tcl > $(HANDOFF_DIR)/handoff_$*_views.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/handoff_$*_views.log; exit 1; }
+
+$(HANDOFF_DIR)/weaver_tldl.gds: $(PNR_DIR)/final.gds | $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/weaver_tldl.def: $(PNR_DIR)/final.odb | $(HANDOFF_DIR)
+	cp $(PNR_DIR)/final.def $@
+
+$(HANDOFF_DIR)/weaver_tldl_%.spef: $(PNR_DIR)/final.odb | $(HANDOFF_DIR)
+	cp $(PNR_DIR)/final_$*.spef $@

@@ -55,6 +55,12 @@ CHANNEL_UM = 10.0
 # tracks, so a macro's origin lies on that pitch
 M4_PITCH_UM = 0.048
 
+# Scan chains: count, and how far a chain's flop count may stray from the
+# mean (1%, or 2 flops where that is more)
+SCAN_CHAINS = 16
+CHAIN_BALANCE = 0.01
+MAIN_CLOCK = "core_clk"
+
 PLAIN_FLOP = re.compile(r"^(DFFHQN|DFFASRHQN)x\d")
 SCAN_FLOP = re.compile(r"^SDFHx\d")
 
@@ -395,7 +401,64 @@ def check(args):
                 f"{len(scan)} scan flops, {share:.1%} of {len(scan) + len(plain)}; {len(kept)} synchronizer flops "
                 f"in {len(parents)} synchronizers; {len(others)} other plain flops"
                 + (f", such as {others[0][0]}" if others else ""))
+
+    if args.chains:
+        check_chains(report, args.chains, {unescape(c[0]) for c in scan}, {unescape(c[0]) for c in plain})
     return report
+
+
+def check_chains(report, path, scan_names, plain_names):
+    """Chains: count, balance, one place for every scan flop, lockups at every change of clock."""
+    chains = {}
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 5 or words[2] not in ("flop", "lockup") or not words[0].isdigit():
+            report.item(False, "chain list", f"line {number} is not 'chain position kind instance clock': {line}")
+            return
+        chains.setdefault(int(words[0]), []).append((int(words[1]), words[2], words[3], words[4]))
+
+    report.item(sorted(chains) == list(range(SCAN_CHAINS)), "chain count",
+                f"{len(chains)} chains, numbered {min(chains, default='-')} to {max(chains, default='-')}"
+                f" (want 0 to {SCAN_CHAINS - 1})")
+
+    lengths = {chain: sum(1 for item in items if item[1] == "flop") for chain, items in chains.items()}
+    mean = sum(lengths.values()) / max(len(lengths), 1)
+    spread = max(lengths.values(), default=0) - min(lengths.values(), default=0)
+    report.item(spread <= max(2, CHAIN_BALANCE * mean), "chain balance",
+                f"{min(lengths.values(), default=0)} to {max(lengths.values(), default=0)} flops a chain")
+
+    seen = {}
+    bad_crossings = []
+    for chain, items in sorted(chains.items()):
+        items.sort()
+        previous = None
+        for position, kind, name, clock in items:
+            if kind == "flop":
+                seen[name] = seen.get(name, 0) + 1
+                if previous and previous[1] == "flop" and previous[3] != clock:
+                    bad_crossings.append(f"chain {chain} at {position}: {previous[3]} to {clock} without a lockup")
+            elif previous is None or previous[3] != clock or MAIN_CLOCK not in (clock, next_clock(items, position)):
+                bad_crossings.append(f"chain {chain} at {position}: lockup on {clock} after "
+                                     f"{previous[3] if previous else 'the scan input'}")
+            previous = (position, kind, name, clock)
+    report.item(not bad_crossings, "chain crossings",
+                f"{len(bad_crossings)} bad changes of clock" + (f", such as {bad_crossings[0]}" if bad_crossings else ""))
+
+    missing = sorted(scan_names - set(seen))
+    twice = sorted(name for name, count in seen.items() if count > 1)
+    strangers = sorted(set(seen) - scan_names)
+    plain_in = sorted(set(seen) & plain_names)
+    report.item(not (missing or twice or strangers), "chain members",
+                f"{len(seen)} flops in chains; {len(missing)} scan flops left out, {len(twice)} twice, "
+                f"{len(strangers)} not scan flops of this layout ({len(plain_in)} plain)"
+                + (f", such as {(missing + twice + strangers)[0]}" if missing or twice or strangers else ""))
+
+
+def next_clock(items, position):
+    later = [item[3] for item in items if item[0] > position and item[1] == "flop"]
+    return later[0] if later else None
 
 
 def main():
@@ -403,10 +466,11 @@ def main():
     parser.add_argument("def_file", help="placed DEF")
     parser.add_argument("--settings", action="append", required=True,
                         help="layout settings (Tcl), may be repeated")
+    parser.add_argument("--chains", help="scan chain list of the layout (chain position kind instance clock)")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7/lef"),
                         help="folder of the kit's LEF files")
     args = parser.parse_args()
-    for path in [args.def_file, args.lef_dir] + args.settings:
+    for path in [args.def_file, args.lef_dir] + args.settings + ([args.chains] if args.chains else []):
         if not Path(path).exists():
             print(f"MISS input: {path} does not exist")
             return 2

@@ -39,3 +39,16 @@ def test_signal_routing_on_m8_fails():
 def test_missing_input_fails():
     result = run_check(CASES / "no_such_layout.def", SETTINGS)
     assert result.returncode == 2
+
+
+def test_chain_without_lockup_fails():
+    command = [sys.executable, str(CHECK), str(CASES / "floorplan_flipped_macros.def"),
+               "--chains", str(CASES / "scan_chains_unlatched.txt")]
+    for path in SETTINGS:
+        command += ["--settings", str(path)]
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+    assert result.returncode == 1, result.stdout
+    assert "MISS chain crossings: 2 bad changes of clock, such as chain 0 at 1: core_clk to afu_clk without a lockup" \
+        in result.stdout
+    assert "MISS chain balance: 3 to 6 flops a chain" in result.stdout
+    assert "MISS chain count: 2 chains" in result.stdout

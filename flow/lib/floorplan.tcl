@@ -26,9 +26,15 @@ proc find_macros {path master} {
 }
 
 # Stacks macros in one column, from y_start up or down. The column's west or
-# east side lines up at x. x snaps to the site grid from the core origin and
-# y to the M4 tracks, where the macro pins sit. Returns the column's far
-# side: east for a column aligned west, west for one aligned east.
+# east side lines up at x. Returns the column's far side: east for a column
+# aligned west, west for one aligned east.
+# The pins are 24 nm squares on M4 at the pin edge (east in MY, west in R0),
+# with the supply stripes 48 nm inside, so the way in is a via on an M5
+# track just outside that edge. Where the nearest such track lies 36 or
+# 46 nm out, the router cut into the macro for its via and broke M4 spacing
+# to the supply; up to 22 nm out it routed clean. A macro whose track lies
+# over 30 nm out therefore moves by less than a track until one lies 6 nm
+# out. y snaps to the M4 tracks, where the macro pins sit.
 # Stacked macros stand 0.48 um apart: where they abut, the supply vias on the
 # outermost M4 pins of the two come too close and the grid drops them.
 proc place_macro_column {insts orient align x y_start direction} {
@@ -37,6 +43,7 @@ proc place_macro_column {insts orient align x y_start direction} {
   set dbu [$block getDbUnitsPerMicron]
   set core [$block getCoreArea]
   set core_x [expr {double([$core xMin]) / $dbu}]
+  lassign [[$block findTrackGrid [[$block getTech] findLayer M5]] getGridPatternX 0] track_origin tracks track_pitch
   set y $y_start
   set far_side $x
   foreach inst $insts {
@@ -48,6 +55,21 @@ proc place_macro_column {insts orient align x y_start direction} {
     } else {
       set left [expr {$core_x + [snap_down [expr {$x - $width - $core_x}] 0.054]}]
     }
+    set left_dbu [expr {round($left * $dbu)}]
+    if {$orient eq "MY"} {
+      set edge_dbu [expr {$left_dbu + [$master getWidth]}]
+      set out [expr {($track_origin - $edge_dbu) % $track_pitch}]
+      set shift_east [expr {($out - 6) % $track_pitch}]
+      set shift_west [expr {(6 - $out) % $track_pitch}]
+    } else {
+      set out [expr {($left_dbu - $track_origin) % $track_pitch}]
+      set shift_east [expr {(6 - $out) % $track_pitch}]
+      set shift_west [expr {($out - 6) % $track_pitch}]
+    }
+    if {$out > 30} {
+      set left_dbu [expr {$align eq "west" ? $left_dbu + $shift_east : $left_dbu - $shift_west}]
+    }
+    set left [expr {double($left_dbu) / $dbu}]
     if {$direction eq "down"} {
       set bottom [snap_down [expr {$y - $height}] 0.048]
       set y [expr {$bottom - $gap}]
@@ -63,4 +85,40 @@ proc place_macro_column {insts orient align x y_start direction} {
     }
   }
   return $far_side
+}
+
+# Puts a buffer between every port and the logic that meets it directly, so
+# that each port that switches sees one buffer: after each input port, and
+# ahead of each output port whose driver is not a buffer or an inverter.
+# Clock ports take the stronger cell. The buffers are marked dont_touch, or
+# later repair takes some of them out again. Ports in `skipped` are left to
+# the tree builder, whose root buffer stands at the port.
+proc buffer_bare_ports {data_buffer clock_buffer clock_ports skipped} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0
+        || [$bterm getName] in $skipped} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set bare 0
+    foreach iterm [$net getITerms] {
+      if {($input ? [$iterm isInputSignal] : [$iterm isOutputSignal])
+          && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set bare 1
+      }
+    }
+    if {!$bare} {
+      continue
+    }
+    set cell [expr {[$bterm getName] in $clock_ports ? $clock_buffer : $data_buffer}]
+    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+    incr count
+  }
+  if {$count > 0} {
+    set_dont_touch [get_cells port_buffer*]
+  }
+  puts "port buffers: $count ports that met logic directly"
 }

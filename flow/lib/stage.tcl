@@ -1,8 +1,42 @@
 # Stage database in and out
 
+# Both modes are timed once the trees exist: func at the three corners of
+# the session, shift at its own three scenes on the same libraries.
+proc read_timing_modes {} {
+  read_sdc -mode func $::env(SDC_FILE)
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return
+  }
+  set_propagated_clock [all_clocks]
+
+  # The shift scenes come first, since the port budgets of the shift
+  # constraints are read from its clock arrivals
+  set_mode shift
+  set scenes [lmap scene [sta::scenes] {$scene name}]
+  foreach corner {SS TT FF} {
+    if {"shift_$corner" in $scenes} {
+      continue
+    }
+    set libraries {}
+    foreach library [get_libs *] {
+      set name [get_name $library]
+      if {[string match *_${corner}_* $name] || [string match fake* $name]} {
+        lappend libraries $name
+      }
+    }
+    define_scene shift_$corner -mode shift -liberty $libraries
+  }
+  read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+  set_propagated_clock [all_clocks]
+  set_mode func
+}
+
 proc open_stage {name} {
   read_db $::env(PNR_DIR)/$name.odb
-  read_sdc $::env(SDC_FILE)
+  if {$name ni {floorplan place}} {
+    set ::clock_tree_built 1
+  }
+  read_timing_modes
   set_wire_values $::env(FLOW_HOME)/platforms/asap7
 }
 

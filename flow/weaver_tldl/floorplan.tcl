@@ -72,13 +72,16 @@ set band_boundary [expr {$south + $core_height * 76.0 / 138.0}]
 # and the channel between them holds the registers at the macro pins.
 set channel 12.0
 set lane_zone 20.0
+# Columns that stand back to back keep a gap, since their obstructions
+# reach the macro edges on M1 to M4
+set back_to_back 0.216
 
 # Northwest: receive data carriers and queues
 set carriers [find_macros u_rx_queues fakeregfile_128x64]
 set queues [find_macros u_rx_queues fakeregfile_32x46]
 set x [place_macro_column [list [lindex $carriers 0] [lindex $queues 0]] MY west $west $north down]
 set x [place_macro_column [list [lindex $carriers 1] [lindex $queues 1]] R0 west [expr {$x + $channel}] $north down]
-set x [place_macro_column [list [lindex $carriers 2] [lindex $queues 2]] MY west $x $north down]
+set x [place_macro_column [list [lindex $carriers 2] [lindex $queues 2]] MY west [expr {$x + $back_to_back}] $north down]
 place_macro_column [list [lindex $carriers 3]] R0 west [expr {$x + $channel}] $north down
 
 # Northeast: elastic FIFO, 2 x 2 around one channel
@@ -92,7 +95,7 @@ set queues [find_macros u_tx_queues fakeregfile_32x46]
 set x [place_macro_column [lrange $carriers 0 1] MY west $west $south up]
 set core_clk_x [expr {$x + $channel / 2.0}]
 set x [place_macro_column [lrange $carriers 2 3] R0 west [expr {$x + $channel}] $south up]
-set tx_queues_east [place_macro_column $queues MY west $x $south up]
+set tx_queues_east [place_macro_column $queues MY west [expr {$x + $back_to_back}] $south up]
 
 # Southeast: transmit FIFO, 2 x 2 around one channel
 set fifo [find_macros u_tx_fifo fakeregfile_64x64]
@@ -111,7 +114,7 @@ if {$x + $group_width > $tx_fifo_west} {
 }
 set x [place_macro_column [lrange $replay 0 0] MY west $x $south up]
 set x [place_macro_column [lrange $replay 1 1] R0 west [expr {$x + $channel}] $south up]
-set x [place_macro_column [lrange $replay 2 2] MY west $x $south up]
+set x [place_macro_column [lrange $replay 2 2] MY west [expr {$x + $back_to_back}] $south up]
 place_macro_column [lrange $replay 3 3] R0 west [expr {$x + $channel}] $south up
 
 # Each band keeps its own macros
@@ -138,6 +141,9 @@ foreach inst [$block getInsts] {
 set middle [expr {$die_height / 2.0}]
 place_pin -pin_name core_clk -layer M5 -location [list $core_clk_x 0] -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$core_clk_x + 2.0}] 0] -force_to_die_boundary
+# In shift the core_clk tree is the longest behind its mux and sets the
+# insertion delay, so scan_clk enters beside that mux too.
+place_pin -pin_name scan_clk -layer M5 -location [list [expr {$core_clk_x + 4.0}] 0] -force_to_die_boundary
 place_pin -pin_name phy_rx_clk -layer M4 -location [list $die_width [expr {($middle + $die_height) / 2.0}]] -force_to_die_boundary
 place_pin -pin_name phy_tx_clk -layer M4 -location [list $die_width [expr {$middle / 2.0}]] -force_to_die_boundary
 place_pin -pin_name afu_clk -layer M4 -location [list 0 $middle] -force_to_die_boundary
@@ -166,24 +172,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M9 straps take the bumps and feed the rails through via stacks of two
-# cuts, so that the stacks are all that the cell grid puts on M3 to M7.
+# cuts, so that the stacks are all that the cell grid puts on M3 to M8.
+# The cell rows have no M8 straps: on a rail of their own net an M8 strap
+# meets that rail's stacks, and the two via arrays break the V8 spacing and
+# the M8 minimum step at every crossing.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.36 -pitch 4.32 -offset 1.08
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
-
-# M8 straps join the M9 straps sideways. M8 runs along the rails, so a wide
-# M8 strap would cover the stacks of every rail of the other net beneath it.
-# These are 0.2 um wide and lie on a rail of their own net, clear of the
-# neighbouring stacks. They form a grid of their own, built after the rails'
-# stacks, because within one grid the gaps between M8 straps are taken for
-# channels without straps.
-define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width 0.2 -spacing 1.15 -pitch 2.7 -offset 0.44
-add_pdn_stripe -grid mesh -layer M9 -width 0.8 -spacing 1.36 -pitch 4.32 -offset 1.08
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 # The macros' supply pins run east and west on M4. M5 straps cross them and
 # wide M8 straps join those to M9 over the macro, where there are no rails.

@@ -3,6 +3,8 @@
 source $::env(FLOW_DIR)/weaver_tldl/setup.tcl
 source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
+source $::env(FLOW_DIR)/lib/clock.tcl
+source $::env(FLOW_DIR)/lib/floorplan.tcl
 
 open_stage floorplan
 set_dont_use $dont_use_cells
@@ -35,6 +37,13 @@ foreach clock {core_clk phy_rx_clk phy_tx_clk afu_clk reg_clk} {
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
   $root setLocation $x $y
 }
+
+# Scan chains by location
+stitch_scan_chains $scan_clock_nets $chain_inputs $chain_outputs $scan_lockup_cell
+write_scan_chains $scan_clock_nets $chain_inputs $chain_outputs $::env(PNR_DIR)/scan_chains.txt
+
+# Port buffers
+buffer_bare_ports $port_buffer $clock_port_buffer {core_clk phy_rx_clk phy_tx_clk afu_clk reg_clk} scan_clk
 
 # Repair and legalization
 # Each tied input gets its own tie cell beside it, in place of buffer trees

@@ -10,9 +10,15 @@ set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeregfile_32x46 fakera
 
 # Corners
 # The SRAM views are typical only, so every corner reads the same file for
-# them and the constraints derate their cells.
-define_corners SS TT FF
-foreach corner {SS TT FF} {
+# them and the constraints derate their cells. The block's timing views are
+# written with one corner loaded at a time (PNR_CORNERS), because with
+# several the fast view takes the slow corner's clock-to-output times.
+set corners {SS TT FF}
+if {[info exists ::env(PNR_CORNERS)]} {
+  set corners $::env(PNR_CORNERS)
+}
+define_corners {*}$corners
+foreach corner $corners {
   foreach vt {LVT RVT SLVT} {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
@@ -30,12 +36,38 @@ foreach corner {SS TT FF} {
 # until hold repair after the clock tree.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*}
 
+# Clock trees
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set trunk_levels 2
+# Macro clock pins lead their registers by 40 to 150 ps. The aim sits in
+# the middle of that window.
+set macro_clock_lead 90
+set macro_clock_tolerance 20
+set macro_clock_reach 40
+set macro_clock_taps_per_net 4
+# A macro clock pin loads its tap like a dozen flops, and a tap drives up
+# to seven of them, so the tap buffer is a strong SLVT one. One a pin on
+# BUFx6f took 45 ps and left no lead on the shallow trees.
+set macro_clock_buffer BUFx24_ASAP7_75t_SL
+
+# Hold
+# Hold repair may use the HB delay cells, which the list above bars.
+set hold_delay_cells {HB*xp67_ASAP7*}
+set hold_margin 5
+
 # Layers
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layers {M8 M9}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
+
+# Routing
+# A quarter of each layer's tracks is kept back at global route, as the
+# platform does, for pin access and the detailed router's detours.
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Floorplan targets
 set utilization 0.63
@@ -46,6 +78,23 @@ set aspect_ratio 1.5
 # names of the two synchronizer wrappers.
 set synchronizer_stages {meta q held}
 set scan_enable_port scan_en
+
+# core_clk comes first, as the main clock of the chains: only its crossings
+# with each other clock are bounded in func. DLLx1 is open while its clock
+# is low.
+set scan_clock_nets [dict create \
+  core_clk u_core_clk_mux.clk_out \
+  phy_rx_clk u_phy_rx_clk_mux.clk_out \
+  phy_tx_clk u_phy_tx_clk_mux.clk_out \
+  afu_clk u_afu_clk_mux.clk_out \
+  reg_clk u_reg_clk_mux.clk_out]
+set chain_inputs {}
+set chain_outputs {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend chain_inputs "scan_in\[$chain\]"
+  lappend chain_outputs "scan_out\[$chain\]"
+}
+set scan_lockup_cell DLLx1_ASAP7_75t_L
 
 # Wire values
 proc set_wire_values {platform} {
@@ -59,3 +108,5 @@ proc set_wire_values {platform} {
 
 # Placement
 set place_density 0.65
+set port_buffer BUFx2_ASAP7_75t_R
+set clock_port_buffer BUFx6f_ASAP7_75t_L

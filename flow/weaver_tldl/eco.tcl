@@ -1,0 +1,69 @@
+# weaver_tldl ECO on the routed database: timing repair on extracted
+# parasitics, incremental routing, fill, final views
+
+source $::env(FLOW_DIR)/weaver_tldl/setup.tcl
+source $::env(FLOW_DIR)/lib/stage.tcl
+source $::env(FLOW_DIR)/lib/clock.tcl
+source $::env(FLOW_DIR)/lib/scan.tcl
+source $::env(FLOW_DIR)/lib/report.tcl
+
+open_stage route
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef $::env(PNR_DIR)/route_SS.spef
+report_stage_timing $::env(PNR_DIR)/route
+
+# Repair
+# Only new and resized cells may move, so the routes of the rest stay.
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+
+# Both modes hold scan_en by case analysis, so repair passes its nets by.
+# It is freed in both for a design repair on the extracted routes.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports $scan_enable_port]
+}
+set_mode func
+repair_design
+read_timing_modes
+
+unset_dont_use $hold_delay_cells
+repair_timing -setup -hold -hold_margin $hold_margin -skip_cell_moves
+set_dont_use $hold_delay_cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(PNR_DIR)/final_drc.rpt -verbose 1
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage final
+write_scan_chains $scan_clock_nets $chain_inputs $chain_outputs $::env(PNR_DIR)/scan_chains.txt
+
+# Parasitics and timing
+# The platform has one set of extraction rules, so the three corners'
+# files differ only in name.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner {SS TT FF} {
+  write_spef $::env(PNR_DIR)/final_$corner.spef
+}
+read_spef $::env(PNR_DIR)/final_SS.spef
+report_stage_timing $::env(PNR_DIR)/final
+report_macro_clock_leads $scan_clock_nets $::env(PNR_DIR)/final_macro_leads.rpt
