@@ -44,7 +44,7 @@ equiv: $(SYNTH_NETLIST)
 	tail -1 $(SYNTH_DIR)/equiv.out
 
 # Layout, protocol models and simulation come from their own includes
-include $(wildcard flow/flow.mk model/model.mk tools/sim.mk tools/equiv.mk)
+include $(wildcard flow/flow.mk model/model.mk tools/sim.mk tools/equiv.mk scripts/targets.mk)
 
 # Without its include a target fails, rather than passing for the folder model/
 .PHONY: floorplan place model sim
@@ -61,11 +61,11 @@ sim:
 	@echo "$@: tools/sim.mk is missing" >&2; exit 1
 endif
 
-# Continuous integration: the checks of scripts/ci.sh, and the layout as far as CI takes it
+# Continuous integration: the checks of scripts/ci.sh, and the layout through the routed ECO
 ci:
 	scripts/ci.sh
 
-ci_flow: place equiv
+ci_flow: eco equiv
 
 # Sign-off
 early: $(SYNTH_NETLIST)

@@ -50,17 +50,30 @@ done
 # Models and scripts
 step pytest python3 -m pytest -q tests
 
-# Function: lock, design, testbench and mutants on the RTL
-signoff_step signoff_function --only lock,design,bench,mutants
+# Four-state reset check on the RTL
+step reset_x make reset_x
 
-# Layout at full size, as far as the flow goes
+# Function: lock, design, testbench and mutants on the RTL
+signoff_step signoff_function --only lock,design,bench,mutants,coverage
+
+# Layout at full size through detailed routing and the routed ECO
 step flow make ci_flow
+
+# Equivalence of the routed netlist with the RTL, scan held off
+step equiv_layout make equiv_layout EQUIV_NETLIST=build/pnr/final.v
 
 # Constraints and taps on the placed design
 signoff_step signoff_early --early build/pnr/place.def
 
+# The routed design: legal placement and macros, connected supplies, routing and router DRC,
+# constraints, slack and electrical rules, failing on any miss that signoff/pending doesn't list
+signoff_step signoff_layout --only placement,macros,grid,routing,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
+
 # Floorplan and scan targets on the placed design
 step check_floorplan make check_floorplan
+
+# Scan shift through every chain of the routed netlist
+step scan_shift make scan_shift NETLIST=build/pnr/final.v
 
 echo
 echo "passed: ${passed[*]:-none}"
