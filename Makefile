@@ -8,6 +8,12 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
 TOP := weaver_tldl
+
+# Installed flow platforms and the Python with KLayout, where the environment doesn't name them
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
+
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 
