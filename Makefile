@@ -73,6 +73,12 @@ ci:
 
 ci_flow: eco equiv
 
+# Small copies of the layout pictures for runs/ and the README
+.PHONY: records
+records: $(PNR_DIR)/place.png $(PNR_DIR)/final.png
+	convert $(PNR_DIR)/place.png -resize 800x -colors 64 runs/place.png
+	convert $(PNR_DIR)/final.png -resize 800x -colors 64 runs/final.png
+
 # Sign-off
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth

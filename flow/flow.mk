@@ -36,7 +36,7 @@ cts: $(PNR_DIR)/cts.odb
 route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/final.odb
 gds: $(PNR_DIR)/final.gds
-picture: $(PNR_DIR)/place.png
+picture: $(PNR_DIR)/place.png $(PNR_DIR)/final.png
 
 $(PNR_DIR):
 	mkdir -p $@
@@ -101,6 +101,11 @@ $(PNR_DIR)/place.def: $(PNR_DIR)/place.odb
 $(PNR_DIR)/place.png: $(PNR_DIR)/picture.sum
 	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) $(PICTURE) -exit $(FLOW_DIR)/lib/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
 	  || { tail -40 $(PNR_DIR)/picture.log; exit 1; }
+
+# The routed picture, from the final DEF
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.odb $(FLOW_DIR)/lib/picture.tcl
+	QT_QPA_PLATFORM=offscreen PNR_DIR=$(PNR_DIR) PICTURE_STAGE=final $(PICTURE) -exit $(FLOW_DIR)/lib/picture.tcl \
+	  > $(PNR_DIR)/picture_final.log 2>&1 || { tail -40 $(PNR_DIR)/picture_final.log; exit 1; }
 
 # Floorplan and scan targets on the placed design
 .PHONY: check_floorplan
