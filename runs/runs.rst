@@ -38,3 +38,33 @@ report the figure.
      - n/r
      - 19,047
      - ``r02_placement.rst``
+   * - 3
+     - 12147ba
+     - clock trees
+     - see run 4
+     - see run 4
+     - see run 4
+     - n/r
+     - n/r
+     - see run 4
+     - ``r03_clock_trees.rst``
+   * - 4
+     - 12147ba
+     - detailed routing and ECO
+     - +19.5
+     - 0
+     - +9.0 (FF)
+     - 0 over 100%
+     - 0
+     - 19,562
+     - ``r04_routing.rst``
+   * - 5
+     - 3c56516
+     - whole sign-off
+     - +65.9
+     - 0
+     - +9.8
+     - n/r
+     - 31 (M6.W.2)
+     - 19,483
+     - ``r05_first_signoff.rst``
