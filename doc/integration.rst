@@ -53,10 +53,12 @@ Outline and pins
 
    * - item
      - value
-   * - core outline
-     - about 207 x 138 um, 1.5:1 (re-derived from the first synthesis)
+   * - die outline
+     - 215.14 x 144.72 um, with a core of 210.82 x 140.40 um (1.50:1)
    * - placed area
-     - to be measured in the first routed run
+     - 19,047 um2 of cells and macros, 64.5% of the core after placement
+       (run 2 of the run records); 19,562 um2 and 66.9% routed, with the
+       clock trees, hold buffers and port buffers (run 4)
    * - routing layers
      - signals on M1 to M7, supply on M8 and M9
 
@@ -137,8 +139,11 @@ Clocks
 The functional clocks are asynchronous to each other, and the block divides
 none of them. The PHY budgets are taken at the clock pins, so the PHY must
 deliver its clocks to the pins with the same timing as its data. The
-insertion delay of every tree is under 380 ps, and the measured figures are
-given here once the first routed run has them (to be measured).
+insertion delay of every tree is under 380 ps. In the routed layout (run 4
+of the run records) the latest register clock pin at SS is 318 ps on
+``core_clk``, 214 ps on ``phy_rx_clk``, 189 ps on ``phy_tx_clk``, 201 ps on
+``afu_clk`` and 125 ps on ``reg_clk``. In shift mode every tree is reached
+from ``scan_clk`` within 367 ps at SS.
 
 Resets
 ------
