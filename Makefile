@@ -83,7 +83,17 @@ records: $(PNR_DIR)/place.png $(PNR_DIR)/final.png
 early: $(SYNTH_NETLIST)
 	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth
 
-signoff:
-	signoff run signoff/$(TOP).toml
+# The whole sign-off on a build of every stage, then the project's own checks of the targets that
+# the command doesn't measure. Every part runs, and the target fails if any failed.
+# SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
+signoff: eco gds handoff
+	@status=0; \
+	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff || status=1; \
+	$(MAKE) --no-print-directory targets STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check_floorplan || status=1; \
+	$(MAKE) --no-print-directory scan_shift NETLIST=$(PNR_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory reset_x || status=1; \
+	exit $$status
 
 FORCE:
