@@ -66,8 +66,10 @@ step equiv_layout make equiv_layout EQUIV_NETLIST=build/pnr/final.v
 signoff_step signoff_early --early build/pnr/place.def
 
 # The routed design: legal placement and macros, connected supplies, routing and router DRC,
-# constraints, slack and electrical rules, failing on any miss that signoff/pending doesn't list
-signoff_step signoff_layout --only placement,macros,grid,routing,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions
+# slack and electrical rules, failing on any miss that signoff/pending doesn't list. The
+# constraints are judged by the early run above; on the routed design their audit and the tree
+# check take 25 minutes and are left to the whole run.
+signoff_step signoff_layout --only placement,macros,grid,routing,parasitics,corners,slack,electrical
 
 # Floorplan and scan targets on the placed design
 step check_floorplan make check_floorplan
