@@ -41,8 +41,12 @@ Views
      - ``scan_clk`` at 100 MHz on all five trees, ``scan_mode`` at 1
 
 The macro timing views are ASAP7's own typical views with a 10% derate, so
-every figure that involves a macro is an estimate. The Makefile builds all
-of these views from a clean checkout.
+every figure that involves a macro is an estimate. ASAP7 has one set of RC
+rules, so the three SPEF files come from the same extraction. The Liberty
+views are timing models written by the router, one run per mode and corner;
+the writer leaves out path exceptions given with ``-through`` or ``-to``,
+so a model can be tighter than the block. ``make handoff`` builds all of
+these views from a clean checkout into ``build/handoff/``.
 
 Outline and pins
 ----------------
