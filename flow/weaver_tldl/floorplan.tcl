@@ -175,27 +175,55 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # cuts, so that the stacks are all that the cell grid puts on M3 to M8.
 # The cell rows have no M8 straps: on a rail of their own net an M8 strap
 # meets that rail's stacks, and the two via arrays break the V8 spacing and
-# the M8 minimum step at every crossing.
+# the M8 minimum step at every crossing. The M9 pitch is 3.24 um because
+# a row that ends at a macro halo is fed from one side only. At 4.32 um two
+# clock taps at such a row end dropped 17.5 mV on a VSS rail.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 1.36 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.82 -pitch 3.24 -offset 1.08
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
-# The macros' supply pins run east and west on M4. M5 straps cross them and
-# wide M8 straps join those to M9 over the macro, where there are no rails.
-# The M9 pitch of 4.32 um puts straps of both nets over the narrowest macro
-# (6.08 um). The macro grid takes no halo, since a halo also pulls its own
-# straps in from the macro's edges and leaves the outer supply pins without
-# vias. The M5 offset keeps every strap at least 0.5 um from the pin edge of
-# each of the four macro widths.
-define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo 0
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.88 -offset 0.9
-add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.114
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch 0.114
+# Macro grids
+# The macros' supply pins run east and west on M4. M5 straps cross them,
+# and M8 straps over the macro join those to M9, where there are no rails.
+# Each macro draws 6 to 8 mW at the sign-off workload (up to 12 mA), so the
+# straps are dense: two M5 pairs on the narrowest macro and an M8 pair every
+# 2.4 um. The M8 straps are 0.6 um wide because the M5 to M8 stack leaves an
+# M6 patch as tall as the M8 strap, and M6 allows 640 nm across its
+# direction. The cut pitch of 0.078 um makes the M7 patch 188 nm wide, since
+# the deck bars M7 widths that are multiples of 64 nm. Each master gets its
+# own grid, with the straps centred on it and at least 0.5 um from the pin
+# edge. The grids take no halo, since a halo also pulls the straps in from
+# the macro's edges and leaves the outer supply pins without vias.
+set macro_m5_width 0.216
+set macro_m5_pitch 2.4
+set macro_m8_width 0.6
+set macro_m8_pitch 2.4
+set macro_pin_clearance 0.5
+foreach master $macro_masters {
+  set cell [[ord::get_db] findMaster $master]
+  set width [expr {double([$cell getWidth]) / $dbu}]
+  set height [expr {double([$cell getHeight]) / $dbu}]
+  set columns [expr {int(($width - 2 * $macro_pin_clearance + $macro_m5_pitch / 2.0 - $macro_m5_width) / $macro_m5_pitch)}]
+  set span [expr {$columns * $macro_m5_pitch - $macro_m5_pitch / 2.0 + $macro_m5_width}]
+  set m5_offset [expr {round(($width - $span) / 2.0 / 0.012) * 0.012}]
+  set rows [expr {int(($height + $macro_m8_pitch / 2.0 - $macro_m8_width) / $macro_m8_pitch)}]
+  set span [expr {$rows * $macro_m8_pitch - $macro_m8_pitch / 2.0 + $macro_m8_width}]
+  set m8_offset [expr {round(($height - $span) / 2.0 / 0.012) * 0.012}]
+  puts [format "macro grid %s: %d M5 pairs from %.3f um, %d M8 pairs from %.3f um" \
+    $master $columns $m5_offset $rows $m8_offset]
+
+  define_pdn_grid -name macro_$master -macro -cells $master -voltage_domains CORE -halo 0
+  add_pdn_stripe -grid macro_$master -layer M5 -width $macro_m5_width \
+    -spacing [expr {$macro_m5_pitch / 2.0 - $macro_m5_width}] -pitch $macro_m5_pitch -offset $m5_offset
+  add_pdn_stripe -grid macro_$master -layer M8 -width $macro_m8_width \
+    -spacing [expr {$macro_m8_pitch / 2.0 - $macro_m8_width}] -pitch $macro_m8_pitch -offset $m8_offset
+  add_pdn_connect -grid macro_$master -layers {M4 M5}
+  add_pdn_connect -grid macro_$master -layers {M5 M8} -cut_pitch 0.078
+  add_pdn_connect -grid macro_$master -layers {M8 M9} -cut_pitch 0.114
+}
 pdngen -failed_via_report $::env(PNR_DIR)/floorplan_failed_vias.rpt
 check_power_grid -net VDD
 check_power_grid -net VSS
