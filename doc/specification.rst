@@ -762,17 +762,32 @@ That is inside the 7% budget only with the early macro taps.
 Power grid
 ----------
 
-Power comes in on M8 and M9 straps, fed from bumps on M9. Below M8 the grid
-keeps only the M1 and M2 standard-cell rails, the via stacks down to them
-and the straps that the macros' supply pins need, so M3 to M7 stay free for
-signals.
+Power comes in from bumps on M9. The M9 straps, 0.8 um wide at a 3.24 um
+pitch, feed the M1 and M2 standard-cell rails through via stacks of two
+cuts, and those stacks are all that the cell grid puts on M3 to M8. The plan
+had M8 straps over the rows as well, but an M8 strap over a rail of its own
+net meets that rail's via stack, and the two via arrays broke the V8
+spacing and the M8 minimum step at every crossing (20,419 violations in
+the first route). The rows therefore have no M8 straps. A row that ends at a
+macro halo is fed from one side only, which sets the M9 pitch.
 
-The 26 macros draw 26 x 1.8 mW = 46.8 mW. Over the 0.0285 mm2 core that is
-1.6 W/mm2, and the cells draw about as much again. A 3% static drop on each
-rail at that density needs supply bumps closer than 50 um on M9. The pitch
-is stated in the Weaver-TLDL integration notes, section Power, as a
-requirement on the chip's bump plan. Sign-off measures the drop with the
-bumps as ideal sources, so the block's share is the whole 3%.
+The macros' supply pins run east and west on M4. Each macro master has a
+grid of its own over it: M5 straps 0.216 um wide cross the pins, M8 straps
+0.6 um wide join them to M9, both in pairs every 2.4 um, centred on the
+macro and at least 0.5 um from its pin edge. The M8 straps are kept at
+0.6 um because the M5 to M8 stack leaves an M6 patch as tall as the strap,
+and M6 allows at most 640 nm across its direction. These M5 and M8 straps
+are the only supply wires below M9 outside the rails and stacks.
+
+The drop is measured with the sustained workload's activity and, for each
+macro, its Liberty power plus the 1.8 mW of the requirements. The small
+register files then draw 6 to 8 mW each, up to 12 mA, and the 26 macros
+about 200 of the block's 247 mW. Over the 0.0296 mm2 core that is
+8.3 W/mm2, and a 3% static drop on each rail at that density needs supply
+bumps closer than 50 um on M9. The pitch is stated in the Weaver-TLDL
+integration notes, section Power, as a requirement on the chip's bump plan.
+Sign-off measures the drop with the bumps as ideal sources, so the block's
+share is the whole 3%.
 
 Latency
 -------
