@@ -68,3 +68,13 @@ report the figure.
      - 31 (M6.W.2)
      - 19,483
      - ``r05_first_signoff.rst``
+   * - 6
+     - 987f874
+     - whole sign-off, SIGNOFF PASS
+     - +28.6
+     - 0
+     - +9.0
+     - 0 over 100%
+     - 0
+     - 19,561
+     - ``r06_signoff_pass.rst``
