@@ -170,19 +170,22 @@ section Resets.
 Power
 -----
 
-The block's grid has standard-cell rails on M1 and M2 and straps on M8 and
-M9. It expects supply bumps on M9 at a pitch under 50 um in both
-directions, over the whole block. This is a requirement on the chip's bump
-plan: the block's 3% static drop depends on it.
+The block's grid has standard-cell rails on M1 and M2, fed through via
+stacks from M9 straps at a 3.24 um pitch, and a grid of M5 and M8 straps
+over each macro that joins its M4 supply pins to M9. The supply pins of the
+LEF abstract are the M9 straps. The block expects supply bumps on M9 at a
+pitch under 50 um in both directions, over the whole block. This is a
+requirement on the chip's bump plan: the block's 3% static drop depends on
+it.
 
-The IR analysis assumes 1.8 mW for each active macro, 46.8 mW for the 26
-macros, and the cells' power from the sustained workload run (to be
-measured). The requirements share the IR-drop limit between the levels of
-the hierarchy, because the drops add. The block takes the whole 3% on each
-rail, measured inside the block with the bumps as ideal sources. The drop
-from the chip's supply to the bumps is not part of that figure, and the
-chip must budget it on top. The measured drop is given here once the first
-routed run has it (to be measured).
+At the sustained workload the block draws 246.7 mW (run 6 of the run
+records), of which the 26 macros take about 200 mW: their Liberty power
+plus the 1.8 mW per active macro of the requirements. The measured static
+drop is 1.00% on VDD and 1.26% on VSS, with the bumps as ideal sources. The
+requirements share the IR-drop limit between the levels of the hierarchy,
+because the drops add. The block was held to the whole 3% on each rail, so
+the drop from the chip's supply to the bumps must be budgeted on top, and
+about 1.7% of the 3% is unused.
 
 Scan
 ----
@@ -212,7 +215,12 @@ Scan
      - out
      - serial outputs of chains 0 to 15
 
-The 16 chains have lockup latches wherever they cross between clock trees,
-so they shift correctly with one test clock. The chain lengths and the flop
-count of each chain are given here once the chains are stitched (to be
-measured).
+The 16 chains hold 16,102 scan flops, 1,006 or 1,007 each, and four lockup
+latches where a chain crosses between clock trees, so they shift correctly
+with one test clock (run 6 of the run records). Every chain runs mainly on
+``core_clk`` and reaches one other tree from a ``core_clk`` segment. The
+scan flops' QN output feeds the next flop, so a chain inverts once for each
+flop and its polarity at ``scan_out`` follows from its length. The layout
+writes the chain order as ``build/pnr/scan_chains.txt``, one line per cell
+with its chain, position, kind, instance and clock tree, for the test
+pattern generator.
