@@ -55,6 +55,30 @@ ifneq ($(filter poppy,$(SIM_TOOLS)),)
 	$(call sim_verdict,$(SIM_DIR)/$*.$(SIM_SEED).poppy.log,$* seed $(SIM_SEED) poppy)
 endif
 
+# Random start: Verilator gives every variable a random value before the first edge, and the
+# reset test must pass from there with the design's assertions live
+#   make sim-random-start SIM_RANDOM_SEEDS="1 2 3"
+SIM_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
+SIM_RANDOM_BINARY := $(SIM_DIR)/verilator_random/Vweaver_tldl_tb
+
+$(SIM_RANDOM_BINARY): $(SIM_SOURCES)
+	@mkdir -p $(SIM_DIR)/verilator_random
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --x-initial unique --x-assign unique \
+	  --top-module weaver_tldl_tb -Mdir $(SIM_DIR)/verilator_random $(SIM_SOURCES) \
+	  > $(SIM_DIR)/verilator_random/build.log 2>&1
+
+.PHONY: sim-random-start
+sim-random-start: $(SIM_RANDOM_BINARY)
+	@failed=0; \
+	for seed in $(SIM_RANDOM_SEEDS); do \
+	  log=$(SIM_DIR)/resets.random$$seed.verilator.log; \
+	  $(SIM_RANDOM_BINARY) +test=resets +seed=$$seed +period_ns=$(SIM_PERIOD_NS) \
+	    +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "PASS resets random start $$seed"; else echo "FAIL resets random start $$seed (see $$log)"; failed=1; fi; \
+	done; \
+	exit $$failed
+
 # Four-state reset check and scan shift check
 #   make reset_x                                  the RTL
 #   make reset_x RESET_X_NETLIST=build/synth/weaver_tldl.v
