@@ -200,9 +200,11 @@ and raises the host protocol error count. Each xlate_done also returns one
 command credit to the block, whatever the state of its tag, as if the host
 had sent a credit return for it.
 
-A host slot of a reserved type, a host response with code 4 to 15, and a
-host packet whose data_flits is 3 are dropped, their credit is returned at
-once, and the host protocol error count rises by one. Data flits of a run
+A host response with code 4 to 15 and a host packet whose data_flits is 3
+are dropped. Their credit, and one data credit of their kind for each data
+flit that they claim, are returned at once. A host slot of a reserved type
+is dropped too, and returns nothing, since the host spends no credit on
+it. Each of these raises the host protocol error count by one. Data flits of a run
 are given to the packets of the control flit in slot order by their
 data_flits; those of a dropped packet, and any beyond the sum, are dropped.
 AFU responses are sent to the host as written, whatever their code, except
@@ -380,6 +382,11 @@ received init flit while up, a receive FIFO overflow, a replay that is not
 answered within replay_limit requests, link_enable cleared, and a reset of
 core_rst_n, phy_rx_rst_n, phy_tx_rst_n or afu_rst_n, in any state.
 
+Training times out after 4096 core cycles in send init and send idle with
+every lane locked. The link then goes down, and this down period lasts 1024
+core cycles instead of 256. In send idle the end also sends a replay request
+when a received flit fails its check.
+
 Lane alignment
 ~~~~~~~~~~~~~~
 
@@ -439,8 +446,9 @@ starts with the credits of the far end's queues, from its own credit
 registers, at the move to send init. Credits come back in credit return
 slots, and a command credit comes back with each xlate_done. The block
 returns its receive credits as the AFU drains its queues, and returns at
-once the response credit of a translation pending or xlate_done response,
-which takes no entry. The block's receive capacity is 32 commands, 31
+once the credits of a packet that takes no entry: a translation pending or
+xlate_done response, or a dropped packet with the data credits of the
+flits that it claims. The block's receive capacity is 32 commands, 31
 responses (one entry of the 32 is kept for reissues) and 64 data flits
 shared by the two data kinds.
 

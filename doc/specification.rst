@@ -139,12 +139,97 @@ reach it.
        stays up. An access in flight is abandoned. The core side of the
        handshake sees the request level fall and finishes its own half.
 
-The link machine leaves down only after at least 256 core cycles in down,
-with every peer out of reset, each flush seen back from the PHY and AFU
-domains (``flush_seen_*``) and both queue crossings reporting their pointers
-back at zero (``flush_done`` of ``rx_queues`` and ``tx_queues``). So every
-pointer on both sides of every crossing has been cleared before the link
-comes up again.
+The link machine leaves down only after at least 256 core cycles in down
+(1024 after a training time-out), with every peer out of reset, each flush
+seen back from the PHY and AFU domains (``flush_seen_*``) and both queue
+crossings reporting their pointers back at zero (``flush_done`` of
+``rx_queues`` and ``tx_queues``). So every pointer on both sides of every
+crossing has been cleared before the link comes up again.
+
+The first transfer after each release comes a fixed number of clock edges
+later. The count starts at the first edge of the named clock after the pin
+rises, because an edge at the same instant still samples the reset. Where a
+row names two clocks, the second count starts after the last edge of the
+first. The ``resets`` test checks every row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 34 18
+
+   * - reset input
+     - domain
+     - cycles
+     - first transfer
+     - port
+   * - ``reg_rst_n``
+     - ``reg_clk``
+     - 6
+     - ``cfg_ack`` of a request raised before the first edge
+     - ``cfg_``
+   * - ``core_rst_n``
+     - ``core_clk``, then ``reg_clk``
+     - 5, then 3
+     - ``cfg_ack`` of the access held over the reset
+     - ``cfg_``
+   * - ``core_rst_n``
+     - ``core_clk``
+     - 259
+     - link leaves down for send init
+     - PHY transmit lanes
+   * - ``phy_rx_rst_n``
+     - ``phy_rx_clk``, then ``core_clk``
+     - 4, then 3
+     - link leaves down for send init
+     - PHY transmit lanes
+   * - ``phy_tx_rst_n``
+     - ``phy_tx_clk``
+     - 35
+     - first empty cycle (header 2'b11)
+     - PHY transmit lanes
+   * - any but ``reg_rst_n``
+     - ``afu_clk``
+     - 2
+     - a waiting command taken, counted from the rise of ``afu_rx_link_up``
+     - ``afu_tx_cmd``
+
+Every ``reset_sync`` releases its domain at its second edge, and the other
+edges come from the synchronizers and flops behind it. After ``reg_rst_n``
+the request flop in ``reg_clk`` takes the request at the third edge. The core sees it and
+raises its acknowledge well within one ``reg_clk`` period, because
+``core_clk`` is 13.5 times faster, and the acknowledge takes two
+synchronizer edges and the ``cfg_ack`` flop, at edges 4 to 6. After
+``core_rst_n`` the request synchronizer needs edges 3 and 4 and the core
+acknowledge is set at edge 5, and the acknowledge then crosses to
+``reg_clk`` in three edges as before.
+
+The link rows count from the edge at which the machine moves from down to
+send init. After ``core_rst_n`` that is 2 synchronizer edges, then the 256
+cycles of the down wait, then the move itself. After ``phy_rx_rst_n`` the
+flush synchronizer in ``phy_rx_clk`` is held in reset with its domain, so
+the core sees no flush from there until 2 synchronizer edges and 2 flush
+edges have passed in ``phy_rx_clk`` and the flush has come back through two
+core edges. The move follows at the third core edge. This row holds when
+the reset lasts longer than the 256-cycle wait (190 ns), which started at
+the assertion. In both cases the lanes' link-down level falls at the next
+core edge and reaches ``phy_tx_clk`` two edges later. From there the lanes
+send exactly 128 more word cycles with link-down headers (64 blocks, the
+empty cycles not counted) before they can send the first init flit.
+
+After ``phy_tx_rst_n`` the cadence counter is at 0 up to the second edge
+and reaches 32 after edge 34, and the header flop sends the empty cycle at
+edge 35. Every 33rd edge after that is empty.
+
+How long the link takes to come up after a reset depends on the far end,
+so the AFU row counts from the rise of ``afu_rx_link_up``. The readies
+follow one ``afu_clk`` cycle later, so a command already waiting at the
+port is refused in the first cycle of link up and taken in the second.
+
+The RTL assertions are disabled while the reset pin of their domain or its
+synchronized copy is low (``check_rst_n`` is the AND of the two, in
+``core_clk`` and ``phy_tx_clk``, the two domains that hold assertions).
+Before the first clock edge the synchronizer flops of a simulation with
+random start values can hold 1 while the pin is still low, and the pin term
+keeps the assertions quiet then.
 
 Modes
 -----
@@ -293,8 +378,12 @@ settles them as follows, and the reference model follows the same rules:
   from the replay read pointer on are freed only after they have been sent
   again, even if an acknowledgement covers them.
 * From send idle on, the receiver numbers flits and runs discard as in up,
-  and the transmitter answers replay requests. In send init, flits that
-  fail their check are ignored.
+  and the transmitter both sends and answers replay requests. In send idle
+  a pending replay request goes out ahead of the next idle flit. A flit
+  corrupted in send idle puts the receiver into discard, which only a replay
+  start ends, so without the request that end would never see the good idle
+  or control flit it needs to come up. In send init, flits that fail their
+  check are ignored.
 
 Transmit path
 -------------
@@ -352,13 +441,28 @@ Only then does it send numbered flits. In the case where end B has locked
 first and end A's only init flit is corrupted, B still moves on when A's
 first good idle flit arrives.
 
+Training has a time-out. The machine counts the core cycles it spends in
+send init or send idle with all eight lanes locked, and the count restarts
+whenever a lane is out of lock or the machine is in another state. At 4096
+cycles (3.03 us, about 1,200 flit times at the link rate) it takes the link
+down, and that down period lasts 1024 core cycles instead of the usual 256.
+The time-out is needed because a far end that locked on our init flits
+while it was still down sends one init flit and then idles, and that init
+flit can pass before our own lanes lock, which leaves them locked with
+nothing to align on. The longer wait makes sure that the far end has gone
+back to sending init flits by the time we leave down. A far end that stays
+down keeps our lanes locked on its link-down blocks, so while it is down
+the time-out takes the link down again about every 3.8 us (4096 + 1024
+cycles), and each of these counts in ``LINK_DOWNS``.
+
 Any link-down event (loss of lock in send idle or up, an init flit while up,
-a receive FIFO overflow, ``replay_limit`` unanswered replay requests,
-``link_enable`` cleared, or a reset of a link domain) empties every queue,
-FIFO and data carrier in both directions, frees every tag and drops
-``afu_rx_link_up``. The AFU then abandons its outstanding commands and any
-partly transferred packet. ``afu_rx_link_up`` rises only after a new init
-exchange, and the AFU valids and readies stay 0 in its first cycle.
+a receive FIFO overflow, ``replay_limit`` unanswered replay requests, the
+training time-out, ``link_enable`` cleared, or a reset of a link domain)
+empties every queue, FIFO and data carrier in both directions, frees every
+tag and drops ``afu_rx_link_up``. The AFU then abandons its outstanding
+commands and any partly transferred packet. ``afu_rx_link_up`` rises only
+after a new init exchange, and the AFU valids and readies stay 0 in its
+first cycle.
 
 Tag tracker
 -----------
@@ -394,9 +498,18 @@ packer as it commits packets to a flit, and come back in credit return
 slots and with each ``xlate_done``. The receive credits that the host starts
 with are set by ``RX_CREDITS``. As the AFU drains its queues, the freed
 entries cross back through the queues' read pointers and are returned in
-the next control flit with a credit return slot. The response credit of a
-translation pending or ``xlate_done`` response is returned at once, because
-it takes no entry.
+the next control flit with a credit return slot.
+
+A host packet that takes no queue entry gives its credits back as soon as
+its control flit commits. These are translation pending and ``xlate_done``
+responses, responses dropped for a code of 4 to 15 or a ``data_flits`` of
+3, and commands dropped for a ``data_flits`` of 3. The decoder adds the
+packet's own credit, and one data credit of its kind for each data flit
+the packet claims, to the counts of the next credit return. The claimed
+data flits are then dropped by ``rx_data_steer`` and take no carrier entry.
+For example, a dropped command with ``data_flits`` = 3 returns one command
+credit and three command-data credits. Without this, every dropped packet
+would take its credits out of circulation for good.
 
 The receive capacity is 32 commands, 31 responses (one entry of 32 is kept
 for reissues) and 64 data flits shared by the two data kinds. The
@@ -966,6 +1079,8 @@ following tests, each selected by ``+test=NAME``.
    * - ``training``
      - a corrupted init flit, link-down headers, the transmit cadence
 
-Two assertions in the RTL back these up: the replay macros are read only
-during a replay, and a control flit's last queue write falls within 8 core
-cycles of its first beat's read.
+Assertions in the RTL back these up, 12 concurrent ones in the replay
+buffer, framer, decoder, data steer and queue pointers, and immediate ones
+in the transmit FIFO, queues, tag tracker and packer. Among them, the replay
+macros are read only during a replay, and a control flit's last queue write
+falls within 8 core cycles of its first beat's read.

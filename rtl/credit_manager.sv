@@ -16,6 +16,9 @@ module credit_manager (
   input  logic [31:0] credit_return,
   input  logic [2:0]  xlate_credit,
   input  logic [2:0]  rsp_credit_now,
+  input  logic [2:0]  cmd_credit_now,
+  input  logic [3:0]  rsp_data_credit_now,
+  input  logic [3:0]  cmd_data_credit_now,
   input  logic [1:0]  freed_cmd,
   input  logic [1:0]  freed_rsp,
   input  logic [1:0]  freed_cmd_data,
@@ -106,10 +109,10 @@ module credit_manager (
       return_cmd_data <= '0;
       return_rsp_data <= '0;
     end else begin
-      return_cmd <= update(return_cmd, taken_cmd, {7'd0, freed_cmd});
+      return_cmd <= update(return_cmd, taken_cmd, {7'd0, freed_cmd} + {6'd0, cmd_credit_now});
       return_rsp <= update(return_rsp, taken_rsp, {7'd0, freed_rsp} + {6'd0, rsp_credit_now});
-      return_cmd_data <= update(return_cmd_data, taken_cmd_data, {7'd0, freed_cmd_data});
-      return_rsp_data <= update(return_rsp_data, taken_rsp_data, {7'd0, freed_rsp_data});
+      return_cmd_data <= update(return_cmd_data, taken_cmd_data, {7'd0, freed_cmd_data} + {5'd0, cmd_data_credit_now});
+      return_rsp_data <= update(return_rsp_data, taken_rsp_data, {7'd0, freed_rsp_data} + {5'd0, rsp_data_credit_now});
     end
   end
 

@@ -10,6 +10,7 @@
 module replay_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_rst_n,
 
   // Link training inputs
   input  logic         peers_rst_n,
@@ -63,10 +64,20 @@ module replay_buffer (
   // ------------------------------------------------------------------
   // Link training
   // ------------------------------------------------------------------
-  logic [1:0] state;
-  logic [8:0] down_cycles;
-  logic       go_down;
-  logic       leave_down;
+  logic [1:0]  state;
+  logic [10:0] down_cycles;
+  logic [12:0] training_cycles;
+  logic        training_timeout;
+  logic        late_entry;
+  logic        go_down;
+  logic        leave_down;
+
+  // A far end that locked on our init flits while it was down sends one init
+  // flit and then idles, and that init can pass before our lanes lock. With
+  // nothing left to align on, we give up after 4096 locked cycles of training
+  // and stay down four times as long, so that the far end is already sending
+  // init flits when we come back.
+  assign training_timeout = training_cycles[12];
 
   assign go_down = !peers_rst_n
                  || !link_enable
@@ -74,9 +85,10 @@ module replay_buffer (
                  || rx_overflow
                  || replay_failed
                  || ((state == LINK_SEND_IDLE || state == LINK_UP) && (lane_locked != 8'hFF))
-                 || ((state == LINK_UP) && good_init);
+                 || ((state == LINK_UP) && good_init)
+                 || training_timeout;
 
-  assign leave_down = down_cycles[8]
+  assign leave_down = (late_entry ? down_cycles[10] : down_cycles[8])
                     && peers_rst_n
                     && link_enable
                     && (lane_enable == 8'hFF)
@@ -88,25 +100,34 @@ module replay_buffer (
     if (!rst_n) begin
       state <= LINK_DOWN;
       down_cycles <= '0;
+      training_cycles <= '0;
+      late_entry <= 1'b0;
       link_restart <= 1'b0;
       link_down_event <= 1'b0;
     end else begin
       link_restart <= 1'b0;
       link_down_event <= 1'b0;
+      if ((state == LINK_SEND_INIT || state == LINK_SEND_IDLE) && (lane_locked == 8'hFF)) begin
+        training_cycles <= training_cycles + 13'd1;
+      end else begin
+        training_cycles <= '0;
+      end
       case (state)
         LINK_DOWN: begin
-          if (!down_cycles[8]) begin
-            down_cycles <= down_cycles + 9'd1;
+          if (!down_cycles[10]) begin
+            down_cycles <= down_cycles + 11'd1;
           end
           if (leave_down) begin
             state <= LINK_SEND_INIT;
             link_restart <= 1'b1;
+            late_entry <= 1'b0;
           end
         end
         LINK_SEND_INIT: begin
           if (go_down) begin
             state <= LINK_DOWN;
             link_down_event <= 1'b1;
+            late_entry <= training_timeout;
           end else if (good_init || good_idle) begin
             state <= LINK_SEND_IDLE;
           end
@@ -115,6 +136,7 @@ module replay_buffer (
           if (go_down) begin
             state <= LINK_DOWN;
             link_down_event <= 1'b1;
+            late_entry <= training_timeout;
           end else if (good_idle || good_control) begin
             state <= LINK_UP;
           end
@@ -225,7 +247,13 @@ module replay_buffer (
     if (state == LINK_SEND_INIT) begin
       take_init = select_free && room;
     end else if (state == LINK_SEND_IDLE) begin
-      take_idle = select_free && idle_room;
+      // A flit lost in send idle may be the far end's first numbered one, so
+      // the replay request goes out from here too
+      if (request_pending) begin
+        take_request = select_free && room;
+      end else begin
+        take_idle = select_free && idle_room;
+      end
     end else if (state == LINK_UP) begin
       if (replay_active) begin
         take_readout = replay_more && readout_free && room;
@@ -351,7 +379,7 @@ module replay_buffer (
       end else if (finish_replay) begin
         replay_active <= 1'b0;
       end
-      if (send_replay_req && link_up) begin
+      if (send_replay_req && (link_up || state == LINK_SEND_IDLE)) begin
         request_pending <= 1'b1;
       end else if (take_request) begin
         request_pending <= 1'b0;
@@ -632,10 +660,10 @@ module replay_buffer (
   // ------------------------------------------------------------------
   // Checks
   // ------------------------------------------------------------------
-  assert property (@(posedge clk) disable iff (!rst_n) (ram_enable && !ram_write) |-> replay_active);
-  assert property (@(posedge clk) disable iff (!rst_n) !(ram_write && read_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) take_packer |-> (flit_data == run_open));
-  assert property (@(posedge clk) disable iff (!rst_n) take_packer |-> (stored < 8'd128));
-  assert property (@(posedge clk) disable iff (!rst_n) !(readout_valid[1] && (take_flit || second_valid)));
+  assert property (@(posedge clk) disable iff (!check_rst_n) (ram_enable && !ram_write) |-> replay_active);
+  assert property (@(posedge clk) disable iff (!check_rst_n) !(ram_write && read_valid));
+  assert property (@(posedge clk) disable iff (!check_rst_n) take_packer |-> (flit_data == run_open));
+  assert property (@(posedge clk) disable iff (!check_rst_n) take_packer |-> (stored < 8'd128));
+  assert property (@(posedge clk) disable iff (!check_rst_n) !(readout_valid[1] && (take_flit || second_valid)));
 
 endmodule

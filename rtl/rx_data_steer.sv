@@ -7,6 +7,7 @@
 module rx_data_steer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_rst_n,
   input  logic         link_up,
   input  logic         owner_valid,
   input  logic [3:0]   owner_count,
@@ -71,6 +72,6 @@ module rx_data_steer (
   end
 
   // A list never arrives together with a data beat
-  assert property (@(posedge clk) disable iff (!rst_n) !(owner_valid && data_valid));
+  assert property (@(posedge clk) disable iff (!check_rst_n) !(owner_valid && data_valid));
 
 endmodule

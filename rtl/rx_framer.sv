@@ -10,6 +10,7 @@
 module rx_framer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_rst_n,
   input  logic [1:0]   link_state,
   input  logic [15:0]  replay_timeout,
   input  logic [7:0]   replay_limit,
@@ -335,7 +336,7 @@ module rx_framer (
   // Checks
   // ------------------------------------------------------------------
   // The decoder counts its 8-cycle budget from this fixed distance
-  assert property (@(posedge clk) disable iff (!rst_n) ctrl_valid |-> $past(start, 2));
-  assert property (@(posedge clk) disable iff (!rst_n) beat_pop |-> beat_valid);
+  assert property (@(posedge clk) disable iff (!check_rst_n) ctrl_valid |-> $past(start, 2));
+  assert property (@(posedge clk) disable iff (!check_rst_n) beat_pop |-> beat_valid);
 
 endmodule

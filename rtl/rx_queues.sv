@@ -8,6 +8,7 @@
 module rx_queues (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         core_check_rst_n,
   input  logic         core_flush,
   input  logic         afu_flush_seen,
   output logic         flush_done,
@@ -111,6 +112,7 @@ module rx_queues (
   speculative_queue_pointers #(.ADDR_BITS(5)) u_cmd_pointers (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .core_check_rst_n (core_check_rst_n),
     .core_flush     (core_flush),
     .afu_flush_seen (afu_flush_seen),
     .write          (cmd_write),
@@ -136,6 +138,7 @@ module rx_queues (
   speculative_queue_pointers #(.ADDR_BITS(5)) u_rsp_pointers (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .core_check_rst_n (core_check_rst_n),
     .core_flush     (core_flush),
     .afu_flush_seen (afu_flush_seen),
     .write          (rsp_write),
@@ -161,6 +164,7 @@ module rx_queues (
   speculative_queue_pointers #(.ADDR_BITS(7)) u_data_pointers (
     .core_clk       (core_clk),
     .core_rst_n     (core_rst_n),
+    .core_check_rst_n (core_check_rst_n),
     .core_flush     (core_flush),
     .afu_flush_seen (afu_flush_seen),
     .write          (data_write),

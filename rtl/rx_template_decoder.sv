@@ -20,6 +20,7 @@ module rx_template_decoder #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          check_rst_n,
   input  logic                          link_up,
   input  logic                          ctrl_valid,
   input  logic [447:0]                  ctrl_slots,
@@ -42,6 +43,9 @@ module rx_template_decoder #(
   output logic                          credit_valid,
   output logic [31:0]                   credit_return,
   output logic [2:0]                    rsp_credit_now,
+  output logic [2:0]                    cmd_credit_now,
+  output logic [3:0]                    rsp_data_credit_now,
+  output logic [3:0]                    cmd_data_credit_now,
   output logic                          host_error,
   output logic                          owner_valid,
   output logic [3:0]                    owner_count,
@@ -80,6 +84,7 @@ module rx_template_decoder #(
   logic [S-1:0] new_event;
   logic [S-1:0] new_credit;
   logic [S-1:0] new_credit_now;
+  logic [S-1:0] new_command_now;
   logic [S-1:0] new_error;
   logic [S-1:0] new_keep;
   logic [S-1:0] new_owner;
@@ -107,7 +112,10 @@ module rx_template_decoder #(
     assign new_command[s] = is_command & (command_flits != 2'd3);
     assign new_response[s] = is_response & (code <= RSP_FAILED) & (response_flits != 2'd3);
     assign new_event[s] = is_response & code_known & (response_flits != 2'd3);
-    assign new_credit_now[s] = new_event[s] & ~(code <= RSP_FAILED);
+    // A response that takes no queue entry and a dropped command give their
+    // credit and the data credits of their claimed flits back at the commit
+    assign new_credit_now[s] = is_response & ~new_response[s];
+    assign new_command_now[s] = is_command & ~new_command[s];
     assign new_credit[s] = slot_type == SLOT_CREDIT;
     assign new_error[s] = (slot_type > SLOT_CREDIT)
                         | (is_response & ~code_known)
@@ -132,6 +140,7 @@ module rx_template_decoder #(
   logic [S-1:0]  slot_event;
   logic [S-1:0]  slot_credit;
   logic [S-1:0]  slot_credit_now;
+  logic [S-1:0]  slot_command_now;
   logic [S-1:0]  slot_keep;
   logic [S-1:0]  slot_owner;
   logic [1:0]    slot_claim [S];
@@ -181,6 +190,7 @@ module rx_template_decoder #(
       slot_event <= '0;
       slot_credit <= '0;
       slot_credit_now <= '0;
+      slot_command_now <= '0;
       slot_keep <= '0;
       slot_owner <= '0;
       slot_error <= '0;
@@ -196,6 +206,7 @@ module rx_template_decoder #(
       slot_event <= new_event;
       slot_credit <= new_credit;
       slot_credit_now <= new_credit_now;
+      slot_command_now <= new_command_now;
       slot_keep <= new_keep;
       slot_owner <= new_owner;
       slot_error <= new_error;
@@ -226,7 +237,7 @@ module rx_template_decoder #(
   end
 
   // A flit can only load once the one before it commits in the same cycle
-  assert property (@(posedge clk) disable iff (!rst_n) load |-> (!active || flit_commit));
+  assert property (@(posedge clk) disable iff (!check_rst_n) load |-> (!active || flit_commit));
 
   // ------------------------------------------------------------------
   // Stall
@@ -268,7 +279,7 @@ module rx_template_decoder #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) (cmd_write || rsp_write) |-> budget_cycle <= 4'd8);
+  assert property (@(posedge clk) disable iff (!check_rst_n) (cmd_write || rsp_write) |-> budget_cycle <= 4'd8);
 
   // ------------------------------------------------------------------
   // Owner lists for the data steer
@@ -366,6 +377,8 @@ module rx_template_decoder #(
   // ------------------------------------------------------------------
   logic [31:0] credit_sum;
   logic [2:0]  credit_now_count;
+  logic [3:0]  rsp_data_now;
+  logic [3:0]  cmd_data_now;
   logic [2:0]  errors_left;
   logic [3:0]  errors_total;
 
@@ -381,6 +394,15 @@ module rx_template_decoder #(
   end
 
   assign credit_now_count = count_ones(slot_credit_now);
+
+  always_comb begin
+    rsp_data_now = '0;
+    cmd_data_now = '0;
+    for (int s = 0; s < S; s++) begin
+      rsp_data_now = rsp_data_now + (slot_credit_now[s] ? {2'd0, slot_claim[s]} : 4'd0);
+      cmd_data_now = cmd_data_now + (slot_command_now[s] ? {2'd0, slot_claim[s]} : 4'd0);
+    end
+  end
 
   // Codes, tags and sums are read only beside their valid bits
   always_ff @(posedge clk) begin
@@ -398,11 +420,17 @@ module rx_template_decoder #(
       event_valid <= '0;
       credit_valid <= 1'b0;
       rsp_credit_now <= '0;
+      cmd_credit_now <= '0;
+      rsp_data_credit_now <= '0;
+      cmd_data_credit_now <= '0;
       errors_left <= '0;
     end else begin
       event_valid <= flit_commit ? slot_event : '0;
       credit_valid <= flit_commit & ((|slot_credit) | (|slot_credit_now));
       rsp_credit_now <= flit_commit ? credit_now_count : 3'd0;
+      cmd_credit_now <= flit_commit ? count_ones(slot_command_now) : 3'd0;
+      rsp_data_credit_now <= flit_commit ? rsp_data_now : 4'd0;
+      cmd_data_credit_now <= flit_commit ? cmd_data_now : 4'd0;
       errors_left <= errors_total[3] ? 3'd7 : errors_total[2:0];
     end
   end

@@ -12,6 +12,7 @@ module speculative_queue_pointers #(
 ) (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
+  input  logic                 core_check_rst_n,
   input  logic                 core_flush,
   input  logic                 afu_flush_seen,
   input  logic                 write,
@@ -116,8 +117,8 @@ module speculative_queue_pointers #(
   assign settled = (follow_pointer == '0) & (afu_read_core == '0);
 
   // A committed write never meets a speculative one or uncommitted entries
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) write_committed |-> !write && !uncommitted);
-  assert property (@(posedge core_clk) disable iff (!core_rst_n) !(commit && rollback));
+  assert property (@(posedge core_clk) disable iff (!core_check_rst_n) write_committed |-> !write && !uncommitted);
+  assert property (@(posedge core_clk) disable iff (!core_check_rst_n) !(commit && rollback));
 
   // AFU side
   logic [PW-1:0] afu_write_pointer;

@@ -11,6 +11,7 @@ module tag_tracker #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        check_rst_n,
   input  logic                        link_up,
 
   input  logic [SLOTS_PER_FLIT-1:0]   event_valid,
@@ -354,7 +355,7 @@ module tag_tracker #(
 
   // Pipeline checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (check_rst_n) begin
       assert (!(cmd_accept && cmd_refuse));
       assert (!reissue_write || tag_state[candidate_tag] == REISSUE);
       assert (!reissue_write || !reissue_sent[candidate_tag]);

@@ -7,6 +7,7 @@
 module tx_fifo (
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         core_check_rst_n,
   input  logic         core_flush,
   input  logic         beat_write,
   input  logic [255:0] beat_in,
@@ -14,6 +15,7 @@ module tx_fifo (
 
   input  logic         phy_clk,
   input  logic         phy_rst_n,
+  input  logic         phy_check_rst_n,
   input  logic         phy_flush,
   output logic         flit_ready,
   output logic [255:0] beat_out,
@@ -142,13 +144,13 @@ module tx_fifo (
 
   // Checks
   always_ff @(posedge phy_clk) begin
-    if (phy_rst_n && !phy_flush && beat_pop) begin
+    if (phy_check_rst_n && !phy_flush && beat_pop) begin
       assert ((buffered != 2'd0) || read_stage2);
     end
   end
 
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && !core_flush && beat_write) begin
+    if (core_check_rst_n && !core_flush && beat_write) begin
       assert (beats_used < 7'd62);
     end
   end

@@ -24,6 +24,7 @@ module tx_queues (
 
   input  logic         core_clk,
   input  logic         core_rst_n,
+  input  logic         core_check_rst_n,
   input  logic         core_flush,
   input  logic         afu_flush_seen,
   output logic         flush_done,
@@ -374,7 +375,7 @@ module tx_queues (
 
   // The packer reads only beats that the counts show
   always_ff @(posedge core_clk) begin
-    if (core_rst_n && !core_flush && data_read) begin
+    if (core_check_rst_n && !core_flush && data_read) begin
       assert (beats[data_read_owner] != 7'd0);
     end
   end

@@ -13,6 +13,7 @@ module tx_template_packer #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         check_rst_n,
   input  logic         link_up,
 
   // Transmit queues
@@ -544,7 +545,7 @@ module tx_template_packer #(
 
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n && link_up) begin
+    if (check_rst_n && link_up) begin
       assert (!(check_pending && (tag_accept == tag_refuse)));
       assert (!(push && (buffered == 3'd4) && !flit_taken));
       assert (!(push && push_ctrl));

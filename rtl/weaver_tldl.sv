@@ -89,6 +89,14 @@ module weaver_tldl #(
   reset_sync u_afu_reset (.clk(afu_clk_root), .arst_n(afu_rst_n), .scan_mode(scan_mode), .rst_n(afu_reset_n));
   reset_sync u_reg_reset (.clk(reg_clk_root), .arst_n(reg_rst_n), .scan_mode(scan_mode), .rst_n(reg_reset_n));
 
+  // The design's assertions start only once both the reset pin and its synchronized copy are
+  // released, so that random start values before the first clock edge cannot fire them
+  logic core_check_rst_n;
+  logic phy_tx_check_rst_n;
+
+  assign core_check_rst_n = core_rst_n & core_reset_n;
+  assign phy_tx_check_rst_n = phy_tx_rst_n & phy_tx_reset_n;
+
   // A reset of any link domain takes the link down from the core
   logic link_peers_arst_n;
   assign link_peers_arst_n = phy_rx_rst_n & phy_tx_rst_n & afu_rst_n;
@@ -241,6 +249,7 @@ module weaver_tldl #(
   rx_framer u_rx_framer (
     .clk               (core_clk_root),
     .rst_n             (core_reset_n),
+    .check_rst_n       (core_check_rst_n),
     .link_state        (link_state),
     .replay_timeout    (cfg_replay_timeout),
     .replay_limit      (cfg_replay_limit),
@@ -305,6 +314,9 @@ module weaver_tldl #(
   logic           dec_credit_valid;
   logic [31:0]    dec_credit_return;
   logic [2:0]     dec_rsp_credit_now;
+  logic [2:0]     dec_cmd_credit_now;
+  logic [3:0]     dec_rsp_data_credit_now;
+  logic [3:0]     dec_cmd_data_credit_now;
   logic           dec_host_error;
 
   // Owners of the data flits of each control flit's run, in order
@@ -317,6 +329,7 @@ module weaver_tldl #(
   rx_template_decoder #(.SLOTS_PER_FLIT(S)) u_rx_template_decoder (
     .clk               (core_clk_root),
     .rst_n             (core_reset_n),
+    .check_rst_n       (core_check_rst_n),
     .link_up           (link_up),
     .ctrl_valid        (fr_ctrl_valid),
     .ctrl_slots        (fr_ctrl_slots),
@@ -339,6 +352,9 @@ module weaver_tldl #(
     .credit_valid      (dec_credit_valid),
     .credit_return     (dec_credit_return),
     .rsp_credit_now    (dec_rsp_credit_now),
+    .cmd_credit_now    (dec_cmd_credit_now),
+    .rsp_data_credit_now (dec_rsp_data_credit_now),
+    .cmd_data_credit_now (dec_cmd_data_credit_now),
     .host_error        (dec_host_error),
     .owner_valid       (dec_owner_valid),
     .owner_count       (dec_owner_count),
@@ -349,6 +365,7 @@ module weaver_tldl #(
   rx_data_steer u_rx_data_steer (
     .clk               (core_clk_root),
     .rst_n             (core_reset_n),
+    .check_rst_n       (core_check_rst_n),
     .link_up           (link_up),
     .owner_valid       (dec_owner_valid),
     .owner_count       (dec_owner_count),
@@ -374,6 +391,7 @@ module weaver_tldl #(
   rx_queues u_rx_queues (
     .core_clk          (core_clk_root),
     .core_rst_n        (core_reset_n),
+    .core_check_rst_n  (core_check_rst_n),
     .core_flush        (link_down),
     .afu_flush_seen    (flush_seen_afu),
     .flush_done        (rxq_flush_done),
@@ -449,6 +467,7 @@ module weaver_tldl #(
     .afu_data_payload  (afu_tx_data_payload),
     .core_clk          (core_clk_root),
     .core_rst_n        (core_reset_n),
+    .core_check_rst_n  (core_check_rst_n),
     .core_flush        (link_down),
     .afu_flush_seen    (flush_seen_afu),
     .flush_done        (txq_flush_done),
@@ -482,6 +501,7 @@ module weaver_tldl #(
   tag_tracker #(.SLOTS_PER_FLIT(S)) u_tag_tracker (
     .clk               (core_clk_root),
     .rst_n             (core_reset_n),
+    .check_rst_n       (core_check_rst_n),
     .link_up           (link_up),
     .event_valid       (dec_event_valid),
     .event_code        (dec_event_code),
@@ -525,6 +545,9 @@ module weaver_tldl #(
     .credit_return     (dec_credit_return),
     .xlate_credit      (tt_xlate_credit),
     .rsp_credit_now    (dec_rsp_credit_now),
+    .cmd_credit_now    (dec_cmd_credit_now),
+    .rsp_data_credit_now (dec_rsp_data_credit_now),
+    .cmd_data_credit_now (dec_cmd_data_credit_now),
     .freed_cmd         (rxq_freed_cmd),
     .freed_rsp         (rxq_freed_rsp),
     .freed_cmd_data    (rxq_freed_cmd_data),
@@ -559,6 +582,7 @@ module weaver_tldl #(
   tx_template_packer #(.SLOTS_PER_FLIT(S)) u_tx_template_packer (
     .clk               (core_clk_root),
     .rst_n             (core_reset_n),
+    .check_rst_n       (core_check_rst_n),
     .link_up           (link_up),
     .cmd_valid         (txq_cmd_valid),
     .cmd_head          (txq_cmd_head),
@@ -613,6 +637,7 @@ module weaver_tldl #(
   replay_buffer u_replay_buffer (
     .clk               (core_clk_root),
     .rst_n             (core_reset_n),
+    .check_rst_n       (core_check_rst_n),
     .peers_rst_n       (core_peers_reset_n),
     .link_enable       (cfg_link_enable),
     .lane_enable       (cfg_lane_enable),
@@ -658,12 +683,14 @@ module weaver_tldl #(
   tx_fifo u_tx_fifo (
     .core_clk          (core_clk_root),
     .core_rst_n        (core_reset_n),
+    .core_check_rst_n  (core_check_rst_n),
     .core_flush        (link_down),
     .beat_write        (rb_beat_write),
     .beat_in           (rb_beat),
     .flits_used        (txf_flits_used),
     .phy_clk           (phy_tx_clk_root),
     .phy_rst_n         (phy_tx_reset_n),
+    .phy_check_rst_n   (phy_tx_check_rst_n),
     .phy_flush         (phy_tx_flush),
     .flit_ready        (txf_flit_ready),
     .beat_out          (txf_beat),
