@@ -113,7 +113,8 @@
       "+test=mixed +seed=1",
       "+test=slow_ack +seed=1",
       "+test=burst4 +seed=1",
-      "+test=training +seed=1"
+      "+test=training +seed=1",
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/specification.rst",

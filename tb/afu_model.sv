@@ -73,6 +73,13 @@ module afu_model
   int lagged_commands = 0;
   int odd_beats_at_fall = 0;
 
+  // A command offered from the link-down cycles on: refused in the first cycle of link up and
+  // taken in the second, counted in up_edges (edges that end a cycle with link_up high)
+  bit early_offer = 0;
+  int up_edges = 0;
+  int early_refused_first = 0;
+  int early_taken_edge = 0;
+
   function automatic int tags_busy();
     int count;
     count = 0;
@@ -121,7 +128,8 @@ module afu_model
   endfunction
 
   // A new command on a free tag; returns 0 when every tag is busy
-  function automatic bit queue_command(int opcode, int data_flits, int plan, int response_flits);
+  function automatic bit queue_command(int opcode, int data_flits, int plan, int response_flits,
+                                       bit while_down = 0);
     logic [91:0] payload;
     int tag;
     tag = -1;
@@ -131,7 +139,7 @@ module afu_model
         break;
       end
     end
-    if (tag < 0 || !link_up) begin
+    if (tag < 0 || (!link_up && !while_down)) begin
       return 0;
     end
     next_tag = (tag + 1) % 64;
@@ -161,6 +169,22 @@ module afu_model
     payload[33:0] = {2'b01, response_id[31:0]};
     rsp_queue.push_back(payload);
     queue_beats(1, {30'h0, payload[33:0]}, 3);
+  endfunction
+
+  // Two commands on one free tag, back to back: the second finds the tag issued and is refused,
+  // and its data beats are dropped by its length. Flag bit 15 marks the refused one.
+  function automatic bit queue_refused_pair(int data_flits);
+    logic [91:0] payload;
+    if (!queue_command(1, data_flits, PLAN_DONE, 0)) begin
+      return 0;
+    end
+    command_id++;
+    payload = cmd_queue[cmd_queue.size() - 1];
+    payload[79:16] = {8'h43, command_id[55:0]};
+    payload[15] = 1'b1;
+    cmd_queue.push_back(payload);
+    queue_beats(0, payload[79:16], data_flits);
+    return 1;
   endfunction
 
   // A command with the reserved data_flits value, dropped by the block with its six beats
@@ -285,6 +309,54 @@ module afu_model
     rx_data_ready = next_rx_data_ready;
   end
 
+  // The ready outputs must not follow valid, owner or payload within a cycle. Between edges the
+  // inputs are inverted for 50 ps and put back, and every ready must stay as it was.
+  int ready_probes = 0;
+
+  always @(posedge afu_clk) begin
+    logic [3:0] ready_before;
+    logic saved_cmd_valid;
+    logic [91:0] saved_cmd_payload;
+    logic saved_rsp_valid;
+    logic [45:0] saved_rsp_payload;
+    logic saved_data_valid;
+    logic saved_data_owner;
+    logic [255:0] saved_data_payload;
+    #(drive_delay_ns + 0.2);
+    if (!behind_reset) begin
+      ready_before = {tx_cmd_ready, tx_rsp_ready, tx_data_ready};
+      saved_cmd_valid = tx_cmd_valid;
+      saved_cmd_payload = tx_cmd_payload;
+      saved_rsp_valid = tx_rsp_valid;
+      saved_rsp_payload = tx_rsp_payload;
+      saved_data_valid = tx_data_valid;
+      saved_data_owner = tx_data_owner;
+      saved_data_payload = tx_data_payload;
+      tx_cmd_valid = ~saved_cmd_valid;
+      tx_cmd_payload = ~saved_cmd_payload;
+      tx_rsp_valid = ~saved_rsp_valid;
+      tx_rsp_payload = ~saved_rsp_payload;
+      tx_data_valid = ~saved_data_valid;
+      tx_data_owner = ~saved_data_owner;
+      tx_data_payload = ~saved_data_payload;
+      #0.05;
+      if (!behind_reset) begin
+        ready_probes++;
+        if ({tx_cmd_ready, tx_rsp_ready, tx_data_ready} !== ready_before) begin
+          fail($sformatf("AFU: ready outputs %b changed to %b with valid, owner and payload inverted",
+                         ready_before, {tx_cmd_ready, tx_rsp_ready, tx_data_ready}));
+        end
+      end
+      tx_cmd_valid = saved_cmd_valid;
+      tx_cmd_payload = saved_cmd_payload;
+      tx_rsp_valid = saved_rsp_valid;
+      tx_rsp_payload = saved_rsp_payload;
+      tx_data_valid = saved_data_valid;
+      tx_data_owner = saved_data_owner;
+      tx_data_payload = saved_data_payload;
+    end
+  end
+
   logic link_before = 0;
 
   // Offers of the previous edge that were not taken
@@ -367,6 +439,15 @@ module afu_model
       end
 
       // Transfers of the cycle that ends here
+      up_edges = sampled_link_up ? up_edges + 1 : 0;
+      if (early_offer && tx_cmd_valid) begin
+        if (sampled_tx_cmd_ready) begin
+          early_taken_edge = up_edges;
+          early_offer = 0;
+        end else if (up_edges == 1) begin
+          early_refused_first++;
+        end
+      end
       if (probing) begin
         if (sampled_tx_cmd_ready) begin
           fail("AFU: probe command taken while the link is down");
@@ -377,7 +458,7 @@ module afu_model
         if (sampled_behind_reset && judge) begin
           accepted_in_reset++;
         end
-        if (tx_cmd_payload[81:80] != 3) begin
+        if (tx_cmd_payload[81:80] != 3 && !tx_cmd_payload[15]) begin
           afu_to_host_cmd.expect_item({420'h0, tx_cmd_payload});
           expect_flits(afu_to_host_cmd_data, tx_cmd_payload[79:16], tx_cmd_payload[81:80]);
         end
@@ -433,7 +514,7 @@ module afu_model
         probe--;
         next_tx_cmd_valid = 1'b1;
         next_tx_cmd_payload = probe_payload;
-      end else if (sampled_link_up && cmd_queue.size() > 0) begin
+      end else if ((sampled_link_up || early_offer) && cmd_queue.size() > 0) begin
         next_tx_cmd_valid = 1'b1;
         next_tx_cmd_payload = cmd_queue[0];
       end else begin

@@ -36,6 +36,7 @@ module host_link_model
   int bad_header_from = 0;
   int bad_header_blocks = 0;
   int bad_headers_sent = 0;
+  int stuck_header_lane = -1;
   int lane_blocks[8] = '{default: 0};
 
   // Control flits built by the test, slot by slot
@@ -49,6 +50,38 @@ module host_link_model
   int corrupt_rx_count = 0;
   int corrupted_tx = 0;
   int corrupted_rx = 0;
+
+  // Training with one init flit: sent once the receiver already holds the block's init, corrupted
+  // in its second beat so that the lanes can still align on it, and followed by idle flits of which
+  // the first few are corrupted
+  bit single_init = 0;
+  int single_init_flits = 0;
+  int corrupt_training_idles = 0;
+  int corrupted_training_idles = 0;
+
+  // Training with exactly exact_inits init flits, each corrupted in its second beat, and the
+  // idle flits of training corrupted where training_idle_mask has a bit
+  int exact_inits = 0;
+  logic [7:0] training_idle_mask = 0;
+  int training_idles = 0;
+
+  // A line error on one lane in every init flit, on bit 7 of that lane's count, so that its count
+  // stands exactly 128 from the other lanes' (-1: none)
+  int init_count_error_lane = -1;
+  int init_count_errors = 0;
+
+  // Acknowledgement age: each closing flit sent while up makes the block's next acknowledgement
+  // due, and the time from its last word at the block's pins to the first block flit that
+  // carries it is checked against ack_age_limit_ns (0 leaves it unchecked)
+  bit ack_age_on = 0;
+  real ack_age_limit_ns = 0.0;
+  int ack_due_mark = 0;
+  logic [7:0] ack_marked = 0;
+  real ack_due_ns[256];
+  logic [7:0] ack_due[$];
+  int ack_ages = 0;
+  real ack_age_max_ns = 0.0;
+  real ack_age_min_ns = 1.0e9;
 
   // Link state, owned by the transmit side
   int state = STATE_DOWN;
@@ -84,7 +117,9 @@ module host_link_model
   // Transmit state
   logic [57:0] scrambler[8];
   logic [33:0] lane_queue[8][$];
-  bit lane_counted[8][$];
+  // Per word: bit 0 counts a numbered flit at the pins, and on lane 0 the bits above carry one
+  // more than the acknowledgement that a closing flit makes due
+  int lane_counted[8][$];
   logic [7:0] tx_seq = 0;
   logic [7:0] tx_acked = 0;
   logic [511:0] replay_flit[256];
@@ -212,7 +247,9 @@ module host_link_model
       end else begin
         logic [1:0] sync;
         sync = 2'b01;
-        if (i == bad_header_lane && lane_blocks[i] >= bad_header_from && lane_blocks[i] < bad_header_from + bad_header_blocks) begin
+        if (i == stuck_header_lane) begin
+          sync = 2'b11;
+        end else if (i == bad_header_lane && lane_blocks[i] >= bad_header_from && lane_blocks[i] < bad_header_from + bad_header_blocks) begin
           if (lane_blocks[i] == bad_header_from) begin
             bad_header_start_state = state;
           end
@@ -224,8 +261,9 @@ module host_link_model
         lane_queue[i].push_back({2'b00, scramble_word(i, flit[256 + 32*i +: 32])});
       end
       lane_counted[i].push_back(1'b0);
-      lane_counted[i].push_back(counted);
+      lane_counted[i].push_back(int'(counted) | ((i == 0) ? ack_due_mark << 1 : 0));
     end
+    ack_due_mark = 0;
   endfunction
 
   function automatic void push_down_block();
@@ -255,6 +293,11 @@ module host_link_model
 
   // Link reset of this end
   function automatic void go_down(string reason);
+    // The single init flit is sent in one training only, and the next follows the rules
+    if (single_init && init_count > 0) begin
+      single_init_flits = init_count;
+      single_init = 0;
+    end
     if (state != STATE_DOWN) begin
       progress($sformatf("host: link down (%s)", reason));
       link_went_down();
@@ -292,6 +335,8 @@ module host_link_model
     span_flits.delete();
     span_types.delete();
     ack_held = 0;
+    ack_marked = 0;
+    ack_due.delete();
     rx_got_init_or_idle = 0;
     rx_got_idle_or_control = 0;
     for (int k = 0; k < 4; k++) begin
@@ -594,9 +639,18 @@ module host_link_model
       tx_crc = '1;
       if (take_tx_corruption(1)) begin
         flit = corrupt(flit);
+      end else if (fresh) begin
+        mark_ack_due();
       end
     end
     push_flit(flit, fresh);
+  endfunction
+
+  function automatic void mark_ack_due();
+    if (ack_age_on && state == STATE_UP && tx_seq != ack_marked) begin
+      ack_due_mark = int'(tx_seq) + 1;
+      ack_marked = tx_seq;
+    end
   endfunction
 
   function automatic void send_lone(logic [511:0] body, int kind);
@@ -704,6 +758,8 @@ module host_link_model
     tx_crc = '1;
     if (take_tx_corruption(3)) begin
       flit = corrupt(flit);
+    end else begin
+      mark_ack_due();
     end
     push_flit(flit, 0);
   endfunction
@@ -722,16 +778,36 @@ module host_link_model
         end
       end
       STATE_SEND_INIT: begin
-        if (rx_got_init_or_idle) begin
+        if (exact_inits > 0) begin
+          if (init_count < exact_inits) begin
+            flit = init_flit(init_count[7:0]);
+            init_count++;
+            flit[300] = ~flit[300];
+            corrupted_tx++;
+            push_flit(flit, 0);
+          end else begin
+            state = STATE_SEND_IDLE;
+            training_idles = 0;
+            progress("host: send idle");
+          end
+        end else if (rx_got_init_or_idle && !(single_init && init_count == 0)) begin
           state = STATE_SEND_IDLE;
           progress("host: send idle");
         end else begin
-          flit = init_flit(init_count[7:0]);
-          init_count++;
-          if (init_count >= 40 && init_count % 2 == 0 && take_tx_corruption(4)) begin
-            flit = corrupt(flit);
+          if (!(single_init && init_count > 0)) begin
+            flit = init_flit(init_count[7:0]);
+            init_count++;
+            if (single_init && take_tx_corruption(4)) begin
+              flit[300] = ~flit[300];
+            end else if (!single_init && init_count >= 40 && init_count % 2 == 0 && take_tx_corruption(4)) begin
+              flit = corrupt(flit);
+            end
+            if (init_count_error_lane >= 0) begin
+              flit[32*init_count_error_lane + 23] = ~flit[32*init_count_error_lane + 23];
+              init_count_errors++;
+            end
+            push_flit(flit, 0);
           end
-          push_flit(flit, 0);
         end
       end
       default: ;
@@ -744,6 +820,14 @@ module host_link_model
       end else begin
         flit = link_flit(KIND_IDLE, 0, 0, 0, 0);
         flit = with_crc(flit, crc_flit(tx_crc, flit));
+        if (corrupted_training_idles < corrupt_training_idles) begin
+          corrupted_training_idles++;
+          flit = corrupt(flit);
+        end else if (training_idles < 8 && training_idle_mask[training_idles]) begin
+          corrupted_training_idles++;
+          flit = corrupt(flit);
+        end
+        training_idles++;
         push_flit(flit, 0);
       end
     end
@@ -782,6 +866,7 @@ module host_link_model
       bit room;
       bit gap;
       int slack;
+      int mark;
       logic [33:0] word;
       @(posedge phy_rx_clk);
       rx_cycle++;
@@ -805,8 +890,13 @@ module host_link_model
         end
         if (lane_queue[i].size() > 0 && !gap) begin
           word = lane_queue[i].pop_front();
-          if (lane_counted[i].pop_front() && i == 0) begin
+          mark = lane_counted[i].pop_front();
+          if (mark[0] && i == 0) begin
             rx_pin_flits++;
+          end
+          if (mark > 1 && i == 0) begin
+            ack_due_ns[(mark >> 1) - 1] = $realtime + drive_delay_ns;
+            ack_due.push_back(8'((mark >> 1) - 1));
           end
           next_data[32*i +: 32] = word[31:0];
           next_header[2*i +: 2] = word[33:32];
@@ -841,12 +931,30 @@ module host_link_model
 
   function automatic void take_ack(logic [7:0] ack);
     logic [7:0] advance;
+    real age;
     advance = ack - tx_acked;
     if (advance > 8'(tx_seq - tx_acked)) begin
       fail($sformatf("host: ack %0d outside %0d..%0d", ack, tx_acked, tx_seq));
       return;
     end
     tx_acked = ack;
+
+    // Age of each acknowledgement made due by a closing flit that has reached the block
+    while (ack_due.size() > 0 && 8'(ack - ack_due[0]) < 128) begin
+      age = $realtime - ack_due_ns[ack_due[0]];
+      ack_due.pop_front();
+      ack_ages++;
+      if (age > ack_age_max_ns) begin
+        ack_age_max_ns = age;
+      end
+      if (age < ack_age_min_ns) begin
+        ack_age_min_ns = age;
+      end
+      if (ack_age_limit_ns > 0.0 && age > ack_age_limit_ns) begin
+        fail($sformatf("host: acknowledgement %0d arrived %0.1f ns after its closing flit, limit %0.1f ns",
+                       ack, age, ack_age_limit_ns));
+      end
+    end
   endfunction
 
   function automatic void block_credit(int kind, int amount);

@@ -191,6 +191,14 @@ module weaver_tldl_tb;
     .rdata(cfg_rdata)
   );
 
+  // Acknowledgement age window. The transmit FIFO holds 6 to 8 flits, 15.4 to 20.5 ns at the
+  // link's 390.6 M flits/s, and a run of up to 8 data flits may stand between the commit and the
+  // next link flit (another 20.5 ns). The receive and transmit pipelines add about 14 ns (the
+  // shortest age seen, 29.4 ns in the mixed run, less 6 flits in the FIFO and no run). So an age
+  // above 55 ns means more than 8 flits waiting, and one below 25 ns fewer than 5.
+  localparam real ACK_AGE_LIMIT_NS = 55.0;
+  localparam real ACK_AGE_FLOOR_NS = 25.0;
+
   // Register map
   localparam logic [7:0] LINK_CTRL = 8'h00;
   localparam logic [7:0] REPLAY_CTRL = 8'h01;
@@ -350,10 +358,27 @@ module weaver_tldl_tb;
   longint tx_start_flits;
   longint rx_start_flits;
 
+  // Acknowledgement age over a run with no replay
+  task automatic start_ack_age();
+    host.ack_age_on = 1;
+    host.ack_age_limit_ns = ACK_AGE_LIMIT_NS;
+  endtask
+
+  task automatic finish_ack_age();
+    host.ack_age_on = 0;
+    progress($sformatf("acknowledgement age %0.1f to %0.1f ns over %0d acknowledgements",
+                       host.ack_age_min_ns, host.ack_age_max_ns, host.ack_ages));
+    require(host.ack_ages > 200, $sformatf("acknowledgement ages measured (%0d)", host.ack_ages));
+    check(host.ack_age_min_ns >= ACK_AGE_FLOOR_NS,
+          $sformatf("shortest acknowledgement age %0.1f ns, under %0.1f ns: transmit FIFO below 6 flits",
+                    host.ack_age_min_ns, ACK_AGE_FLOOR_NS));
+  endtask
+
   // Runs
   task automatic run_workload();
     real tx_rate;
     real rx_rate;
+    start_ack_age();
     host_read_percent = 0;
     afu_read_percent = 0;
     host_traffic = 1;
@@ -373,9 +398,67 @@ module weaver_tldl_tb;
     require(afu.commands_done > 200 && afu.host_commands_taken > 200,
             $sformatf("traffic flowed both ways (%0d AFU commands done, %0d host commands taken)", afu.commands_done, afu.host_commands_taken));
     require(host.rx_resent_flits == 0, "no replayed flit");
+    finish_ack_age();
   endtask
 
   int in_flight_done = 0;
+
+  // Clock edges, numbered as the resets: 0 core, 1 phy_rx, 2 phy_tx, 3 afu, 4 reg
+  task automatic clock_edge(int clock);
+    case (clock)
+      0: @(posedge core_clk);
+      1: @(posedge phy_rx_clk);
+      2: @(posedge phy_tx_clk);
+      3: @(posedge afu_clk);
+      default: @(posedge reg_clk);
+    endcase
+  endtask
+
+  // The count-th edge of a clock after mark. Its first edge is the one where a flop of that
+  // clock first samples a level that changed at mark; an edge at mark itself still sees the
+  // old level.
+  task automatic edges_after(int clock, real mark, int count);
+    do begin
+      clock_edge(clock);
+    end while ($realtime <= mark);
+    repeat (count - 1) begin
+      clock_edge(clock);
+    end
+  endtask
+
+  // Port timing after each release, as the specification counts it (section Resets)
+  real cfg_ack_rise_ns = -1.0;
+  int first_cycle_checks = 0;
+
+  always @(posedge cfg_ack) begin
+    cfg_ack_rise_ns = $realtime;
+  end
+
+  // The link leaves down at a core_clk edge that the reset path fixes. link_down_crossing falls
+  // at the next edge, phy_tx_flush two phy_tx_clk edges after that, and from there the lanes
+  // send exactly 128 more link-down words.
+  task automatic check_link_leave(int which, real release_ns, string name);
+    int down_words;
+    if (which == 0) begin
+      edges_after(0, release_ns, 259);
+    end else begin
+      edges_after(which, release_ns, 4);
+      edges_after(0, $realtime, 3);
+    end
+    clock_edge(0);
+    edges_after(2, $realtime, 2);
+    down_words = 0;
+    repeat (200) begin
+      clock_edge(2);
+      #0.05;
+      if (phy_tx_lane_header[1:0] == 2'b10) begin
+        down_words++;
+      end
+    end
+    check(down_words == 128, $sformatf("%0d link-down words after the flush fell, expected 128: the link left down %s the edge fixed by %s",
+                                       down_words, down_words < 128 ? "before" : "after", name));
+    first_cycle_checks++;
+  endtask
 
   task automatic pulse_reset(int which, real width_ns);
     string names[5] = '{"core_rst_n", "phy_rx_rst_n", "phy_tx_rst_n", "afu_rst_n", "reg_rst_n"};
@@ -385,6 +468,9 @@ module weaver_tldl_tb;
     int lost;
     int odd_falls;
     real start;
+    real release_ns;
+    real ack_edge_ns;
+    int refused_first;
     logic [31:0] value;
     bit ok;
     host_downs = host.down_count;
@@ -444,6 +530,11 @@ module weaver_tldl_tb;
       @(negedge afu_clk);
       afu.probe = 3;
     end
+    // Every init flit of the next training carries a count error on lane 5
+    if (which == 1) begin
+      host.init_count_error_lane = 5;
+      host.init_count_errors = 0;
+    end
     case (which)
       0: begin @(posedge core_clk); #0.1; core_rst_n = 1; end
       1: begin @(posedge phy_rx_clk); #0.1; phy_rx_rst_n = 1; end
@@ -451,9 +542,45 @@ module weaver_tldl_tb;
       3: begin @(posedge afu_clk); #0.1; afu_rst_n = 1; end
       4: begin @(posedge reg_clk); #0.1; reg_rst_n = 1; end
     endcase
+    release_ns = $realtime;
 
-    // Access in the first cycle after the release. The read in flight over core_rst_n is the
-    // first access there.
+    // First cycles after the release
+    ack_edge_ns = -1.0;
+    fork
+      begin
+        if (which == 0) begin
+          edges_after(0, release_ns, 5);
+          edges_after(4, $realtime, 3);
+        end else if (which == 4) begin
+          edges_after(4, release_ns, 6);
+        end
+        ack_edge_ns = $realtime;
+      end
+    join_none
+    if (which <= 1) begin
+      fork
+        check_link_leave(which, release_ns, names[which]);
+      join_none
+    end
+    if (which == 2) begin
+      fork
+        begin
+          int edges;
+          edges = 0;
+          do begin
+            clock_edge(2);
+            #0.05;
+            edges++;
+          end while (phy_tx_lane_header[1:0] != 2'b11 && edges < 100);
+          check(edges == 35, $sformatf("first empty transmit cycle at phy_tx_clk edge %0d after phy_tx_rst_n, expected 35", edges));
+          first_cycle_checks++;
+        end
+      join_none
+    end
+
+    // The configuration port. After reg_rst_n the request is up before the first edge, so it is
+    // refused at the second edge and taken at the third. The read in flight over core_rst_n is
+    // the first access after that release.
     if (which == 0) begin
       wait (!cfg.busy);
     end
@@ -463,9 +590,21 @@ module weaver_tldl_tb;
       check(ok, $sformatf("cfg read right after %s did not complete", names[which]));
       check(value == 32'h0008_0300, $sformatf("REPLAY_CTRL %08h after %s, written value lost", value, names[which]));
     end
+    if (which == 0 || which == 4) begin
+      check(ack_edge_ns > 0.0 && cfg_ack_rise_ns > ack_edge_ns - 0.001 && cfg_ack_rise_ns < ack_edge_ns + 0.001,
+            $sformatf("cfg_ack rose at %0.3f ns after %s, expected at the edge of %0.3f ns", cfg_ack_rise_ns, names[which], ack_edge_ns));
+      first_cycle_checks++;
+    end
+
+    // The AFU ports: a command offered from here on must be refused in the first cycle of
+    // link up and taken in the second
     if (which != 4) begin
       repeat (4) @(posedge afu_clk);
       require(afu.probes_refused > 0, $sformatf("AFU probe right after %s", names[which]));
+      require(afu.queue_command(0, 0, PLAN_DONE, 1, 1), $sformatf("command queued before link up after %s", names[which]));
+      refused_first = afu.early_refused_first;
+      afu.early_taken_edge = 0;
+      afu.early_offer = 1;
     end
 
     if (which == 4) begin
@@ -473,6 +612,16 @@ module weaver_tldl_tb;
       require(host.down_count == host_downs && afu.link_falls == afu_falls, "link stayed up through reg_rst_n");
     end else begin
       wait_link_up(8000);
+      wait (!afu.early_offer);
+      check(afu.early_refused_first == refused_first + 1 && afu.early_taken_edge == 2,
+            $sformatf("AFU command after %s: refused in the first link-up cycle %0d times, taken in cycle %0d; expected once and 2",
+                      names[which], afu.early_refused_first - refused_first, afu.early_taken_edge));
+      first_cycle_checks++;
+      if (which == 1) begin
+        host.init_count_error_lane = -1;
+        require(host.init_count_errors > 0, "init flits with a lane count 128 apart");
+        require(host.down_count == host_downs + 1, "lanes aligned on init flits whose counts differ by 128 on one lane");
+      end
       require(afu.link_falls == afu_falls + 1, $sformatf("afu_rx_link_up fell once for %s", names[which]));
       require(host.down_count > host_downs, $sformatf("host saw the link go down for %s", names[which]));
       require(host.down_runs_checked > down_runs, $sformatf("link-down headers for 64 blocks after %s", names[which]));
@@ -495,7 +644,9 @@ module weaver_tldl_tb;
       host_traffic = 1;
       afu_traffic = 1;
       #800;
-      pulse_reset(which, which == 4 ? 45.0 : 25.0);
+      // phy_rx_rst_n outlasts the 256-cycle link-down wait, so that its release is what lets
+      // the link leave down
+      pulse_reset(which, which == 4 ? 45.0 : which == 1 ? 300.0 : 25.0);
       #600;
     end
     drain(4000);
@@ -504,6 +655,7 @@ module weaver_tldl_tb;
     require(async_reset_checks >= 2 && cfg_reset_checks > 0, "reset assertion checks ran");
     require(afu.host_commands_taken > 20 && afu.commands_sent > 20, "traffic flowed");
     require(host.reset_headers_checked > 0, "transmit lanes checked in phy_tx_rst_n");
+    require(first_cycle_checks == 9, $sformatf("first-cycle checks after each release (%0d of 9)", first_cycle_checks));
   endtask
 
   task automatic wait_corrupted(ref int counter, input int target, input string what);
@@ -729,6 +881,17 @@ module weaver_tldl_tb;
     return slots;
   endfunction
 
+  // With no traffic left, each end holds its whole credit again: the host gets back the block's
+  // receive credits, dropped packets and their data included, and the block the host's
+  task automatic check_credits_back(string when);
+    for (int k = 0; k < 4; k++) begin
+      check(host.credits_free(k) == host.rx_credit_init[k],
+            $sformatf("host credit kind %0d is %0d %s, expected %0d", k, host.credits_free(k), when, host.rx_credit_init[k]));
+      check(host.block_used[k] == host.block_returned[k],
+            $sformatf("block credit kind %0d: %0d used, %0d returned %s", k, host.block_used[k], host.block_returned[k], when));
+    end
+  endtask
+
   task automatic run_registers();
     logic [31:0] value;
     progress("registers: reset values");
@@ -778,6 +941,17 @@ module weaver_tldl_tb;
     drain(3000);
     cfg.write_register(PROTOCOL_ERRORS, 32'h1234);
     cfg.expect_read(PROTOCOL_ERRORS, 32'h0);
+
+    // A command refused on its busy tag, whose two data flits are dropped by length. Once the
+    // traffic has drained, every credit spent on a dropped packet or its data must be back.
+    progress("registers: refused command with data, credits of dropped packets");
+    require(afu.queue_refused_pair(2), "refused command queued");
+    #1500;
+    drain(3000);
+    #500;
+    cfg.expect_read(PROTOCOL_ERRORS, 32'h0000_0001);
+    cfg.write_register(PROTOCOL_ERRORS, 32'h0);
+    check_credits_back("after dropped packets");
     host.corrupt_tx_kind = 3;
     host.corrupt_tx_count = 1;
     #2000;
@@ -851,6 +1025,7 @@ module weaver_tldl_tb;
   endtask
 
   task automatic run_mixed();
+    start_ack_age();
     host_read_percent = 50;
     afu_read_percent = 50;
     host_write_flits = 1;
@@ -876,6 +1051,7 @@ module weaver_tldl_tb;
     #3000;
     drain(5000);
     require(afu.lagged_commands > 20, $sformatf("commands with late data (%0d)", afu.lagged_commands));
+    finish_ack_age();
   endtask
 
   task automatic run_slow_ack();
@@ -938,6 +1114,7 @@ module weaver_tldl_tb;
 
   task automatic run_training();
     logic [31:0] downs_before;
+    logic [31:0] status;
     int host_downs;
     int idle_ends;
     require(host.corrupted_tx > 0, $sformatf("init flits corrupted during training (%0d)", host.corrupted_tx));
@@ -991,6 +1168,118 @@ module weaver_tldl_tb;
     drain(4000);
     require(host.cadence_checks > 100, "transmit cadence checked");
     cfg.expect_read(LINK_DOWNS, downs_before + 2);
+
+    // The host has locked on the block's init flits while it was down, so it takes the block's
+    // init at once and sends one init flit only, corrupted, then a corrupted idle flit. That
+    // init passes before the block's lanes have locked, so the block has nothing to align on,
+    // takes the link down at its training time-out and comes back after the host.
+    progress("training: host sends one init flit, corrupted, then a corrupted idle flit");
+    host_downs = host.down_count;
+    host.enable = 0;
+    host.send_init_while_up = 1;
+    wait (host.state == STATE_DOWN);
+    wait (host.rx_locked);
+    #100;
+    host.single_init = 1;
+    host.single_init_flits = 0;
+    host.corrupt_tx_kind = 4;
+    host.corrupt_tx_count = 1;
+    host.corrupt_training_idles = 1;
+    host.corrupted_training_idles = 0;
+    host.enable = 1;
+    wait_link_up(8000);
+    cfg.read(LINK_STATUS, status);
+    progress($sformatf("training: LINK_STATUS %08h after the single-init training", status));
+    host.single_init = 0;
+    host.corrupt_tx_kind = 0;
+    host.corrupt_training_idles = 0;
+    require(host.single_init_flits == 1 && host.corrupt_tx_count == 0 && host.corrupted_training_idles == 1,
+            $sformatf("host sent one init flit, corrupted, and a corrupted idle flit (%0d init flits)", host.single_init_flits));
+    require(host.down_count == host_downs + 2, "one link down, and one more at the block's training time-out");
+    host_traffic = 1;
+    afu_traffic = 1;
+    #1500;
+    drain(4000);
+    require(host.rx_crc_errors == 0 && host.block_requests_seen == 0 && host.rx_resent_flits == 0,
+            "no CRC error or replay after the single-init training");
+    cfg.expect_read(LINK_DOWNS, downs_before + 4);
+
+    // The review's case at the lanes: the host sends init flits only until the block's lanes
+    // have locked and one more, every one corrupted in its second beat, so that the one init
+    // flit that the block can align on fails its CRC. The host's first and third idle flits are
+    // corrupted, one in each training step of the block, which must come up without a time-out.
+    progress("training: the only init flit after the block's lock corrupted, an idle flit corrupted in each step");
+    host_traffic = 0;
+    afu_traffic = 0;
+    drain(4000);
+    host_downs = host.down_count;
+    host.enable = 0;
+    host.send_init_while_up = 1;
+    wait (host.state == STATE_DOWN);
+    wait (host.rx_locked);
+    #100;
+    begin
+      int late;
+      late = 0;
+      for (int i = 0; i < 8; i++) begin
+        late = (host.lane_skew[i] + host.late_lock_blocks[i] > late) ? host.lane_skew[i] + host.late_lock_blocks[i] : late;
+      end
+      host.exact_inits = 65 + late;
+    end
+    host.training_idle_mask = 8'b0000_0101;
+    host.corrupted_training_idles = 0;
+    host.corrupted_tx = 0;
+    host.enable = 1;
+    wait_link_up(8000);
+    require(host.init_count == host.exact_inits && host.corrupted_tx == host.exact_inits,
+            $sformatf("host sent %0d init flits, every one corrupted", host.init_count));
+    host.exact_inits = 0;
+    host.training_idle_mask = 0;
+    require(host.corrupted_training_idles == 2, "two of the host's training idle flits corrupted");
+    require(host.down_count == host_downs + 1, "the block came up at the host's good idle flits, with no time-out");
+
+    // The idle flit lost in send idle could have been numbered, so the block asks for a replay
+    require(host.block_requests_seen == 1, $sformatf("one replay request from send idle (%0d)", host.block_requests_seen));
+    cfg.expect_read(CRC_ERRORS, 32'h1);
+    cfg.write_register(CRC_ERRORS, 32'h0);
+    host.block_requests_seen = 0;
+    host_traffic = 1;
+    afu_traffic = 1;
+    #1500;
+    drain(4000);
+    require(host.rx_crc_errors == 0 && host.block_requests_seen == 0 && host.rx_resent_flits == 0,
+            "no CRC error or replay after the lane-level single-init training");
+    cfg.expect_read(LINK_DOWNS, downs_before + 5);
+
+    // The training time-out counts only while every lane is locked. The host goes down with
+    // lane 3 held out of lock for 6 us, twice the time-out, and the block waits in send init
+    // all that time. The host comes back soon after the lane locks again, and sends init
+    // flits for as long as the lane-level case above, so that the block aligns at once.
+    progress("training: host down with lane 3 out of lock for 6 us");
+    host_traffic = 0;
+    afu_traffic = 0;
+    drain(4000);
+    host_downs = host.down_count;
+    host.stuck_header_lane = 3;
+    host.enable = 0;
+    wait (host.state == STATE_DOWN);
+    #6000;
+    host.stuck_header_lane = -1;
+    #300;
+    begin
+      int late;
+      late = 0;
+      for (int i = 0; i < 8; i++) begin
+        late = (host.lane_skew[i] + host.late_lock_blocks[i] > late) ? host.lane_skew[i] + host.late_lock_blocks[i] : late;
+      end
+      host.exact_inits = 65 + late;
+    end
+    host.enable = 1;
+    wait_link_up(8000);
+    host.exact_inits = 0;
+    require(host.down_count == host_downs + 1,
+            $sformatf("one link down with lane 3 out of lock for 6 us (%0d)", host.down_count - host_downs));
+    cfg.expect_read(LINK_DOWNS, downs_before + 6);
   endtask
 
   // Scan mode: the five roots take scan_clk. This ends the run, since the link is lost.
@@ -1091,6 +1380,7 @@ module weaver_tldl_tb;
     require(checks > 0, "scoreboard checks");
     require(host.cadence_checks > 0, "transmit cadence checked");
     require(afu.link_up_checks > 0, "AFU port checked while the link was down");
+    require(afu.ready_probes > 100, $sformatf("ready outputs probed against valid and payload (%0d)", afu.ready_probes));
     progress($sformatf("%0d checks, %0d required checks, %0d errors", checks, required_checks, errors));
     if (errors == 0 && required_checks > 0 && required_done == required_checks) begin
       $display("BENCH PASS");
