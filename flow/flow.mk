@@ -19,7 +19,7 @@ CONSTRAINTS := $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard constraints/*.tcl)
 FLOORPLAN_INPUTS := $(NETLIST) $(CONSTRAINTS) $(FLOW_LIB) \
   $(FLOW_DIR)/weaver_tldl/setup.tcl $(FLOW_DIR)/weaver_tldl/floorplan.tcl
 PLACE_INPUTS := $(PNR_DIR)/floorplan.odb $(CONSTRAINTS) $(FLOW_LIB) \
-  $(FLOW_DIR)/weaver_tldl/setup.tcl $(FLOW_DIR)/weaver_tldl/place.tcl
+  $(FLOW_DIR)/weaver_tldl/setup.tcl $(FLOW_DIR)/weaver_tldl/place.tcl $(FLOW_DIR)/weaver_tldl/spares.tcl
 CTS_INPUTS := $(PNR_DIR)/place.odb $(CONSTRAINTS) $(FLOW_LIB) \
   $(FLOW_DIR)/weaver_tldl/setup.tcl $(FLOW_DIR)/weaver_tldl/clock.tcl
 ROUTE_INPUTS := $(PNR_DIR)/cts.odb $(CONSTRAINTS) $(FLOW_LIB) \

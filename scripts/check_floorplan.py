@@ -63,6 +63,9 @@ MAIN_CLOCK = "core_clk"
 
 PLAIN_FLOP = re.compile(r"^(DFFHQN|DFFASRHQN)x\d")
 SCAN_FLOP = re.compile(r"^SDFHx\d")
+# Spare cells for metal-only ECOs. Their flops stay plain and out of the
+# chains, because their clock pins are tied low until an ECO takes them.
+SPARE = re.compile(r"^spare_")
 
 
 class Report:
@@ -395,12 +398,19 @@ def check(args):
     scan = [c for c in cells if SCAN_FLOP.match(c[1])]
     plain = [c for c in cells if PLAIN_FLOP.match(c[1])]
     kept = [c for c in plain if c[0][:max(c[0].rfind("."), c[0].rfind("/"))] in parents]
-    others = [c for c in plain if c not in kept]
-    share = len(scan) / max(len(scan) + len(plain), 1)
+    spare_flops = [c for c in plain if SPARE.match(c[0])]
+    others = [c for c in plain if c not in kept and c not in spare_flops]
+    share = len(scan) / max(len(scan) + len(plain) - len(spare_flops), 1)
     report.item(bool(scan) and not others, "scan flops",
-                f"{len(scan)} scan flops, {share:.1%} of {len(scan) + len(plain)}; {len(kept)} synchronizer flops "
-                f"in {len(parents)} synchronizers; {len(others)} other plain flops"
+                f"{len(scan)} scan flops, {share:.1%} of {len(scan) + len(plain) - len(spare_flops)}; {len(kept)} "
+                f"synchronizer flops in {len(parents)} synchronizers; {len(others)} other plain flops"
                 + (f", such as {others[0][0]}" if others else ""))
+    spares = [c for c in cells if SPARE.match(c[0])]
+    scan_spares = [c for c in scan if SPARE.match(c[0])]
+    report.item(not scan_spares, "spare cells",
+                f"{len(spares)} cells {sum(sizes[c[1]][0] * sizes[c[1]][1] for c in spares):.1f} um2 with "
+                f"{len(spare_flops)} plain flops, {len(scan_spares)} scan flops"
+                + (f", such as {scan_spares[0][0]}" if scan_spares else ""))
 
     if args.chains:
         check_chains(report, args.chains, {unescape(c[0]) for c in scan}, {unescape(c[0]) for c in plain})

@@ -96,6 +96,7 @@ proc place_macro_column {insts orient align x y_start direction} {
 proc buffer_bare_ports {data_buffer clock_buffer clock_ports skipped} {
   set block [ord::get_db_block]
   set count 0
+  set kept 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0
@@ -110,7 +111,15 @@ proc buffer_bare_ports {data_buffer clock_buffer clock_ports skipped} {
         set bare 1
       }
     }
+    # A buffer that global placement put at the port is kept, since repair
+    # would take it out again and leave the port bare
     if {!$bare} {
+      foreach iterm [$net getITerms] {
+        if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+          [$iterm getInst] setDoNotTouch 1
+          incr kept
+        }
+      }
       continue
     }
     set cell [expr {[$bterm getName] in $clock_ports ? $clock_buffer : $data_buffer}]
@@ -120,5 +129,5 @@ proc buffer_bare_ports {data_buffer clock_buffer clock_ports skipped} {
   if {$count > 0} {
     set_dont_touch [get_cells port_buffer*]
   }
-  puts "port buffers: $count ports that met logic directly"
+  puts "port buffers: $count ports that met logic directly, $kept buffers kept at ports"
 }

@@ -38,6 +38,8 @@ foreach clock {core_clk phy_rx_clk phy_tx_clk afu_clk reg_clk} {
   $root setLocation $x $y
 }
 
+source $::env(FLOW_DIR)/weaver_tldl/spares.tcl
+
 # Scan chains by location
 stitch_scan_chains $scan_clock_nets $chain_inputs $chain_outputs $scan_lockup_cell
 write_scan_chains $scan_clock_nets $chain_inputs $chain_outputs $::env(PNR_DIR)/scan_chains.txt
