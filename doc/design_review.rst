@@ -133,8 +133,9 @@ cover that has not run on the design yet.
        credit return.
      - lesser
      - The FIFO is held between six and eight flits.
-     - ``+test=workload`` throughput only (pass). The FIFO level and the
-       age of acknowledgements have no check yet
+     - ``+test=workload`` and ``+test=mixed``: every acknowledgement is 25
+       to 55 ns old at the far end (pass). With the FIFO's room raised to 16
+       flits in a copy of the RTL, ages of 58 to 63 ns fail it
    * - L2
      - ``cfg_rdata`` came from a ``core_clk`` flop.
      - lesser
@@ -223,11 +224,22 @@ cover that has not run on the design yet.
        end waited for an init flit that never came.
      - serious
      - Three-step training: init until a good init or idle arrives, then
-       idle until a good idle or control arrives.
+       idle until a good idle or control arrives. The exact case first
+       failed in simulation in two ways, both fixed: a corrupted flit in
+       send idle left the receiver in discard with no replay request
+       allowed, and an end whose only init flit passed before its lanes
+       locked waited forever. A replay request now goes out from send
+       idle, and training times out after 4096 locked cycles.
      - Murphi link replay model. ``+test=training``: host init flits
        corrupted at start-up, and every init flit of the block corrupted at
        a retrain, so that only its idle flits end the host's send init
-       (pass). Reference model training test (pass)
+       (pass). The host after one init exchange sends its only init flit
+       corrupted and a corrupted idle flit, and the block comes up after
+       its time-out. At the lanes, the one init flit that the block can
+       align on is corrupted, with one idle flit corrupted in each training
+       step, and the block comes up with one replay request and no
+       time-out. Both carry traffic afterwards with no CRC error (pass).
+       Reference model training test (pass)
    * - C6
      - The transmit header codes had no invalid header for link down, so
        the far end kept lock and the link hung.

@@ -424,7 +424,14 @@ start.
 The core keeps the transmit FIFOs between six and eight flits full and
 writes an idle flit when nothing else is ready. Eight flits drain in
 8 / 390.6 M = 20.5 ns, so acknowledgements and credit returns are never more
-than about 20 ns stale and the FIFO never runs dry once the link is up. The
+than about 20 ns stale and the FIFO never runs dry once the link is up.
+Measured at the far end, from the arrival of the flit that makes an
+acknowledgement due to the arrival of the flit that carries it, an
+acknowledgement is therefore 25 to 55 ns old in a run with no replay. That
+is about 14 ns of receive and transmit pipeline, 15.4 to 20.5 ns in the
+FIFO, and up to 20.5 ns for a run of eight data flits ahead of it. An age
+over 55 ns means more than eight flits waiting, and one under 25 ns fewer
+than five. The
 ``tx_lane`` units scramble the data bits, add the headers and insert the empty
 cycle once in every 33.
 
