@@ -15,6 +15,8 @@ ASPECT_TOLERANCE = 0.02
 HALO_UM = 2.0
 TOP_SIGNAL_LAYER = 7
 SUPPLY_LAYERS = {"M8", "M9"}
+# Longest landing patch of a supply via stack below M8 (the M9 strap width)
+PATCH_UM = 0.8
 
 # Pins by interface: edge, and the half of that edge or None for the whole
 PIN_RULES = [
@@ -367,30 +369,32 @@ def check(args):
     # Layers
     high = sorted(layer for layer in signal_layers if (layer_number(layer) or 0) > TOP_SIGNAL_LAYER)
     report.item(not high, "signal wires", f"layers {' '.join(sorted(signal_layers)) or 'none yet'}")
-    # Below M8 only the rails, the patches of the via stacks and the straps
-    # over the macros (with their halos) are allowed
+    # Below M8 only the rails outside the macros and the landing patches of
+    # the via stacks are allowed. A patch is a fill shape no longer than the
+    # widest stack, so a strap drawn as fill still counts as a strap.
     stray = 0
+    over_macros = 0
     patches = 0
     example = ""
     for layer, width, shape, x0, y0, x1, y1 in supply_wires:
         number = layer_number(layer)
         if number is None or layer in SUPPLY_LAYERS:
             continue
-        if number <= 2 and shape == "FOLLOWPIN":
-            continue
-        if shape == "DRCFILL":
+        box = (min(x0, x1) - width / 2, min(y0, y1) - width / 2, max(x0, x1) + width / 2, max(y0, y1) + width / 2)
+        if shape == "DRCFILL" and max(box[2] - box[0], box[3] - box[1]) <= PATCH_UM + 1e-6:
             patches += 1
             continue
-        box = (min(x0, x1) - width / 2, min(y0, y1) - width / 2, max(x0, x1) + width / 2, max(y0, y1) + width / 2)
-        if any(box[0] >= b[0] - 1e-3 and box[2] <= b[2] + 1e-3 and box[1] >= b[1] - 1e-3 and box[3] <= b[3] + 1e-3
-               for b in halo_boxes):
+        on_macro = any(overlaps(box, b) for b in boxes.values())
+        if number <= 2 and shape == "FOLLOWPIN" and not on_macro:
             continue
         stray += 1
-        example = f", such as one on {layer} at {x0:.2f}, {y0:.2f}"
-    straps = sorted({w[0] for w in supply_wires if w[0] in SUPPLY_LAYERS})
-    report.item(stray == 0 and straps == sorted(SUPPLY_LAYERS), "supply wires",
+        over_macros += on_macro
+        if on_macro or not example:
+            example = f", such as one on {layer} at {x0:.2f}, {y0:.2f}"
+    straps = sorted({w[0] for w in supply_wires if w[0] in SUPPLY_LAYERS and w[2] != "DRCFILL"})
+    report.item(stray == 0 and "M9" in straps, "supply wires",
                 f"straps on {' '.join(straps) or 'none'}, {patches} via stack patches, {stray} wires below M8 "
-                f"outside the rails and the macros{example}")
+                f"other than the rails, {over_macros} of them over macros{example}")
 
     # Scan flops
     stages = settings.get("synchronizer_stages", ["meta", "q", "held"])

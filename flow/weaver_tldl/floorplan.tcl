@@ -186,43 +186,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 2
 
 # Macro grids
-# The macros' supply pins run east and west on M4. M5 straps cross them,
-# and M8 straps over the macro join those to M9, where there are no rails.
-# Each macro draws 6 to 8 mW at the sign-off workload (up to 12 mA), so the
-# straps are dense: two M5 pairs on the narrowest macro and an M8 pair every
-# 2.4 um. The M8 straps are 0.6 um wide because the M5 to M8 stack leaves an
-# M6 patch as tall as the M8 strap, and M6 allows 640 nm across its
-# direction. The cut pitch of 0.078 um makes the M7 patch 188 nm wide, since
-# the deck bars M7 widths that are multiples of 64 nm. Each master gets its
-# own grid, with the straps centred on it and at least 0.5 um from the pin
-# edge. The grids take no halo, since a halo also pulls the straps in from
-# the macro's edges and leaves the outer supply pins without vias.
-set macro_m5_width 0.216
-set macro_m5_pitch 2.4
-set macro_m8_width 0.6
-set macro_m8_pitch 2.4
-set macro_pin_clearance 0.5
+# The macros' supply pins run east and west on M4. No strap crosses them
+# below M8: wherever a core M9 strap crosses a pin of its own net, one via
+# stack goes down from M9 to M4, with landing patches on M5 to M8 only.
+# The kit's generate rule for V5 allows one cut, so that step is left to a
+# cut array of its own. The grids take no halo, since a halo also keeps the
+# stacks off the outer supply pins.
 foreach master $macro_masters {
-  set cell [[ord::get_db] findMaster $master]
-  set width [expr {double([$cell getWidth]) / $dbu}]
-  set height [expr {double([$cell getHeight]) / $dbu}]
-  set columns [expr {int(($width - 2 * $macro_pin_clearance + $macro_m5_pitch / 2.0 - $macro_m5_width) / $macro_m5_pitch)}]
-  set span [expr {$columns * $macro_m5_pitch - $macro_m5_pitch / 2.0 + $macro_m5_width}]
-  set m5_offset [expr {round(($width - $span) / 2.0 / 0.012) * 0.012}]
-  set rows [expr {int(($height + $macro_m8_pitch / 2.0 - $macro_m8_width) / $macro_m8_pitch)}]
-  set span [expr {$rows * $macro_m8_pitch - $macro_m8_pitch / 2.0 + $macro_m8_width}]
-  set m8_offset [expr {round(($height - $span) / 2.0 / 0.012) * 0.012}]
-  puts [format "macro grid %s: %d M5 pairs from %.3f um, %d M8 pairs from %.3f um" \
-    $master $columns $m5_offset $rows $m8_offset]
-
   define_pdn_grid -name macro_$master -macro -cells $master -voltage_domains CORE -halo 0
-  add_pdn_stripe -grid macro_$master -layer M5 -width $macro_m5_width \
-    -spacing [expr {$macro_m5_pitch / 2.0 - $macro_m5_width}] -pitch $macro_m5_pitch -offset $m5_offset
-  add_pdn_stripe -grid macro_$master -layer M8 -width $macro_m8_width \
-    -spacing [expr {$macro_m8_pitch / 2.0 - $macro_m8_width}] -pitch $macro_m8_pitch -offset $m8_offset
-  add_pdn_connect -grid macro_$master -layers {M4 M5}
-  add_pdn_connect -grid macro_$master -layers {M5 M8} -cut_pitch 0.078
-  add_pdn_connect -grid macro_$master -layers {M8 M9} -cut_pitch 0.114
+  add_pdn_connect -grid macro_$master -layers {M4 M9} -cut_pitch 0.114 -max_columns 4 -dont_use_vias {^M6_M5$}
 }
 pdngen -failed_via_report $::env(PNR_DIR)/floorplan_failed_vias.rpt
 check_power_grid -net VDD
