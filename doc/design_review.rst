@@ -2,8 +2,10 @@ Weaver-TLDL design review
 =========================
 
 The plan was reviewed against the requirements before design work began,
-and again for a second set of cases. Every finding below was shown with a
-concrete failing case and has been fixed in the Weaver-TLDL specification.
+again for a second set of cases, and once more for the supply path to the
+macros, which replaced their M5 and M8 straps (rows G1 to G6). Every
+finding below was shown with a concrete failing case. Each has its fix in
+the Weaver-TLDL specification, or the reason why there is none.
 The last column names the tests and runs that cover it. "To run" marks a
 cover that has not run on the design yet.
 
@@ -250,3 +252,47 @@ cover that has not run on the design yet.
        blocks after every link down, 2'b01 then 2'b00 on every block while
        up, lock kept at 15 bad headers in a window and lost after 40 (pass).
        ``+test=resets``: the same after each reset (pass)
+   * - G1
+     - The drop along the M9 straps was not derived. A 32x46 register file
+       with one VDD strap across it sends its whole 11.8 mA along that
+       strap, 74 mV with feeds 50 um apart.
+     - serious
+     - Derived in the specification (Power grid). No fix inside the block:
+       M8 bridges over the 32x46 register files cut it to 48.3 mV but break
+       the deck's M8 spacing rules next to the stacks. The chip must
+       contact the straps along their length, and the block keeps 2.6% of
+       the 3%.
+     - Sign-off IR with the straps as supplies, 1.95% (pass). Own solver
+       run with every strap fed at y = 25, 75 and 125 um, 75.5 mV, 10.8%
+       (fails the limit, open)
+   * - G2
+     - A landing patch of 0.39 x 0.05 um left the V6 array 0.008 um of end
+       enclosure, against the technology LEF's 0.011 um.
+     - serious
+     - M6 patches are 0.396 um long.
+     - Sign-off routing check, 0 violations, and DRC (pass)
+   * - G3
+     - A 0.05 um M6 patch is not a width of the M6 width table.
+     - lesser
+     - None. The rows' stacks use the same 0.054 um patch, and neither the
+       router's checker nor the deck reports it.
+     - Sign-off routing and DRC (pass)
+   * - G4
+     - About 65% of the vertical tracks over the macros stay open, not three
+       quarters, and 33 to 42% of M6 over the 128x64 and 256x64.
+     - lesser
+     - The specification gives the measured share.
+     - Detailed routing with 0 violations (pass)
+   * - G5
+     - Pin current in a 32x46 runs up to 3 um along M4 to a stack, not
+       1.6 um.
+     - lesser
+     - Up to 4.5 mV, counted in the block's share of the drop.
+     - Derived only
+   * - G6
+     - The split of the 3% limit between the block and the chip was not
+       stated.
+     - lesser
+     - The block takes 2.6% and leaves 0.4% to the chip (specification,
+       Power grid, and the integration notes).
+     - Derived only

@@ -921,23 +921,128 @@ spacing and the M8 minimum step at every crossing (20,419 violations in
 the first route). The rows therefore have no M8 straps. A row that ends at a
 macro halo is fed from one side only, which sets the M9 pitch.
 
-The macros' supply pins run east and west on M4. Each macro master has a
-grid of its own over it: M5 straps 0.216 um wide cross the pins, M8 straps
-0.6 um wide join them to M9, both in pairs every 2.4 um, centred on the
-macro and at least 0.5 um from its pin edge. The M8 straps are kept at
-0.6 um because the M5 to M8 stack leaves an M6 patch as tall as the strap,
-and M6 allows at most 640 nm across its direction. These M5 and M8 straps
-are the only supply wires below M9 outside the rails and stacks.
+The macros' supply pins run east and west on M4, 0.096 um wide. Each net has
+a pin every 1.536 um in the 64x64 and 32x46 register files and every
+0.768 um in the 128x64 register file and the 256x64 RAM. No supply strap
+runs below M8 over a macro. The M9 straps of the cell grid run north and
+south over every macro, and wherever one crosses a supply pin of its own
+net, a via stack goes straight down from M9 to the pin. The stack has four
+cuts in one row on each of V4 to V8, at the 0.114 um pitch of the rows'
+stacks, and landing patches on M5 to M8 of 0.39 to 0.40 um by 0.04 to
+0.054 um. Four cuts is the most that fits, because the M5 patch of five
+would pass the deck's 0.48 um limit on M5 width. The kit's generate rule
+for the M5 to M6 step allows one cut only, so that step is built as a cut
+array of its own.
+
+Where a strap covers only the end of a pin, the stack would come too close
+to the macro's signal pins at its pin edge, and the grid leaves it out. The
+floorplan's failed-via report lists 143 such stacks: the VDD ends of four
+32x46 register files (11 each) and the VSS ends of one 128x64 register file
+(44) and one 256x64 RAM (55). They are expected, and a new entry in that
+report needs a look.
+
+The stacks of one macro work in parallel, because the macro joins its pins
+of one net inside. With the resistances that sign-off uses (11.8 ohm a cut
+on V4 and V5, 8.2 on V6 and V7, 6.3 on V8), one stack has
+
+    11.8/4 + 11.8/4 + 8.2/4 + 8.2/4 + 6.3/4 = 11.6 ohm.
+
+The worst case is the smallest macro. A 32x46 register file is 6.08 um
+wide, less than two strap pitches, so one or two straps of each net cross
+it. Four of the six (the transmit queues and the receive response queue)
+have one VDD strap across them and so 11 VDD stacks, 1.05 ohm. At the
+workload such a macro draws 8.27 mW (its Liberty power and the 1.8 mW of
+the requirements), 11.8 mA at 0.7 V, which gives 12.4 mV. Sign-off measured
+13.7 mV there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 22 24 24
+
+   * - macro
+     - current
+     - stacks a net
+     - drop VDD / VSS, sign-off
+     - drop VDD / VSS, fed every 50 um
+   * - 32x46
+     - 11.8 mA
+     - 11 or 22
+     - 13.7 / 10.5 mV
+     - 75.5 / 45.7 mV
+   * - 64x64
+     - 11.1 mA
+     - 36 to 57
+     - 6.0 / 4.8 mV
+     - 27.2 / 19.2 mV
+   * - 128x64
+     - 11.8 mA
+     - 88 to 132
+     - 2.6 / 2.5 mV
+     - 19.9 / 14.3 mV
+   * - 256x64
+     - 8.0 mA
+     - 275 to 330
+     - 1.1 / 1.2 mV
+     - 3.3 / 3.3 mV
+
+Each figure is the worst instance of that macro. Sign-off holds every M9
+strap at the supply along its whole length, since the block's supply pins
+are the straps, so its figures leave out the drop along M9. The block's
+worst rail drop is 1.95% on VDD and 1.50% on VSS (13.7 and 10.5 mV), both
+at the transmit response queue.
+
+The drop along M9 is the part that the chip sees. A strap is 0.8 um wide at
+0.401 ohm a square, 0.50 ohm/um. Where the level above feeds it at points p
+apart, a current I drawn midway between two of them sees r p / 4, so one
+32x46 on its single VDD strap with feeds 50 um apart drops 11.8 mA x 0.50 x
+50 / 4 = 74 mV on M9 alone. The last column of the table comes from sign-
+off's solver and resistances with every M9 strap fed only at y = 25, 75 and
+125 um, and agrees: 75.5 mV (10.8%) on VDD at the transmit command queue,
+which sits below the first feed. M8 straps over the 32x46 register files,
+midway between the pin rows and joining every M9 strap across them, cut that
+to 48.3 mV, but the deck's M8 spacing rules for long edges (M8.S.6 and
+M8.S.8) then fail against the stacks' M8 patches, 0.22 um away. The pin rows
+leave no room for an M8 strap that meets them, so none is built. A bump grid
+alone does not serve this block either. With 10 um pads at a 50 um pitch,
+most straps are fed only through the M1 and M2 rails, and the solver's drop
+exceeds the supply voltage. The straps must be contacted along their length
+by the level above.
+
+The requirements share the 3% between the levels of the hierarchy, because
+the drops add. The block takes 2.6%: its sign-off figure of 1.95% and the
+M4 pin run below, up to 4.5 mV, which sign-off does not see. That leaves
+0.4%, 2.8 mV, for the chip from its supply down to the straps. Over the
+32x46 register files this asks for a contact to each M9 strap at least
+every 1.9 um (p = 4 x 2.8 mV / (11.8 mA x 0.50 ohm/um)), that is a
+continuous one, and the chip's plan must provide it.
+
+The M6 patch of each stack is 0.396 um long, which keeps the 0.011 um end
+enclosure of the V6 array that the technology LEF asks for
+(LEF58_ENCLOSURE). The router's checker, with the technology LEF's rules,
+finds no fault at the stacks, and the deck no V6 enclosure fault.
+
+The M6 patches are 0.054 um wide, which is not a width of the M6
+width table in the technology LEF (0.032, 0.16, 0.288 um and up). The
+router's checker does not report it, and the deck allows every M6 width of
+0.032 um or more that is not an even multiple of 0.032 um. The rows' stacks
+carry M6 patches of the same width.
+
+The patches block signal tracks within their spacing. Over the macros 63 to
+71% of the vertical tracks on M5 and M7 stay open, and on M6 71% over a
+32x46, 68% over a 64x64, 42% over a 128x64 and 33% over a 256x64, where the
+pin rows are 0.384 um apart. The signal pins on the macros' west edge are
+reached on M4 from the channel, away from the patches.
+
+In a 32x46 with one strap of a net, the pin current runs up to 3.1 um
+along M4 to the stack. A pin is 5.1 ohm/um, and a pin's 1.07 mA spread
+evenly along its 5.9 um drops up to 4.5 mV at the far end. Sign-off's worst
+node on such a macro lies at its stack, so its figure leaves this run out,
+and the block's share stated above includes it.
 
 The drop is measured with the sustained workload's activity and, for each
 macro, its Liberty power plus the 1.8 mW of the requirements. The small
 register files then draw 6 to 8 mW each, up to 12 mA, and the 26 macros
-about 200 of the block's 247 mW. Over the 0.0296 mm2 core that is
-8.3 W/mm2, and a 3% static drop on each rail at that density needs supply
-bumps closer than 50 um on M9. The pitch is stated in the Weaver-TLDL
-integration notes, section Power, as a requirement on the chip's bump plan.
-Sign-off measures the drop with the bumps as ideal sources, so the block's
-share is the whole 3%.
+about 200 of the block's 247 mW.
 
 Latency
 -------
