@@ -89,14 +89,14 @@ proc place_macro_column {insts orient align x y_start direction} {
 
 # Puts a buffer between every port and the logic that meets it directly, so
 # that each port that switches sees one buffer: after each input port, and
-# ahead of each output port whose driver is not a buffer or an inverter.
+# ahead of each output port whose driver is not a buffer or an inverter or
+# whose net also feeds logic inside.
 # Clock ports take the stronger cell. The buffers are marked dont_touch, or
 # later repair takes some of them out again. Ports in `skipped` are left to
 # the tree builder, whose root buffer stands at the port.
 proc buffer_bare_ports {data_buffer clock_buffer clock_ports skipped} {
   set block [ord::get_db_block]
   set count 0
-  set kept 0
   foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0
@@ -110,24 +110,28 @@ proc buffer_bare_ports {data_buffer clock_buffer clock_ports skipped} {
           && ![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
         set bare 1
       }
-    }
-    # A buffer that global placement put at the port is kept, since repair
-    # would take it out again and leave the port bare
-    if {!$bare} {
-      foreach iterm [$net getITerms] {
-        if {$input ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
-          [$iterm getInst] setDoNotTouch 1
-          incr kept
-        }
+      # An output whose net also feeds logic inside gets a buffer that
+      # drives the port alone, so that the chip's load stays off that logic
+      if {!$input && [$iterm isInputSignal]} {
+        set bare 1
       }
+    }
+    # Every input gets its own buffer, even where global placement has put
+    # buffers at the port already, since repair may take those out again
+    if {!$bare && !$input} {
       continue
     }
     set cell [expr {[$bterm getName] in $clock_ports ? $clock_buffer : $data_buffer}]
-    insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+    if {$input} {
+      insert_buffer -buffer_cell $cell -net [$net getName] -buffer_name port_buffer -net_name port_net
+    } else {
+      insert_buffer -buffer_cell $cell -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer \
+        -net_name port_net
+    }
     incr count
   }
   if {$count > 0} {
     set_dont_touch [get_cells port_buffer*]
   }
-  puts "port buffers: $count ports that met logic directly, $kept buffers kept at ports"
+  puts "port buffers: $count ports that met logic directly"
 }

@@ -302,10 +302,10 @@ proc next_scan_element {net} {
           set found [list flop $inst]
         } elseif {[string match scan_lockup_* [$inst getName]] && $pin eq "D"} {
           set found [list lockup $inst]
-        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
           set output [$inst findITerm Y]
           if {[$output getNet] ne "NULL"} {
-            lappend next [list [$output getNet] [expr {$inverted ^ [string match INV* $master]}]]
+            lappend next [list [$output getNet] [expr {$inverted ^ [regexp {^(CK)?INV} $master]}]]
           }
         }
       }
