@@ -92,6 +92,7 @@ signoff: eco gds handoff
 	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff || status=1; \
 	$(MAKE) --no-print-directory targets STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check_floorplan || status=1; \
+	$(MAKE) --no-print-directory check_handoff || status=1; \
 	$(MAKE) --no-print-directory scan_shift NETLIST=$(PNR_DIR)/final.v || status=1; \
 	$(MAKE) --no-print-directory reset_x || status=1; \
 	exit $$status

@@ -121,24 +121,38 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/weaver_tldl_$(mode)_$(corner).lib))
 HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/weaver_tldl_$(mode).sdc)
-HANDOFF_COPIES := $(HANDOFF_DIR)/weaver_tldl.gds $(HANDOFF_DIR)/weaver_tldl.def \
+HANDOFF_ABSTRACT := $(HANDOFF_DIR)/weaver_tldl.lef $(HANDOFF_DIR)/weaver_tldl.v
+HANDOFF_COPIES := $(HANDOFF_DIR)/weaver_tldl.odb $(HANDOFF_DIR)/weaver_tldl.gds $(HANDOFF_DIR)/weaver_tldl.def \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/weaver_tldl_$(corner).spef)
+HANDOFF_SCRIPT := $(FLOW_DIR)/weaver_tldl/handoff.tcl
+HANDOFF_INPUTS := $(PNR_DIR)/final.odb $(HANDOFF_SCRIPT) $(CONSTRAINTS) $(FLOW_DIR)/weaver_tldl/setup.tcl
 
 .PHONY: handoff
-handoff: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_COPIES)
+handoff: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_ABSTRACT) $(HANDOFF_COPIES)
 
 $(HANDOFF_DIR):
 	mkdir -p $@
 
-$(HANDOFF_DIR)/weaver_tldl_%.lib: $(PNR_DIR)/final.odb $(FLOW_DIR)/weaver_tldl/handoff.tcl | $(HANDOFF_DIR)
+$(HANDOFF_DIR)/weaver_tldl_%.lib: $(HANDOFF_INPUTS) | $(HANDOFF_DIR)
 	$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PART=model HANDOFF_MODE=$(word 1,$(subst _, ,$*)) \
-	  PNR_CORNERS=$(word 2,$(subst _, ,$*)) $(PNR) -exit $(FLOW_DIR)/weaver_tldl/handoff.tcl \
+	  PNR_CORNERS=$(word 2,$(subst _, ,$*)) $(PNR) -exit $(HANDOFF_SCRIPT) \
 	  > $(HANDOFF_DIR)/handoff_$*.log 2>&1 || { tail -20 $(HANDOFF_DIR)/handoff_$*.log; exit 1; }
 
-$(HANDOFF_DIR)/weaver_tldl_%.sdc: $(PNR_DIR)/final.odb $(FLOW_DIR)/weaver_tldl/handoff.tcl | $(HANDOFF_DIR)
-	$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PART=views HANDOFF_MODE=$* PNR_CORNERS=SS \
-	  $(PNR) -exit $(FLOW_DIR)/weaver_tldl/handoff.tcl > $(HANDOFF_DIR)/handoff_$*_views.log 2>&1 \
-	  || { tail -20 $(HANDOFF_DIR)/handoff_$*_views.log; exit 1; }
+# $(call handoff_views,MODE): the mode's constraints, and in func the abstract and netlist
+define handoff_views
+$(PNR_ENV) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_PART=views HANDOFF_MODE=$1 PNR_CORNERS=SS \
+  $(PNR) -exit $(HANDOFF_SCRIPT) > $(HANDOFF_DIR)/handoff_$1_views.log 2>&1 \
+  || { tail -20 $(HANDOFF_DIR)/handoff_$1_views.log; exit 1; }
+endef
+
+$(HANDOFF_DIR)/weaver_tldl_func.sdc $(HANDOFF_ABSTRACT) &: $(HANDOFF_INPUTS) | $(HANDOFF_DIR)
+	$(call handoff_views,func)
+
+$(HANDOFF_DIR)/weaver_tldl_shift.sdc: $(HANDOFF_INPUTS) | $(HANDOFF_DIR)
+	$(call handoff_views,shift)
+
+$(HANDOFF_DIR)/weaver_tldl.odb: $(PNR_DIR)/final.odb | $(HANDOFF_DIR)
+	cp $< $@
 
 $(HANDOFF_DIR)/weaver_tldl.gds: $(PNR_DIR)/final.gds | $(HANDOFF_DIR)
 	cp $< $@
@@ -148,3 +162,18 @@ $(HANDOFF_DIR)/weaver_tldl.def: $(PNR_DIR)/final.odb | $(HANDOFF_DIR)
 
 $(HANDOFF_DIR)/weaver_tldl_%.spef: $(PNR_DIR)/final.odb | $(HANDOFF_DIR)
 	cp $(PNR_DIR)/final_$*.spef $@
+
+# Hand-off check, into build/handoff_check: the copies against the routed
+# block, each timing view against the block's own timing at its corner in a
+# fresh session, and the abstract against the GDS and the chip's grids. The
+# views are read as they stand and never rebuilt from here.
+HANDOFF_CHECK_DIR := build/handoff_check
+
+.PHONY: check_handoff
+check_handoff:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@$(PNR_ENV) $(PYTHON_EXE) scripts/check_handoff.py all --pnr '$(PNR)' --script $(HANDOFF_SCRIPT) \
+	  --pnr-dir $(PNR_DIR) --handoff-dir $(HANDOFF_DIR) --out $(HANDOFF_CHECK_DIR) \
+	  --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	  --floorplan $(FLOW_DIR)/weaver_tldl/floorplan.tcl | tee $(HANDOFF_CHECK_DIR)/summary.txt; \
+	  exit $${PIPESTATUS[0]}
