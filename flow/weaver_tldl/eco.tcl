@@ -22,11 +22,12 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# Both modes hold scan_en by case analysis, so repair passes its nets by.
-# It is freed in both for a design repair on the extracted routes.
+# Both modes hold scan_en and scan_mode by case analysis, so repair passes
+# their nets by, while sign-off still holds them to the slew limit. They
+# are freed in both for a design repair on the extracted routes.
 foreach mode {func shift} {
   set_mode $mode
-  unset_case_analysis [get_ports $scan_enable_port]
+  unset_case_analysis [get_ports [list $scan_enable_port scan_mode]]
 }
 set_mode func
 repair_design
