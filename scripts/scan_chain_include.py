@@ -131,7 +131,7 @@ def trace(net, cells, pins, drivers, listed):
             net = pins[source].get("D")
         elif cell.startswith(("BUF", "HB")):
             net = pins[source].get("A")
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             inversions += 1
             net = pins[source].get("A")
         else:
