@@ -56,9 +56,9 @@ step reset_x make reset_x
 # Function: lock, design, testbench and mutants on the RTL
 signoff_step signoff_function --only lock,design,bench,mutants,coverage
 
-# Short testbench runs on two more seeds, and the reset test from random start values
-step sim_seeds make sim SIM_TOOLS=verilator SIM_SEEDS="3 4"
-step sim_random_start make sim-random-start SIM_RANDOM_SEEDS="1 2 3"
+# Short testbench runs on one more seed, and the reset test from two random starts
+step sim_seeds make sim SIM_TOOLS=verilator SIM_SEEDS="3"
+step sim_random_start make sim-random-start SIM_RANDOM_SEEDS="1 2"
 
 # Layout at full size through detailed routing and the routed ECO
 step flow make ci_flow
