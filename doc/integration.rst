@@ -3,14 +3,15 @@ Weaver-TLDL integration notes
 
 Weaver-TLDL is one flat hard block, ``weaver_tldl``, that terminates one x8
 host link. The accelerator carries two of them. Both instances use the same
-views without edits. The second copy may be placed mirrored, so that its
-PHY edge faces its own PHY. The block's pins, power grid and keep-outs are
-drawn so that a mirrored copy stays legal, and nothing in the views depends
-on the instance name.
+views without edits, and nothing in the views depends on the instance name.
+Both copies are placed in R0, because a mirrored copy cannot put every pin
+on its routing track (section Outline and orientation).
 
 The ports and their behaviour are given in the Weaver-TLDL interface. The
 design and the derivation of the sizes below are in the Weaver-TLDL
-specification.
+specification. Every figure here names the run of the run records that
+gave it. Run 8 is the released layout, with the RTL fixes, the spare
+cells and the via stacks that feed the macros from M9.
 
 Views
 -----
@@ -22,17 +23,18 @@ Views
    * - view
      - contents
    * - routed database
-     - the block after detailed routing, as DEF with its technology and
-       cell LEF
+     - the block after detailed routing, as the database itself and as DEF
+       with its technology and cell LEF
    * - GDS
      - the merged layout with the ASAP7 cells and the 26 macros
    * - LEF abstract
-     - outline, pins with layers and edges, obstructions on M1 to M7, and
-       the M8 and M9 supply straps as pins
+     - outline, signal pins with their layers and edges, obstructions, and
+       the M9 supply straps as the supply pins
    * - Liberty
      - timing view of the block at SS, TT and FF, one per mode
    * - netlist
-     - the routed Verilog netlist, with scan chains stitched
+     - the routed Verilog netlist, with scan chains stitched and the spare
+       cells in place
    * - SPEF
      - parasitics of the routed block at each corner
    * - SDC, ``func``
@@ -40,16 +42,97 @@ Views
    * - SDC, ``shift``
      - ``scan_clk`` at 100 MHz on all five trees, ``scan_mode`` at 1
 
-The macro timing views are ASAP7's own typical views with a 10% derate, so
-every figure that involves a macro is an estimate. ASAP7 has one set of RC
-rules, so the three SPEF files come from the same extraction. The Liberty
-views are timing models written by the router, one run per mode and corner;
-the writer leaves out path exceptions given with ``-through`` or ``-to``,
-so a model can be tighter than the block. ``make handoff`` builds all of
-these views from a clean checkout into ``build/handoff/``.
+The LEF abstract obstructs M1 to M9 over every drawn shape, and the
+threshold-voltage implant layers. It blocks 86, 91, 90, 93, 70, 78, 56, 81
+and 95% of the outline on M1 to M9 (hand-off check of the run 8 layout).
 
-Outline and pins
-----------------
+The macro timing views are ASAP7's own typical views with a 10% derate, so
+every figure that involves a macro is an estimate (section Estimates). ASAP7
+has one set of RC rules, so the three SPEF files come from the same
+extraction. The Liberty views are timing models written by the router, one
+run per mode and corner. The writer leaves out path exceptions given with
+``-through`` or ``-to``, so a model can be tighter than the block.
+``make handoff`` builds all of these views from a clean checkout into
+``build/handoff/``.
+
+Checking the views
+------------------
+
+``make check_handoff`` reads the views as the chip will, each in a fresh
+timing session, and compares them with the routed block. For each mode and
+corner it times the block (its database with that corner's SPEF and the
+mode's constraints, without port budgets, uncertainty and path delays) and,
+in another session, the Liberty view alone as one cell with the same
+ports. Every input is timed from a zero delay against each clock, and every
+output's clock-to-output time is read. Both sessions keep the 5% derates.
+The tolerance is 1 ps, a tenth of the hold uncertainty. In run 8 every
+figure passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 20 20 20
+
+   * - mode
+     - corner
+     - input checks, block / view
+     - worst setup difference
+     - worst hold difference
+     - worst clock-to-output difference
+   * - ``func``
+     - SS
+     - 1,488 / 1,488 setup, 1,446 / 1,446 hold
+     - -0.07 ps
+     - -0.01 ps
+     - +0.63 ps
+   * - ``func``
+     - TT
+     - the same
+     - -0.02 ps
+     - +0.01 ps
+     - +0.58 ps
+   * - ``func``
+     - FF
+     - the same
+     - -0.03 ps
+     - +0.01 ps
+     - +0.57 ps
+   * - ``shift``
+     - SS
+     - 1,483 / 1,483 setup, 32 / 32 hold
+     - -0.07 ps
+     - 0.00 ps
+     - +0.58 ps
+   * - ``shift``
+     - TT
+     - the same
+     - -0.02 ps
+     - 0.00 ps
+     - +0.79 ps
+   * - ``shift``
+     - FF
+     - the same
+     - -0.03 ps
+     - 0.00 ps
+     - +0.40 ps
+
+Every port is in every view with its direction (1,476 pins), no arc is
+missing or extra, and neither side has a feedthrough. Each tree's latency
+in the view equals the block's without derates within 0.01 ps. The views were
+written one corner per session and from constraints without port drivers,
+so no driver delay is counted into their arcs. The worst setup difference,
+on ``core_rst_n`` against ``reg_clk``, is a recovery check with several
+nanoseconds of slack.
+
+The LEF abstract and the GDS agree in size (215.136 x 144.720 um), in every
+pin shape, layer and label (1,476 signal pins, and 130 M9 strap shapes for
+VDD and VSS), and the obstructions leave no drawn metal of M1 to M9
+uncovered. An earlier layout of the same RTL gave views up to 54.5 ps
+pessimistic on the AFU valid and ready inputs, because an output's port
+buffer also drove logic inside. Each output now has a buffer that drives
+only its port.
+
+Outline and orientation
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -58,51 +141,138 @@ Outline and pins
    * - item
      - value
    * - die outline
-     - 215.14 x 144.72 um, with a core of 210.82 x 140.40 um (1.50:1)
-   * - placed area
-     - 19,047 um2 of cells and macros, 64.5% of the core after placement
-       (run 2 of the run records); 19,562 um2 and 66.9% routed, with the
-       clock trees, hold buffers and port buffers (run 4)
-   * - routing layers
-     - signals on M1 to M7, supply on M8 and M9
+     - 215.136 x 144.720 um (31,134.5 um2, run 8)
+   * - core
+     - 210.816 x 140.400 um, 65 rows of 2.16 um, 2.16 um inside the die on
+       every side (run 8)
+   * - signal routing
+     - M1 to M7
+   * - supply
+     - M9 straps, with via stacks down to the cell rails on M1 and M2 and
+       to the macros' supply pins
+
+The core is sized from the netlist, so a change in the cell area can move
+it by a row or a column of tracks. Run 8 gave the same outline as run 6.
+
+Both copies are placed in R0, as drawn, with the PHY on the east edge and
+``core_clk`` near the southwest corner. A mirrored copy cannot put every
+pin on a routing track. The kit's M4 tracks start at 0.012 um and its M6
+tracks at 0.016 um, with pitches of 0.048 and 0.064 um. The east and west
+pins use both layers, and a mirror in y turns their common phase from
+0.004 um into 0.012 um modulo 0.016 um, which no shift of the block can
+undo. The north and south pins on M5 and M7 do the same under a mirror in
+x. So MX, MY and R180 are not allowed, and the hand-off check shows why for
+each (run 8). Turning the block by 90 degrees is not allowed either,
+because its pins and straps would then lie across their layers.
+
+In R0 the M9 straps stand with VSS at 3.24 k um and VDD at 1.62 + 3.24 k um
+from the block's west edge, where k counts whole strap pitches. If the
+chip's M9 lattice has its VSS straps at g + 3.24 k um and its VDD straps
+1.62 um east of them, a copy must stand with its west edge at g modulo
+3.24 um. The hand-off check finds that a shift of 0 um, with the chip's
+tracks on the kit's own offsets, puts every pin on its track and every
+strap on the lattice in both x and y (run 8). For example, with g = 0 the
+two copies can stand at x = 324.000 um and x = 648.000 um.
+
+Pins
+----
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 20 14 42
+   :widths: 16 34 12 38
 
-   * - interface
-     - edge
-     - clock
-     - budget at the pin
-   * - PHY receive (``phy_rx_lane_``)
-     - east, north half
-     - ``phy_rx_clk``
-     - data arrives 60 to 500 ps after the clock at its pin
-   * - PHY transmit (``phy_tx_lane_``)
-     - east, south half
-     - ``phy_tx_clk``
-     - data is valid from 560 ps before to 60 ps after the clock at its
-       pin
-   * - AFU receive side (``afu_rx_``)
-     - west, north half
-     - ``afu_clk``
-     - 500 ps input and output delay
-   * - AFU transmit side (``afu_tx_``)
-     - west, south half
-     - ``afu_clk``
-     - 500 ps input and output delay
-   * - configuration (``cfg_``)
-     - north
-     - ``reg_clk``
-     - 5 ns input and output delay
-   * - test (``scan_``)
-     - south
-     - ``scan_clk``
-     - set by the ``shift`` constraints
+   * - edge
+     - pins
+     - layers
+     - clock and reset pins
+   * - east, north half
+     - ``phy_rx_lane_*`` (280)
+     - M4, M6
+     - ``phy_rx_clk`` on M4 at the centre of the half, ``phy_rx_rst_n``
+       among the lanes
+   * - east, south half
+     - ``phy_tx_lane_*`` (272)
+     - M4, M6
+     - ``phy_tx_clk`` on M4 at the centre of the half, ``phy_tx_rst_n``
+       among the lanes
+   * - west, north half
+     - ``afu_rx_*`` (402)
+     - M4, M6
+     - ``afu_clk`` on M4 at the middle of the edge
+   * - west, south half
+     - ``afu_tx_*`` (402)
+     - M4, M6
+     - ``afu_rst_n`` among the transmit side
+   * - north
+     - ``cfg_*`` (75)
+     - M5, M7
+     - ``reg_clk`` on M5 at the middle of the edge, ``reg_rst_n`` among
+       the ``cfg_`` pins
+   * - south
+     - ``scan_*`` (35)
+     - M5, M7
+     - ``core_clk``, ``core_rst_n`` and ``scan_clk`` on M5, 2 um apart,
+       near the southwest corner beside the chip PLL
+
+Pins keep 3 um from every corner.
+
+Port budgets
+------------
 
 Every port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 3 fF load. The
 chip must drive and load the ports no harder than that, or re-time the
 block with its own figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 20 50
+
+   * - interface
+     - clock
+     - measured from
+     - budget
+   * - PHY receive
+     - ``phy_rx_clk``
+     - the clock pin
+     - data arrives 60 to 500 ps after the clock edge
+   * - PHY transmit
+     - ``phy_tx_clk``
+     - the clock pin
+     - data is valid from 560 ps before to 60 ps after the clock edge
+   * - AFU inputs
+     - ``afu_clk``
+     - mean arrival at the block's registers
+     - arrive at most 500 ps after the edge, and change no earlier than
+       the edge
+   * - AFU outputs
+     - ``afu_clk``
+     - mean arrival at the block's registers
+     - valid at most 500 ps after the edge (500 ps are left to the AFU),
+       and held until the edge
+   * - configuration
+     - ``reg_clk``
+     - mean arrival at the block's registers
+     - 5 ns each way, held until the edge
+   * - scan (``shift``)
+     - ``scan_clk``
+     - mean arrival at the block's registers
+     - 2 ns each way, held until the edge
+   * - resets
+     - none
+     - asynchronous
+     - no timing to any clock, either edge
+
+The PHY budgets are taken at the clock pins, so the PHY must deliver its
+clocks to the pins with the same timing as its data, and the block's tree
+delays play no part in them. The AFU, configuration and scan budgets count
+from the mean arrival of the clock at the block's registers, which is the
+clock pin plus the tree's mean insertion delay in the next section. The
+registers on these port paths stand close to that mean, as sign-off's clock
+check requires, so the mean is a fair reference for every one of them.
+
+The block met every budget in both modes at SS, TT and FF with 5% OCV in
+run 8 (sign-off checks slack, sdc and clocks all pass), with a worst setup
+slack of +27.1 ps at SS and a worst hold slack of +9.5 ps at FF.
 
 Clocks
 ------
@@ -114,51 +284,207 @@ Clocks
    * - pin
      - frequency
      - source
-     - pin position
+     - ports timed on it
    * - ``core_clk``
      - 1.35 GHz
      - chip PLL
-     - south edge at the southwest corner, so that the PLL stands beside it
+     - none
    * - ``phy_rx_clk``
      - 805.66 MHz
      - PHY receive clock
-     - east edge, centre of the receive pins
+     - ``phy_rx_lane_*``
    * - ``phy_tx_clk``
      - 805.66 MHz
      - PHY transmit clock
-     - east edge, centre of the transmit pins
+     - ``phy_tx_lane_*``
    * - ``afu_clk``
      - 1.0 GHz
      - accelerator PLL
-     - west edge, centre
+     - ``afu_rx_*``, ``afu_tx_*``
    * - ``reg_clk``
      - 100 MHz
      - configuration network
-     - north edge, centre
+     - ``cfg_*``
    * - ``scan_clk``
      - 100 MHz
      - tester
-     - south edge
+     - ``scan_in``, ``scan_out`` in ``shift``
 
 The functional clocks are asynchronous to each other, and the block divides
-none of them. The PHY budgets are taken at the clock pins, so the PHY must
-deliver its clocks to the pins with the same timing as its data. The
-insertion delay of every tree is under 380 ps. In the routed layout (run 4
-of the run records) the latest register clock pin at SS is 318 ps on
-``core_clk``, 214 ps on ``phy_rx_clk``, 189 ps on ``phy_tx_clk``, 201 ps on
-``afu_clk`` and 125 ps on ``reg_clk``. In shift mode every tree is reached
-from ``scan_clk`` within 367 ps at SS.
+none of them. Each enters through a clock mux at the root of its tree, which
+passes ``scan_clk`` while ``scan_mode`` is 1.
+
+The Liberty views carry the tree delays in their arcs, so the chip's timing
+needs no figure from the tables below. They are for the chip's clock
+balancing. The chip's registers that exchange data with the AFU ports should
+see ``afu_clk`` at the block's pin arrival plus the mean insertion delay of
+the ``afu_clk`` tree, and those at the ``cfg_`` port likewise on ``reg_clk``.
+No port is timed on ``core_clk``, and the PHY budgets are taken at the pins,
+so these three trees need no balancing against the chip. Balance to the
+figures of the final views, because a tree rebuilt after routing moves them.
+
+Insertion delay is the clock arrival at the register clock pins, from the
+block's clock pin, given as mean / latest in ps.
+
+.. list-table:: Functional clocks (``func``)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - tree
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 312.6 / 322.5
+     - 249.2 / 258.1
+     - 216.8 / 225.3
+   * - ``phy_rx_clk``
+     - 202.4 / 209.1
+     - 154.8 / 161.5
+     - 130.1 / 137.3
+   * - ``phy_tx_clk``
+     - 168.2 / 175.0
+     - 124.9 / 131.2
+     - 102.0 / 108.1
+   * - ``afu_clk``
+     - 193.5 / 198.0
+     - 146.5 / 150.3
+     - 121.9 / 125.5
+   * - ``reg_clk``
+     - 137.7 / 139.0
+     - 100.7 / 101.9
+     - 80.7 / 82.0
+
+The figures come from the routed layout's tree report of run 8
+(``build/pnr/final_trees.rpt``).
+
+.. list-table:: ``scan_clk`` through each tree (``shift``)
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - tree
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 333.3 / 343.2
+     - 263.6 / 272.5
+     - 227.9 / 236.4
+   * - ``phy_rx_clk``
+     - 345.3 / 352.0
+     - 266.2 / 272.9
+     - 223.8 / 231.0
+   * - ``phy_tx_clk``
+     - 340.4 / 347.2
+     - 258.5 / 264.8
+     - 213.7 / 219.8
+   * - ``afu_clk``
+     - 359.1 / 363.6
+     - 273.1 / 277.0
+     - 226.5 / 230.1
+   * - ``reg_clk``
+     - 349.0 / 350.3
+     - 261.8 / 263.0
+     - 213.6 / 214.8
+
+The figures come from the same report of run 8.
+
+Every tree is held under 380 ps of insertion delay and 60 ps of skew at
+every corner in both modes. In run 8 the worst insertion delay was 362.3 ps
+(``afu_clk`` in ``shift`` at SS) and the worst skew at the register clock
+pins 20.0 ps (``core_clk``).
+
+Power
+-----
+
+The block's supply pins are its M9 straps. They run north and south over
+the whole core, from about 2.1 um inside the south edge to about 2.1 um
+inside the north edge, and every strap of a net is a pin of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - value
+   * - width
+     - 0.80 um
+   * - gap between a VDD and a VSS strap
+     - 0.82 um
+   * - pitch of one net
+     - 3.24 um, so the nets alternate every 1.62 um
+   * - first strap
+     - VSS, centred 3.24 um from the west die edge (1.08 um inside the
+       core)
+   * - count
+     - 65 VDD and 65 VSS straps, the last VDD strap centred at 212.22 um
+       (run 8)
+
+Inside the block the straps are joined only through the cell rails on M1
+and M2 and through the macros, since there is no M8 mesh. The chip must
+therefore feed every strap itself, for example with a supply grid on the
+Pad layer that runs east and west over the block, crosses every strap and
+joins each strap of its own net through V9, with the bumps on that grid.
+The chip puts no wire of its own on M9 over the block, and no signal on a
+layer that the LEF abstract obstructs.
+
+Sign-off feeds each net over its whole
+M9 straps, as ideal sources, because the sign-off configuration names no
+feed points of its own. The block's drop is therefore measured from the
+straps down, and the drop along a strap between two of the chip's feed
+points is not in it. With M9 at the 0.4 ohm a square that sign-off uses, a
+strap has 0.5 ohm/um. A strap that takes a current I evenly between two
+feed points L apart drops I x 0.5 x L / 8 in the middle, and one that
+delivers I to a macro midway between them drops I x 0.5 x L / 4. For
+example, one strap that carries the 11.8 mA of a small register file
+(specification, section Power grid) between feed points 50 um apart
+drops 74 mV, which is 10.5% of 0.7 V. A bump grid alone cannot feed the
+block, and the chip must check the straps with its own grid and the block's
+currents.
+
+In run 8 the block drew 356 mA on each net. The most that one strap
+delivers into the block is 53.7 mA on the VDD strap at x = 33.48 um and
+32.0 mA on the VSS strap at x = 35.10 um, both over the transmit queue
+column, summed over the strap's vias to the level below in sign-off's
+current map.
+
+The requirements share the 3% static drop between the levels of the
+hierarchy, because the drops add. The specification (Power grid) gives the
+block 2.6% on each rail, measured from the straps, and leaves 0.4%
+(2.8 mV) to the chip from its supply down to every point of every strap.
+Over the 32x46 register files that asks for a contact to each M9 strap
+about every 1.9 um, in effect a continuous one. With the straps fed only
+every 50 um the drop there reaches 10.8% (own estimate, specification,
+Power grid), so the chip's plan must feed the straps along their length.
+This stays open in the block's open items.
+
+Sign-off measured the block's static drop at the workload's power as
+1.95% on VDD and 1.50% on VSS in run 8, both at the transmit response
+queue.
+
+At the sustained workload, which carried 24.98 GB/s each way, the block
+drew 249.2 mW in run 8, of which the 26 macros took 200.1 mW
+(their Liberty power plus the 1.8 mW per active macro of the requirements).
+The chip's two copies draw twice the figure of one.
+
 
 Resets
 ------
 
 Each clock domain has its own asynchronous active-low reset pin
 (``core_rst_n``, ``phy_rx_rst_n``, ``phy_tx_rst_n``, ``afu_rst_n``,
-``reg_rst_n``). The pins may be asserted at any time and in any order, and
-are synchronized inside the block. A reset of the core, either PHY domain or
-the AFU takes the link down. The block then retrains with the host, which
-takes at least 256 core cycles. A reset of ``reg_clk`` alone leaves the link
-up.
+``reg_rst_n``). The pins may be asserted and released at any time and in any
+order, and the two copies' resets are independent. Each pin is synchronized
+in its own domain, and the flops take the synchronized reset on clock edges.
+The synchronizer holds the reset for the first two edges after the release,
+so a clock may start before or after its reset is released. The AFU and
+configuration ports close at the assertion without any clock.
+
+No power-up order is needed. A reset of the core, either PHY domain or the
+AFU takes the link down, and the link trains again only after every one of
+those four domains is out of reset and the core has spent at least 256 of
+its cycles in link-down. So the block may be released in whatever order the
+chip's clocks come up. A reset of ``reg_clk`` alone leaves the link up.
 
 At the ports, the AFU valid and ready outputs and ``afu_rx_link_up`` fall at
 once, without a clock, when ``afu_rst_n`` or ``core_rst_n`` is asserted.
@@ -167,25 +493,10 @@ outputs come back only after every domain behind the port has left reset
 and the link is up again. The full table is in the Weaver-TLDL interface,
 section Resets.
 
-Power
------
-
-The block's grid has standard-cell rails on M1 and M2, fed through via
-stacks from M9 straps at a 3.24 um pitch, and a grid of M5 and M8 straps
-over each macro that joins its M4 supply pins to M9. The supply pins of the
-LEF abstract are the M9 straps. The block expects supply bumps on M9 at a
-pitch under 50 um in both directions, over the whole block. This is a
-requirement on the chip's bump plan: the block's 3% static drop depends on
-it.
-
-At the sustained workload the block draws 246.7 mW (run 6 of the run
-records), of which the 26 macros take about 200 mW: their Liberty power
-plus the 1.8 mW per active macro of the requirements. The measured static
-drop is 1.00% on VDD and 1.26% on VSS, with the bumps as ideal sources. The
-requirements share the IR-drop limit between the levels of the hierarchy,
-because the drops add. The block was held to the whole 3% on each rail, so
-the drop from the chip's supply to the bumps must be budgeted on top, and
-about 1.7% of the 3% is unused.
+While ``scan_mode`` is 1 the reset synchronizers are held inactive, so that
+the shift clocks every flop. After a scan test the chip must return
+``scan_mode`` and ``scan_en`` to 0 and then assert and release all five
+resets, because shifting leaves every register with test data.
 
 Scan
 ----
@@ -203,10 +514,10 @@ Scan
    * - ``scan_mode``
      - in
      - 1 selects ``scan_clk`` at every tree root and holds the reset
-       synchronizers inactive; 0 in functional operation
+       synchronizers inactive, 0 in functional operation
    * - ``scan_en``
      - in
-     - 1 selects the scan path of every scan flop; 0 in functional
+     - 1 selects the scan path of every scan flop, 0 in functional
        operation
    * - ``scan_in[15:0]``
      - in
@@ -215,12 +526,155 @@ Scan
      - out
      - serial outputs of chains 0 to 15
 
-The 16 chains hold 16,102 scan flops, 1,006 or 1,007 each, and four lockup
-latches where a chain crosses between clock trees, so they shift correctly
-with one test clock (run 6 of the run records). Every chain runs mainly on
-``core_clk`` and reaches one other tree from a ``core_clk`` segment. The
-scan flops' QN output feeds the next flop, so a chain inverts once for each
-flop and its polarity at ``scan_out`` follows from its length. The layout
-writes the chain order as ``build/pnr/scan_chains.txt``, one line per cell
-with its chain, position, kind, instance and clock tree, for the test
-pattern generator.
+In run 8 the 16 chains hold 16,133 scan flops, 1,008 or 1,009 each, and four
+lockup latches where a chain crosses between clock trees, so they shift
+correctly with one test clock. Every chain runs mainly on ``core_clk`` and
+reaches one other tree from a ``core_clk`` segment. The scan flops' QN
+output feeds the next flop, so a chain inverts once for each flop and its
+polarity at ``scan_out`` follows from its length. The layout writes the
+chain order as ``build/pnr/scan_chains.txt``, one line per cell with its
+chain, position, kind, instance and clock tree, for the test pattern
+generator. The spare flops are in no chain.
+
+Only shift is constrained and signed off. The tester drives ``scan_in`` and
+samples ``scan_out`` with 2 ns each way at 100 MHz. A capture cycle, with
+``scan_en`` at 0 and ``scan_mode`` at 1, is not timed by the block's views,
+so the chip's test timing must treat capture as untimed or time it from the
+netlist and SPEF.
+
+Spare cells
+-----------
+
+The layout carries spare cells for metal-only changes after tape-out, about
+1% of the standard-cell area, in nine clusters. Five stand at the centre of
+the cells of the units where a late fix is most likely, and four at the
+centre of the cells in each half of the two bands. A cluster whose centre
+falls on a macro or its halo moves to the nearest clear spot. The spares are
+not part of the planned size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - cluster
+     - centred on the cells of
+   * - ``decoder``
+     - ``rx_template_decoder``
+   * - ``packer``
+     - ``tx_template_packer``
+   * - ``tag_tracker``
+     - ``tag_tracker``
+   * - ``rx_lanes``
+     - the eight receive lanes
+   * - ``tx_lanes``
+     - the eight transmit lanes
+   * - ``north_west``, ``north_east``
+     - the west and east halves of the receive band
+   * - ``south_west``, ``south_east``
+     - the west and east halves of the transmit band
+
+Each cluster holds the same number of sets, one row of cells each, a few
+rows apart.
+
+.. list-table:: One spare set
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - cell
+     - count
+     - note
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds every input of the set low
+   * - ``INVx1_ASAP7_75t_R``
+     - 2
+     -
+   * - ``INVx2_ASAP7_75t_R``
+     - 1
+     -
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     -
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     -
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a 2:1 mux with one of the inverters on its select, since the kit has
+       no mux cell
+   * - ``BUFx2_ASAP7_75t_R``
+     - 1
+     -
+   * - ``BUFx4_ASAP7_75t_R``
+     - 1
+     -
+   * - ``DFFHQNx1_ASAP7_75t_R``
+     - 2
+     - clock pin on the tie net
+
+The cells are named ``spare_<cluster>_<n>``, the tie cells
+``spare_<cluster>_tie_<k>`` and their nets ``spare_<cluster>_low_<k>``. Outputs
+are left open. The spare flops are unclocked registers by design, outside
+the clock trees and the scan chains, so a flat timing run of the chip lists
+them as unclocked. An ECO that uses one connects it to a nearby leaf of its
+tree and must time it again.
+
+Each cluster holds nine sets, 108 cells and nine tie cells. Its centre in
+run 8 is given below. The centres follow the placement of the unit's cells,
+and a cluster that would fall on a macro moves beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - cluster
+     - near
+     - centre (um)
+   * - ``decoder``
+     - ``rx_template_decoder``
+     - 79.91, 112.71
+   * - ``packer``
+     - ``tx_template_packer``
+     - 76.70, 43.73
+   * - ``tag_tracker``
+     - ``tag_tracker``
+     - 72.76, 79.64
+   * - ``rx_lanes``
+     - the receive lanes
+     - 179.93, 92.39
+   * - ``tx_lanes``
+     - the transmit lanes
+     - 197.58, 27.28
+   * - ``north_west``
+     - receive band, west half
+     - 66.86, 106.31
+   * - ``north_east``
+     - receive band, east half
+     - 153.35, 109.98
+   * - ``south_west``
+     - transmit band, west half
+     - 58.66, 53.29
+   * - ``south_east``
+     - transmit band, east half
+     - 159.51, 47.90
+
+In all there are 810 gates, 162 flops and 81 tie cells, 1,053 cells and
+115.7 um2, which is 0.99% of the standard-cell area without the tie cells
+(run 8). They are not part of the planned size.
+
+Estimates
+---------
+
+The macros have typical timing and power views only, so these figures are
+estimates:
+
+* the block's power at the workload, of which the macros take about four
+  fifths, and with it the static drop and the strap currents of section
+  Power;
+* every Liberty arc whose path inside the block reaches a macro pin, which
+  carries the macro's typical setup and hold. The AFU transmit inputs
+  (``afu_tx_*_valid``, ``afu_tx_data_owner`` and the three payloads) reach
+  the write enable, address and data pins of the transmit queues and
+  carriers with no register between;
+* all timing inside the block at the macro pins, at every corner, which
+  carries a 10% derate in place of corner views.
