@@ -863,15 +863,14 @@ asks for a lead of 40 to 150 ps. At least 40 ps covers the macros' 50 ps
 input hold at the fast corner, and at most 150 ps stays inside the 196 ps
 before read data can change at the registers.
 
-The layout meets that plan for 18 of the 48 macro clock pins (run 6): the
-replay buffer (93 to 111 ps), the ``core_clk`` write ports of two receive
-carriers and both receive command queues (98 to 103 ps), the elastic FIFO
-(43 to 51 ps on six of its eight ports) and four ports of the transmit
-queues (40 to 45 ps). The other 30 lead by 14.6 to 39.3 ps. They are the
-transmit FIFO on both sides, every ``afu_clk`` port of the queues and
-carriers but one, the transmit carriers' read ports, and the ``core_clk``
-ports at the far reach of that tree (two receive carriers, the receive
-response queue and two elastic FIFO read ports). These taps stand in the
+The layout meets that plan for 16 of the 48 macro clock pins (run 8): the
+replay buffer (95 to 109 ps), the ``core_clk`` write ports of two receive
+carriers and both receive command queues (109 to 113 ps) and all eight
+ports of the elastic FIFO (45 to 50 ps). The other 32 lead by -15.7 to
+37.9 ps. They are the transmit FIFO on both sides, whose ``phy_tx_clk``
+read ports lag their registers by up to 15.7 ps, every ``afu_clk`` port
+of the queues and carriers, the transmit queues and carriers, and the
+``core_clk`` ports at the far reach of that tree. These taps stand in the
 macro channels, where the local leaves are already short, and a tap placed
 further up the tree gained lead only by adding insertion delay to
 ``core_clk``, whose 365 ps leave no room under the 380 ps target (five tap
@@ -879,8 +878,8 @@ placements in run 3).
 
 A short lead moves the macros' input hold onto the registers that drive
 them. Hold repair then adds delay cells on those input nets, and their area
-is counted in the hold-buffer figure, which was 3.28% of standard-cell area
-against the 7% budget in run 6. Setup at the macro inputs gains what the
+is counted in the hold-buffer figure, which was 2.88% of standard-cell area
+against the 7% budget in run 8. Setup at the macro inputs gains what the
 lead loses. On the read side a short lead costs setup margin at the
 registers beside the read pins, and setup is met there. The difference between plan and
 layout stays listed as an open item.
@@ -912,7 +911,7 @@ That is inside the 7% budget only with the early macro taps.
 Power grid
 ----------
 
-Power comes in from bumps on M9. The M9 straps, 0.8 um wide at a 3.24 um
+The chip feeds the block's M9 straps from above. The M9 straps, 0.8 um wide at a 3.24 um
 pitch, feed the M1 and M2 standard-cell rails through via stacks of two
 cuts, and those stacks are all that the cell grid puts on M3 to M8. The plan
 had M8 straps over the rows as well, but an M8 strap over a rail of its own

@@ -78,3 +78,23 @@ report the figure.
      - 0
      - 19,561
      - ``r06_signoff_pass.rst``
+   * - 7
+     - 310a2ef
+     - macro supply grids, detailed routing and ``ir,drc,grid,routing``
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - 0
+     - n/r
+     - ``r07_macro_grid.rst``
+   * - 8
+     - 89556a5
+     - whole sign-off and release run, SIGNOFF PASS both
+     - +27.1
+     - 0
+     - +9.5
+     - 208 tracks at global route, 0 after detailed routing
+     - 0
+     - 19,647
+     - ``r08_release.rst``
