@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--gds", action="append", default=[])
     parser.add_argument("--lyt", required=True)
     parser.add_argument("--allow-empty", default="")
+    parser.add_argument("--library", help="GDS library name; the top cell's name by default")
     args = parser.parse_args()
 
     # The technology's DEF layer map, with the LEF files named here
@@ -58,7 +59,12 @@ def main():
         if cell.cell_index() != top.cell_index() and cell.parent_cells() == 0:
             cell.delete()
 
-    layout.write(args.out)
+    # No time of writing in the headers, so that two builds of one layout give the same file
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    save.gds2_write_timestamps = False
+    save.gds2_libname = args.library or top.name
+    layout.write(args.out, save)
     print(f"wrote {args.out}: top {top.name}, {len(placed)} cells")
     return 0
 
