@@ -20,6 +20,10 @@ module host_link_model
   int lane_phase[8] = '{default: 0};
   int lane_extra_gap[8] = '{default: 0};
   int late_lock_blocks[8] = '{default: 0};
+
+  // Make the skew at send init exactly lane_skew. Without it, each lane keeps the few words
+  // of lag that earlier settings and valid gaps left in its queue.
+  bit exact_skew = 0;
   bit enable = 1;
   bit scramble = 1;
   real core_period_ns = 0.7407;
@@ -320,6 +324,22 @@ module host_link_model
     rx_saw_down = 0;
   endfunction
 
+  // Pad every lane with link-down words up to the longest queue, so that all lanes stand level
+  // before the skew blocks go in
+  function automatic void even_lane_lag();
+    int longest;
+    longest = 0;
+    for (int i = 0; i < 8; i++) begin
+      longest = (lane_queue[i].size() > longest) ? lane_queue[i].size() : longest;
+    end
+    for (int i = 0; i < 8; i++) begin
+      while (lane_queue[i].size() < longest) begin
+        lane_queue[i].push_back({2'b10, 32'h0});
+        lane_counted[i].push_back(1'b0);
+      end
+    end
+  endfunction
+
   function automatic void enter_send_init();
     state = STATE_SEND_INIT;
     init_count = 0;
@@ -346,6 +366,9 @@ module host_link_model
       owed_sent[k] = 0;
       block_used[k] = 0;
       block_returned[k] = 0;
+    end
+    if (exact_skew) begin
+      even_lane_lag();
     end
     for (int i = 0; i < 8; i++) begin
       lane_blocks[i] = 0;

@@ -1022,6 +1022,42 @@ module weaver_tldl_tb;
     drain(4000);
     require(host.down_count == 2 && afu.link_falls == 2, "second retrain");
     require(afu.host_commands_taken > taken + 30, "host traffic after lanes locked at different times");
+
+    skew_with_count_error();
+  endtask
+
+  // Lanes 0 and 5 lead and the others trail by 1 to 4 blocks, while a line error sets bit 7 of
+  // lane 5's count in every init flit. Lane 5 then holds a count exactly 128 from the leading
+  // count, which is neither older nor newer, so it must keep its word while the trailing lanes
+  // catch up. The trailing lanes' counts are newer than lane 5's, and taking lane 5's count as
+  // the target would drop its word and leave it a block ahead from then on.
+  task automatic skew_with_count_error();
+    int skews[8] = '{0, 2, 3, 4, 1, 0, 4, 2};
+    int taken;
+    progress("skew: lanes trailing lane 5 by up to 4 blocks, lane 5's init counts 128 off");
+    taken = afu.host_commands_taken;
+    for (int i = 0; i < 8; i++) begin
+      host.lane_skew[i] = skews[i];
+      host.lane_phase[i] = 11;
+      host.lane_extra_gap[i] = 0;
+      host.late_lock_blocks[i] = 0;
+    end
+    host.exact_skew = 1;
+    host.init_count_error_lane = 5;
+    host.init_count_errors = 0;
+    host_traffic = 1;
+    afu_traffic = 1;
+    host.send_init_while_up = 1;
+    #200;
+    wait_link_up(10000);
+    host.exact_skew = 0;
+    host.init_count_error_lane = -1;
+    cfg.expect_read(LINK_STATUS, 32'h0000_07FF);
+    #2000;
+    drain(4000);
+    require(host.init_count_errors > 0, "init flits with lane 5's count 128 off");
+    require(host.down_count == 3 && afu.link_falls == 3, "third retrain, with no training time-out");
+    require(afu.host_commands_taken > taken + 30, "host traffic after the lanes caught up with lane 5");
   endtask
 
   task automatic run_mixed();
