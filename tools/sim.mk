@@ -139,3 +139,58 @@ scan_shift:
 	status=0; $(CHECK_SIM) -f $(SCAN_DIR)/files.f +incdir+$(SCAN_DIR) --top scan_shift_tb -nospecify \
 	  > $(SCAN_DIR)/scan_shift.log 2>&1 || status=$$?; echo $$status > $(SCAN_DIR)/scan_shift.log.status
 	$(call check_verdict,$(SCAN_DIR)/scan_shift.log,scan_shift $(SCAN_NETLIST))
+
+# Crossing runs: every test with the synchronizer model that delays a changed bit by one edge at
+# random, on the clock periods and phases that scripts/inject_clocks.py draws from each seed
+#   make sim-inject INJECT_SEEDS="1 2 3" INJECT_PERCENT=50
+#   make sim-inject-binary      must see a run fail, with a pointer crossing that is not Gray coded
+INJECT_SEEDS ?= 1 2 3
+INJECT_PERCENT ?= 50
+INJECT_MODEL := tb/inject/inject_pkg.sv tb/inject/sync_2ff.sv
+INJECT_SOURCES := $(INJECT_MODEL) $(filter-out rtl/sync_2ff.sv,$(SIM_RTL)) $(SIM_MODELS) $(SIM_BENCH)
+INJECT_BINARY_SOURCES := tb/inject/cdc_pointer_binary.sv $(filter-out rtl/cdc_pointer.sv,$(INJECT_SOURCES))
+
+$(SIM_DIR)/verilator_inject/Vweaver_tldl_tb: $(INJECT_SOURCES)
+	@mkdir -p $(SIM_DIR)/verilator_inject
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --top-module weaver_tldl_tb -Mdir $(SIM_DIR)/verilator_inject $(INJECT_SOURCES) \
+	  > $(SIM_DIR)/verilator_inject/build.log 2>&1
+
+$(SIM_DIR)/verilator_inject_binary/Vweaver_tldl_tb: $(INJECT_BINARY_SOURCES)
+	@mkdir -p $(SIM_DIR)/verilator_inject_binary
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	  --top-module weaver_tldl_tb -Mdir $(SIM_DIR)/verilator_inject_binary $(INJECT_BINARY_SOURCES) \
+	  > $(SIM_DIR)/verilator_inject_binary/build.log 2>&1
+
+# $(call inject_runs,BINARY,LOG_PREFIX): every test on every seed, one line of verdict a run. The
+# model's INJECT lines follow the bench's verdict and are left out of it, as is the closing report.
+define inject_runs
+	@mkdir -p $(SIM_DIR)/inject; rm -f $(SIM_DIR)/inject/$(2).*; failed=0; \
+	for seed in $(INJECT_SEEDS); do \
+	  clocks=$$(python3 scripts/inject_clocks.py $$seed); \
+	  for test in $(SIM_TESTS); do \
+	    log=$(SIM_DIR)/inject/$(2).$$test.$$seed.log; \
+	    $(1) +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) +inject_percent=$(INJECT_PERCENT) $$clocks > $$log 2>&1; \
+	    delayed=$$(grep -o 'INJECT delayed changes: [0-9]* of [0-9]*' $$log | cut -d' ' -f4-6); \
+	    if [ "$$(grep -v -e '^- ' -e '^INJECT ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	      echo "PASS $$test seed $$seed, delayed $$delayed"; \
+	    else \
+	      echo "FAIL $$test seed $$seed, delayed $$delayed: $$(grep -m 1 -e 'BENCH FAIL' -e 'Assertion failed' -e '%Error' $$log) (see $$log)"; failed=1; \
+	    fi; \
+	  done; \
+	done; \
+	echo $$failed > $(SIM_DIR)/inject/$(2).failed
+endef
+
+.PHONY: sim-inject sim-inject-binary
+
+sim-inject: $(SIM_DIR)/verilator_inject/Vweaver_tldl_tb
+	$(call inject_runs,$<,gray)
+	@exit $$(cat $(SIM_DIR)/inject/gray.failed)
+
+# Passes only when some run ends on a scoreboard error or an assertion; a hang alone does not count
+sim-inject-binary: $(SIM_DIR)/verilator_inject_binary/Vweaver_tldl_tb
+	$(call inject_runs,$<,binary)
+	@caught=$$(grep -l -e 'BENCH FAIL [0-9]* [^w]' -e 'Assertion failed' $(SIM_DIR)/inject/binary.*.log); \
+	if [ -n "$$caught" ]; then echo "PASS binary pointer caught in: $$caught"; \
+	else echo "FAIL binary pointer: no run saw a scoreboard error or an assertion"; exit 1; fi
