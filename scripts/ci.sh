@@ -60,6 +60,10 @@ signoff_step signoff_function --only lock,design,bench,mutants,coverage
 step sim_seeds make sim SIM_TOOLS=verilator SIM_SEEDS="3"
 step sim_random_start make sim-random-start SIM_RANDOM_SEEDS="1 2"
 
+# Crossings with synchronizer delay injected, and the same with a binary pointer, which must fail
+step sim_inject make sim-inject INJECT_SEEDS="1 2 3"
+step sim_inject_binary make sim-inject-binary INJECT_SEEDS="1 2 3"
+
 # Layout at full size through detailed routing and the routed ECO
 step flow make ci_flow
 

@@ -6,8 +6,14 @@ module weaver_tldl_tb;
   // Clocks
   real core_period_ns = 0.7407;
   real phy_period_ns = 1.2412;
+  real phy_tx_period_ns = 1.2412;
   real afu_period_ns = 1.0;
   real reg_period_ns = 10.0;
+  real core_phase_ns = 0.01;
+  real phy_rx_phase_ns = 0.13;
+  real phy_tx_phase_ns = 0.47;
+  real afu_phase_ns = 0.29;
+  real reg_phase_ns = 1.7;
 
   logic core_clk = 0;
   logic phy_rx_clk = 0;
@@ -33,24 +39,48 @@ module weaver_tldl_tb;
     void'($value$plusargs("seed=%d", seed));
   end
 
+  // Asynchronous clocks: periods and start phases for crossing runs
   initial begin
-    #0.01;
+    bit moved = 0;
+    moved |= $value$plusargs("phy_rx_period_ns=%f", phy_period_ns);
+    moved |= $value$plusargs("phy_tx_period_ns=%f", phy_tx_period_ns);
+    moved |= $value$plusargs("afu_period_ns=%f", afu_period_ns);
+    moved |= $value$plusargs("reg_period_ns=%f", reg_period_ns);
+    moved |= $value$plusargs("core_phase_ns=%f", core_phase_ns);
+    moved |= $value$plusargs("phy_rx_phase_ns=%f", phy_rx_phase_ns);
+    moved |= $value$plusargs("phy_tx_phase_ns=%f", phy_tx_phase_ns);
+    moved |= $value$plusargs("afu_phase_ns=%f", afu_phase_ns);
+    moved |= $value$plusargs("reg_phase_ns=%f", reg_phase_ns);
+    if (moved) begin
+      $display("clocks: phy_rx %0.4f ns at %0.3f, phy_tx %0.4f ns at %0.3f, afu %0.4f ns at %0.3f, reg %0.4f ns at %0.3f, core at %0.3f",
+               phy_period_ns, phy_rx_phase_ns, phy_tx_period_ns, phy_tx_phase_ns, afu_period_ns, afu_phase_ns,
+               reg_period_ns, reg_phase_ns, core_phase_ns);
+    end
+  end
+
+  initial begin
+    void'($value$plusargs("core_phase_ns=%f", core_phase_ns));
+    #(core_phase_ns);
     forever #(core_period_ns / 2.0) core_clk = ~core_clk;
   end
   initial begin
-    #0.13;
+    void'($value$plusargs("phy_rx_phase_ns=%f", phy_rx_phase_ns));
+    #(phy_rx_phase_ns);
     forever #(phy_period_ns / 2.0) phy_rx_clk = ~phy_rx_clk;
   end
   initial begin
-    #0.47;
-    forever #(phy_period_ns / 2.0) phy_tx_clk = ~phy_tx_clk;
+    void'($value$plusargs("phy_tx_phase_ns=%f", phy_tx_phase_ns));
+    #(phy_tx_phase_ns);
+    forever #(phy_tx_period_ns / 2.0) phy_tx_clk = ~phy_tx_clk;
   end
   initial begin
-    #0.29;
+    void'($value$plusargs("afu_phase_ns=%f", afu_phase_ns));
+    #(afu_phase_ns);
     forever #(afu_period_ns / 2.0) afu_clk = ~afu_clk;
   end
   initial begin
-    #1.7;
+    void'($value$plusargs("reg_phase_ns=%f", reg_phase_ns));
+    #(reg_phase_ns);
     forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
   end
 
