@@ -312,6 +312,7 @@ module afu_model
   // The ready outputs must not follow valid, owner or payload within a cycle. Between edges the
   // inputs are inverted for 50 ps and put back, and every ready must stay as it was.
   int ready_probes = 0;
+  bit ready_probe_on = 1;
 
   always @(posedge afu_clk) begin
     logic [3:0] ready_before;
@@ -323,7 +324,7 @@ module afu_model
     logic saved_data_owner;
     logic [255:0] saved_data_payload;
     #(drive_delay_ns + 0.2);
-    if (!behind_reset) begin
+    if (!behind_reset && ready_probe_on) begin
       ready_before = {tx_cmd_ready, tx_rsp_ready, tx_data_ready};
       saved_cmd_valid = tx_cmd_valid;
       saved_cmd_payload = tx_cmd_payload;

@@ -1352,6 +1352,9 @@ module weaver_tldl_tb;
   task automatic run_scan_mode();
     progress("training: scan mode");
     afu.judge = 0;
+
+    // The design runs on scan_clk from here, so its readies may move between afu_clk edges
+    afu.ready_probe_on = 0;
     afu.cmd_stop = 1;
     afu.rsp_stop = 1;
     afu.data_stop = 1;
