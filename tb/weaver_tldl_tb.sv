@@ -728,6 +728,138 @@ module weaver_tldl_tb;
     require(host.state == STATE_UP && host.rx_discard == 0, $sformatf("%s: link recovered", name));
   endtask
 
+  // Reserved slot types 4 to 15. A reserved slot carries a payload that reads as a command, a
+  // response with one data flit and a credit return, so that a decoder that keys on part of the
+  // type field delivers it, takes a data flit of the run or returns credit.
+  function automatic logic [111:0] reserved_slot(int slot_type, int position);
+    logic [91:0] payload;
+    payload = '0;
+    payload[91:88] = 4'hE;
+    payload[87:82] = 6'(slot_type);
+    payload[81:80] = 2'd1;
+    payload[79:48] = 32'hBAD5_0000 | (slot_type << 4) | position;
+    payload[45:42] = 4'(CODE_DONE);
+    payload[41:36] = 6'(slot_type);
+    payload[35:34] = 2'd1;
+    payload[31:0] = 32'h0101_0101;
+    return {4'(slot_type), 16'h0, payload};
+  endfunction
+
+  function automatic logic [111:0] neighbour_command(int data_flits);
+    logic [91:0] command;
+    host.command_id++;
+    command = '0;
+    command[91:88] = data_flits > 0 ? 4'd1 : 4'd0;
+    command[87:82] = 6'(host.command_id);
+    command[81:80] = 2'(data_flits);
+    command[79:16] = {8'h52, 56'(host.command_id)};
+    return {4'd1, 16'h0, command};
+  endfunction
+
+  // A done response on a free tag, which the AFU takes as stray and which is itself a host
+  // protocol error
+  function automatic logic [111:0] neighbour_response(int data_flits);
+    logic [45:0] response;
+    host.response_id++;
+    response = '0;
+    response[45:42] = 4'(CODE_DONE);
+    response[41:36] = 6'd63;
+    response[35:34] = 2'(data_flits);
+    response[33:0] = {2'b11, 32'(host.response_id)};
+    return {4'd2, 62'h0, response};
+  endfunction
+
+  // Neighbours: 0 alone, 1 command, 2 response, 3 credit return, 4 all three with a run of 3
+  function automatic logic [447:0] reserved_flit(int slot_type, int position, int neighbours);
+    logic [447:0] slots;
+    slots = '0;
+    slots[112*position +: 112] = reserved_slot(slot_type, position);
+    case (neighbours)
+      1: slots[112*((position + 1) % 4) +: 112] = neighbour_command(0);
+      2: slots[112*((position + 2) % 4) +: 112] = neighbour_response(0);
+      3: slots[112*((position + 3) % 4) +: 112] = host.credit_slot();
+      4: begin
+        slots[112*((position + 1) % 4) +: 112] = neighbour_command(2);
+        slots[112*((position + 2) % 4) +: 112] = neighbour_response(1);
+        slots[112*((position + 3) % 4) +: 112] = host.credit_slot();
+      end
+      default: ;
+    endcase
+    return slots;
+  endfunction
+
+  task automatic wait_credits_home(real limit_ns);
+    real start;
+    bit home;
+    start = $realtime;
+    do begin
+      #20;
+      home = 1;
+      for (int k = 0; k < 4; k++) begin
+        home &= host.credits_free(k) == host.rx_credit_init[k];
+      end
+    end while (!home && $realtime - start < limit_ns);
+  endtask
+
+  // Every reserved type in every slot position, alone and beside each other slot type. The host
+  // protocol error count is read after each group of twelve flits and must rise by one for every
+  // reserved slot and every stray response.
+  task automatic reserved_slot_phase();
+    string contexts[5] = '{"alone", "beside a command", "beside a response", "beside a credit return",
+                           "in a flit with a run of 3"};
+    logic [31:0] value;
+    int expected;
+    int sent;
+    int reserved_sent;
+    int cmd_before;
+    int cmd_data_before;
+    int rsp_data_before;
+    host_traffic = 0;
+    afu_traffic = 0;
+    drain(4000);
+    wait_credits_home(2000);
+    cfg.read(PROTOCOL_ERRORS, value);
+    cfg.write_register(PROTOCOL_ERRORS, 32'h0);
+    check(value == 32'h0, $sformatf("reserved: PROTOCOL_ERRORS %08h before the phase", value));
+    expected = 0;
+    reserved_sent = 0;
+    cmd_before = host_to_afu_cmd.delivered;
+    cmd_data_before = host_to_afu_cmd_data.delivered;
+    rsp_data_before = host_to_afu_rsp_data.delivered;
+    for (int neighbours = 0; neighbours < 5; neighbours++) begin
+      progress($sformatf("reserved: slot types 4 to 15 %s", contexts[neighbours]));
+      for (int position = 0; position < 4; position++) begin
+        sent = host.raw_controls_sent;
+        for (int slot_type = 4; slot_type < 16; slot_type++) begin
+          host.raw_controls.push_back(reserved_flit(slot_type, position, neighbours));
+        end
+        wait (host.raw_controls_sent == sent + 12);
+        reserved_sent += 12;
+        expected += 12;
+        if (neighbours == 2 || neighbours == 4) begin
+          expected += 12;
+        end
+        drain(3000);
+        wait_credits_home(2000);
+        cfg.read(PROTOCOL_ERRORS, value);
+        check(value[31:16] == expected && value[15:0] == 0,
+              $sformatf("reserved: %s in slot %0d: PROTOCOL_ERRORS %08h, expected %04h_0000",
+                        contexts[neighbours], position, value, expected));
+        check_credits_back($sformatf("after reserved slots %s in slot %0d", contexts[neighbours], position));
+      end
+    end
+    require(reserved_sent == 240, $sformatf("reserved slots sent (%0d of 240)", reserved_sent));
+    require(host_to_afu_cmd.delivered - cmd_before == 96 && host_to_afu_cmd_data.delivered - cmd_data_before == 192
+            && host_to_afu_rsp_data.delivered - rsp_data_before == 96,
+            $sformatf("neighbours delivered beside reserved slots (%0d commands, %0d command beats, %0d response beats)",
+                      host_to_afu_cmd.delivered - cmd_before, host_to_afu_cmd_data.delivered - cmd_data_before,
+                      host_to_afu_rsp_data.delivered - rsp_data_before));
+    cfg.write_register(PROTOCOL_ERRORS, 32'h0);
+    host_traffic = 1;
+    afu_traffic = 1;
+    #500;
+  endtask
+
   task automatic run_crc_errors();
     logic [31:0] cleared;
     host_traffic = 1;
@@ -748,6 +880,7 @@ module weaver_tldl_tb;
     crc_phase("corrupted data flit mid-run from the block", 0, 2, 0, 1, 1);
     crc_phase("lost replay request from the host", 5, 0, 1, 0, 1);
     crc_phase("lost replay request from the block", 1, 5, 1, 1, 0);
+    reserved_slot_phase();
     drain(4000);
     require(host.down_count == 0, "link stayed up through the CRC errors");
     require(afu.commands_done > 20 && afu.host_commands_taken > 20, "traffic flowed");
