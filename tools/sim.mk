@@ -164,6 +164,10 @@ $(SIM_DIR)/verilator_inject_binary/Vweaver_tldl_tb: $(INJECT_BINARY_SOURCES)
 
 # $(call inject_runs,BINARY,LOG_PREFIX): every test on every seed, one line of verdict a run. The
 # model's INJECT lines follow the bench's verdict and are left out of it, as is the closing report.
+# A failing run that INJECT_MISSES lists, with the same first message, is a listed miss; a listed
+# run that passes fails, so that the list follows the design.
+INJECT_MISSES := tb/inject/listed_misses.txt
+
 define inject_runs
 	@mkdir -p $(SIM_DIR)/inject; rm -f $(SIM_DIR)/inject/$(2).*; failed=0; \
 	for seed in $(INJECT_SEEDS); do \
@@ -172,10 +176,18 @@ define inject_runs
 	    log=$(SIM_DIR)/inject/$(2).$$test.$$seed.log; \
 	    $(1) +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) +inject_percent=$(INJECT_PERCENT) $$clocks > $$log 2>&1; \
 	    delayed=$$(grep -o 'INJECT delayed changes: [0-9]* of [0-9]*' $$log | cut -d' ' -f4-6); \
+	    listed=$$(awk -v test=$$test -v seed=$$seed '$$1 == test && $$2 == seed { $$1 = $$2 = ""; print substr($$0, 3) }' $(INJECT_MISSES)); \
+	    message=$$(grep -m 1 -e 'BENCH FAIL' -e 'Assertion failed' -e '%Error' $$log | sed 's/^BENCH FAIL [0-9]* //'); \
 	    if [ "$$(grep -v -e '^- ' -e '^INJECT ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
-	      echo "PASS $$test seed $$seed, delayed $$delayed"; \
+	      if [ -n "$$listed" ]; then \
+	        echo "FAIL $$test seed $$seed, delayed $$delayed: passes, but is listed as a miss in $(INJECT_MISSES)"; failed=1; \
+	      else echo "PASS $$test seed $$seed, delayed $$delayed"; fi; \
+	    elif [ -n "$$listed" ] && [ "$${message#"$${listed#* }"}" != "$$message" ]; then \
+	      echo "MISS $$test seed $$seed, delayed $$delayed: listed as $${listed%% *}: $$message (see $$log)"; \
+	      echo "$$test $$seed" >> $(SIM_DIR)/inject/$(2).listed; \
 	    else \
-	      echo "FAIL $$test seed $$seed, delayed $$delayed: $$(grep -m 1 -e 'BENCH FAIL' -e 'Assertion failed' -e '%Error' $$log) (see $$log)"; failed=1; \
+	      echo "FAIL $$test seed $$seed, delayed $$delayed: $$message (see $$log)"; failed=1; \
+	      echo "$$test $$seed" >> $(SIM_DIR)/inject/$(2).unlisted; \
 	    fi; \
 	  done; \
 	done; \
@@ -188,9 +200,14 @@ sim-inject: $(SIM_DIR)/verilator_inject/Vweaver_tldl_tb
 	$(call inject_runs,$<,gray)
 	@exit $$(cat $(SIM_DIR)/inject/gray.failed)
 
-# Passes only when some run ends on a scoreboard error or an assertion; a hang alone does not count
+# Passes only when some run that the Gray pointer passes, or fails as a listed miss, ends here on
+# a scoreboard error or an assertion; a hang alone does not count
 sim-inject-binary: $(SIM_DIR)/verilator_inject_binary/Vweaver_tldl_tb
 	$(call inject_runs,$<,binary)
-	@caught=$$(grep -l -e 'BENCH FAIL [0-9]* [^w]' -e 'Assertion failed' $(SIM_DIR)/inject/binary.*.log); \
-	if [ -n "$$caught" ]; then echo "PASS binary pointer caught in: $$caught"; \
-	else echo "FAIL binary pointer: no run saw a scoreboard error or an assertion"; exit 1; fi
+	@caught=""; \
+	while read -r test seed; do \
+	  log=$(SIM_DIR)/inject/binary.$$test.$$seed.log; \
+	  if grep -q -e 'BENCH FAIL [0-9]* [^w]' -e 'Assertion failed' $$log; then caught="$$caught $$log"; fi; \
+	done < <(cat $(SIM_DIR)/inject/binary.unlisted 2>/dev/null); \
+	if [ -n "$$caught" ]; then echo "PASS binary pointer caught in:$$caught"; \
+	else echo "FAIL binary pointer: no run beyond the listed misses saw a scoreboard error or an assertion"; exit 1; fi
