@@ -185,7 +185,10 @@ cover that has not run on the design yet.
      - Sign-off crossing check (to run). ``+test=burst4``: a control flit
        with a run of 8 and exactly its 16 beats at the AFU, and every run
        fails on a stale or repeated beat (pass). Reference model follower
-       test (pass). The torn pointer itself cannot show in RTL simulation
+       test (pass). Crossing runs with synchronizer delay injected per bit,
+       every test on three seeds (run 11, pass but for the listed reset
+       edges), where a binary copy of the pointer crossing fails on the
+       transmit FIFO's assertion (pass)
    * - C2
      - After a link down the AFU saw only valid and ready fall, took the
        next write's beats as the rest of the old one, and waited forever

@@ -1190,7 +1190,9 @@ following tests, each selected by ``+test=NAME``.
        is asserted, no duplicate delivery
    * - ``crc_errors``
      - corrupted control, data and idle flits each way, lost replay
-       requests, delivery exactly once, error and replay counters
+       requests, delivery exactly once, error and replay counters, and
+       every reserved slot type (4 to 15) in each slot position, alone and
+       beside command, response and credit return slots and a data run
    * - ``xlate``
      - translation pending in both orders, with the response queue full
    * - ``credits``
@@ -1200,7 +1202,8 @@ following tests, each selected by ``+test=NAME``.
      - every register's reset value, access and clearing
    * - ``skew``
      - lane skews of 0 to 4 blocks, differing valid gaps, lanes that lock
-       after the far end is already sending init flits
+       after the far end is already sending init flits, and a retrain with
+       one leading lane's init counts 128 off while the others trail it
    * - ``mixed``
      - command data and response data in one control flit, each way
    * - ``slow_ack``
@@ -1209,6 +1212,18 @@ following tests, each selected by ``+test=NAME``.
      - a full command credit of four-command flits, no loss
    * - ``training``
      - a corrupted init flit, link-down headers, the transmit cadence
+
+RTL simulation moves every bit of a synchronized bus on the same edge, so a
+pointer that is not Gray coded would pass these tests. The crossing runs
+(``make sim-inject``) therefore replace the two-flop synchronizer with a
+simulation model in which every changed bit arrives at its edge or one edge
+later, drawn at random per bit and per change, and run every test on three
+seeds with the asynchronous clocks' phases moved. A copy of the pointer
+crossing that sends a binary count must fail there
+(``make sim-inject-binary``). The model is never read by synthesis or
+sign-off. It cannot show a flop that stays metastable past the next edge,
+or logic ahead of a synchronizer, which rest on the synchronizer depth and
+on sign-off's crossing check.
 
 Assertions in the RTL back these up, 12 concurrent ones in the replay
 buffer, framer, decoder, data steer and queue pointers, and immediate ones

@@ -138,13 +138,23 @@ each ``signoff run --only drc --seed N`` on an output folder of its own:
      - 0
      - 56,305 in 19 rules
 
-A rebuild of the same commit at the pinned thread counts can be compared
-with this run byte for byte:
+A rebuild of the same commit at the pinned thread counts gives the same
+``final.def`` byte for byte. It does not give the same ``final.gds``, against
+what this record said at first:
 
 .. code-block:: text
 
    9298ec16c255aa572e0627ce44187e21205b4c331d6f110ebb957f092ded58a5  build/pnr/final.def
    430764c1c5c1ccf21a7388acff3617346f59b0a9548ee0b14ba35bb4b4d063e6  build/pnr/final.gds
+
+Correction, 2026-12-23. The GDS writer of this release put the time of
+writing into every library and structure header, and named the library
+after the first cell library (``asap7sc7p5t_28_SL``). A clean rebuild of
+commit b81411b, whose layout inputs are those of 6963b2c, gave SIGNOFF PASS,
+an unchanged ``runs/signoff.csv`` and the same ``final.def``, but another
+``final.gds``. From commit 765ba12 the GDS is written with zero timestamps
+and a library named ``weaver_tldl``, and two builds of one layout give the
+same file (run 12, ``runs/r12_release.rst``).
 
 Still open, in ``signoff/pending``: the macro clock leads (17 of 48 pins
 at 40 to 150 ps, the rest at -17.7 to 38.8 ps), the torn Gray pointer that
