@@ -118,3 +118,23 @@ report the figure.
      - 0
      - 19,658
      - ``r10_release.rst``
+   * - 11
+     - 79b1bd2
+     - crossing runs with synchronizer delay injected, RTL simulation
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r11_injection.rst``
+   * - 12
+     - 79b1bd2
+     - whole sign-off and release run, release 1.2 (layout of run 10)
+     - +33.1
+     - 0
+     - +7.3
+     - 225 tracks at global route, 0 after detailed routing
+     - 0
+     - 19,658
+     - ``r12_release.rst``
