@@ -17,6 +17,17 @@ export FLOW_HOME PYTHON_EXE
 BUILD := build
 SYNTH_DIR := $(BUILD)/synth
 
+# Speed grade: empty for the released block (1.35 GHz core clock), 1500 for the 1.5 GHz grade.
+# A grade has its own sign-off configuration, constraints and build folder, and shares the
+# released block's netlist and its layout up to routing:
+#   make signoff GRADE=1500
+GRADE ?=
+CONFIG := $(TOP)$(if $(GRADE),_$(GRADE))
+OUT_DIR := $(BUILD)$(if $(GRADE),/$(CONFIG))
+ifneq ($(filter-out 1500,$(GRADE)),)
+$(error GRADE=$(GRADE): give 1500 for the speed grade, or nothing for the released block)
+endif
+
 include tools/flow.mk
 
 .PHONY: all synth equiv early signoff ci ci_flow FORCE
@@ -81,7 +92,7 @@ records: $(PNR_DIR)/place.png $(PNR_DIR)/final.png
 
 # Sign-off
 early: $(SYNTH_NETLIST)
-	signoff run signoff/$(TOP).toml --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth
+	signoff run signoff/$(CONFIG).toml --early $(SYNTH_NETLIST) --out $(OUT_DIR)/signoff_early_synth
 
 # The whole sign-off on a build of every stage, then the project's own checks of the targets that
 # the command doesn't measure. Every part runs, and the target fails if any failed.
@@ -90,11 +101,12 @@ SIGNOFF_OPTIONS ?=
 signoff: eco gds handoff
 	@status=0; \
 	$(MAKE) --no-print-directory check_bumps || status=1; \
-	signoff run signoff/$(TOP).toml $(SIGNOFF_OPTIONS) --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/$(CONFIG).toml $(SIGNOFF_OPTIONS) --out $(OUT_DIR)/signoff || status=1; \
 	$(MAKE) --no-print-directory targets STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check_floorplan || status=1; \
 	$(MAKE) --no-print-directory check_handoff || status=1; \
-	$(MAKE) --no-print-directory scan_shift NETLIST=$(PNR_DIR)/final.v || status=1; \
+	$(MAKE) --no-print-directory scan_shift NETLIST=$(PNR_DIR)/final.v SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt \
+	  CHECK_DIR=$(OUT_DIR)/sim_checks || status=1; \
 	$(MAKE) --no-print-directory reset_x || status=1; \
 	exit $$status
 

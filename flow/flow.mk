@@ -1,11 +1,13 @@
 # Layout stages of weaver_tldl. The router command (PNR) and its thread
-# count come from the tool include.
+# count come from the tool include. OUT_DIR and GRADE come from the
+# Makefile: a speed grade has its own folder and functional constraints.
 
 PNR_THREADS ?= 8
-PNR_DIR := build/pnr
+OUT_DIR ?= build
+PNR_DIR := $(OUT_DIR)/pnr
 FLOW_DIR := flow
 NETLIST ?= build/synth/weaver_tldl.v
-SDC_FILE ?= constraints/func.sdc
+SDC_FILE ?= constraints/func$(if $(GRADE),_$(GRADE)).sdc
 SHIFT_SDC_FILE ?= constraints/shift.sdc
 PICTURE ?= openroad
 PYTHON_EXE ?= python3
@@ -15,7 +17,8 @@ PNR_ENV = FLOW_DIR=$(FLOW_DIR) PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
 
 FLOW_LIB := $(FLOW_DIR)/lib/stage.tcl $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan.tcl \
   $(FLOW_DIR)/lib/clock.tcl $(FLOW_DIR)/lib/report.tcl $(FLOW_DIR)/lib/mesh.tcl
-CONSTRAINTS := $(SDC_FILE) $(SHIFT_SDC_FILE) $(wildcard constraints/*.tcl)
+# A grade's functional constraints read the block's own, so both count
+CONSTRAINTS := $(sort $(SDC_FILE) constraints/func.sdc $(SHIFT_SDC_FILE)) $(wildcard constraints/*.tcl)
 FLOORPLAN_INPUTS := $(NETLIST) $(CONSTRAINTS) $(FLOW_LIB) \
   $(FLOW_DIR)/weaver_tldl/setup.tcl $(FLOW_DIR)/weaver_tldl/floorplan.tcl $(FLOW_DIR)/weaver_tldl/grid.tcl
 PLACE_INPUTS := $(PNR_DIR)/floorplan.odb $(CONSTRAINTS) $(FLOW_LIB) \
@@ -62,6 +65,7 @@ $(PNR_DIR)/route.sum: $(ROUTE_INPUTS)
 $(PNR_DIR)/eco.sum: $(ECO_INPUTS)
 $(PNR_DIR)/picture.sum: $(PICTURE_INPUTS)
 
+ifeq ($(GRADE),)
 $(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.sum
 	$(PNR_ENV) $(PNR) -exit $(FLOW_DIR)/weaver_tldl/floorplan.tcl > $(PNR_DIR)/floorplan.log 2>&1 \
 	  || { tail -40 $(PNR_DIR)/floorplan.log; exit 1; }
@@ -77,6 +81,30 @@ $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.sum
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.sum
 	$(PNR_ENV) $(PNR) -exit $(FLOW_DIR)/weaver_tldl/route.tcl > $(PNR_DIR)/route.log 2>&1 \
 	  || { tail -40 $(PNR_DIR)/route.log; exit 1; }
+
+else
+# A speed grade starts from the released block's routed database: its
+# threshold stage swaps cells on the failing paths to a faster threshold
+# class of the same footprint and writes the grade's route stage, which its
+# own ECO stage then repairs. The released layout is built first.
+BASE_PNR_DIR := build/pnr
+THRESHOLD_INPUTS := $(BASE_PNR_DIR)/route.odb $(foreach corner,SS TT FF,$(BASE_PNR_DIR)/route_$(corner).spef) \
+  $(CONSTRAINTS) $(FLOW_LIB) $(FLOW_DIR)/weaver_tldl/setup.tcl $(FLOW_DIR)/weaver_tldl/threshold.tcl
+INPUTS_threshold = $(THRESHOLD_INPUTS)
+
+.PHONY: base_route
+base_route:
+	$(MAKE) --no-print-directory GRADE= route
+
+$(PNR_DIR)/threshold.sum: base_route
+
+floorplan place cts:
+	@echo "$@: the speed grade takes these stages from the released layout (make $@ without GRADE)" >&2; exit 1
+
+$(PNR_DIR)/route.odb: $(PNR_DIR)/threshold.sum
+	$(PNR_ENV) BASE_PNR_DIR=$(BASE_PNR_DIR) $(PNR) -exit $(FLOW_DIR)/weaver_tldl/threshold.tcl \
+	  > $(PNR_DIR)/threshold.log 2>&1 || { tail -40 $(PNR_DIR)/threshold.log; exit 1; }
+endif
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/eco.sum
 	$(PNR_ENV) $(PNR) -exit $(FLOW_DIR)/weaver_tldl/eco.tcl > $(PNR_DIR)/eco.log 2>&1 \
@@ -111,13 +139,14 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/final.odb $(FLOW_DIR)/lib/picture.tcl
 # Feed points of the chip's bumps for sign-off's static drop, from the routed M9 straps. The
 # committed configuration part must be what the generator writes for this layout.
 .PHONY: bumps check_bumps
+BUMPS_FILE := signoff/$(or $(CONFIG),weaver_tldl).bumps.toml
 bumps: $(PNR_DIR)/final.def
-	python3 scripts/bump_sources.py $(PNR_DIR)/final.def signoff/weaver_tldl.bumps.toml
+	python3 scripts/bump_sources.py $(PNR_DIR)/final.def $(BUMPS_FILE)
 
 check_bumps: $(PNR_DIR)/final.def
 	python3 scripts/bump_sources.py $(PNR_DIR)/final.def $(PNR_DIR)/bumps.toml
-	cmp signoff/weaver_tldl.bumps.toml $(PNR_DIR)/bumps.toml \
-	  || { echo "signoff/weaver_tldl.bumps.toml does not match this layout: run make bumps" >&2; exit 1; }
+	cmp $(BUMPS_FILE) $(PNR_DIR)/bumps.toml \
+	  || { echo "$(BUMPS_FILE) does not match this layout: run make bumps$(if $(GRADE), GRADE=$(GRADE))" >&2; exit 1; }
 
 # Floorplan and scan targets on the placed design
 .PHONY: check_floorplan
@@ -128,7 +157,7 @@ check_floorplan: $(PNR_DIR)/place.def
 # Hand-off views in build/handoff: each mode's timing model at each corner
 # comes from a run with that corner alone loaded. A run of each mode at SS
 # writes its constraints, the functional one the abstract and netlist too.
-HANDOFF_DIR := build/handoff
+HANDOFF_DIR := $(OUT_DIR)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 HANDOFF_LIBS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/weaver_tldl_$(mode)_$(corner).lib))
@@ -179,7 +208,7 @@ $(HANDOFF_DIR)/weaver_tldl_%.spef: $(PNR_DIR)/final.odb | $(HANDOFF_DIR)
 # block, each timing view against the block's own timing at its corner in a
 # fresh session, and the abstract against the GDS and the chip's grids. The
 # views are read as they stand and never rebuilt from here.
-HANDOFF_CHECK_DIR := build/handoff_check
+HANDOFF_CHECK_DIR := $(OUT_DIR)/handoff_check
 
 .PHONY: check_handoff
 check_handoff:

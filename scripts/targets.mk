@@ -1,16 +1,18 @@
 # Targets that sign-off doesn't measure, on one layout stage (make targets STAGE=cts)
 
 STAGE ?= final
-TARGETS_DIR := build/targets
+TARGETS_DIR := $(OUT_DIR)/targets
 TARGETS_THREADS ?= 4
-TARGETS_DEF = build/pnr/$(STAGE).def
+TARGETS_DEF = $(PNR_DIR)/$(STAGE).def
 TARGETS_CORNERS := SS TT FF
 
 # Parasitics: one SPEF for every corner, or one per corner (STAGE_SS.spef and
 # so on); without them the checks take the placement estimate
-TARGETS_SPEF ?= $(or $(wildcard build/pnr/$(STAGE).spef),\
-  $(foreach corner,$(TARGETS_CORNERS),$(addprefix $(corner)=,$(wildcard build/pnr/$(STAGE)_$(corner).spef))))
-TARGETS_TIMING = --threads $(TARGETS_THREADS) --log-dir $(TARGETS_DIR) $(addprefix --spef ,$(TARGETS_SPEF))
+TARGETS_SPEF ?= $(or $(wildcard $(PNR_DIR)/$(STAGE).spef),\
+  $(foreach corner,$(TARGETS_CORNERS),$(addprefix $(corner)=,$(wildcard $(PNR_DIR)/$(STAGE)_$(corner).spef))))
+# Each mode's constraints: a speed grade's functional ones are its own
+TARGETS_TIMING = --threads $(TARGETS_THREADS) --log-dir $(TARGETS_DIR) $(addprefix --spef ,$(TARGETS_SPEF)) \
+  --sdc func=$(SDC_FILE) --sdc shift=$(SHIFT_SDC_FILE)
 
 .PHONY: targets
 # Every check writes its report even when another one misses, and the target
