@@ -27,6 +27,14 @@ PORT = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+) ([\^v]) (\S+) \((in|out)\)$"
 ARRIVAL = re.compile(r"^\s+(-?\d+\.\d+)\s+data arrival time$")
 SLACK = re.compile(r"^\s+(-?\d+\.\d+)\s+slack \((MET|VIOLATED)\)$")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+# Lines ahead of the data arrival that carry no pin of the path
+KNOWN = [re.compile(pattern) for pattern in (
+    r"^$", r"^\s+\(.*\)?$", r"^\(.*\)$", r"^Path Type: (max|min)$", r"^\s*Delay\s+Time\s+Description$", r"^-+$",
+    r"^\s*-?\d+\.\d+\s+-?\d+\.\d+\s+clock \S+ \((rise|fall) edge\)$",
+    r"^\s*-?\d+\.\d+\s+-?\d+\.\d+\s+clock source latency$",
+    r"^\s*-?\d+\.\d+\s+-?\d+\.\d+\s+clock network delay \((propagated|ideal)\)$",
+    r"^\s*-?\d+\.\d+\s+-?\d+\.\d+ [\^v] input external delay$",
+)]
 CLOCK_PIN = re.compile(r"/(CLK|CK)$")
 
 
@@ -79,11 +87,14 @@ def parse(text):
             match = ARRIVAL.match(line)
             if match:
                 current["arrival"] = float(match.group(1))
+                continue
+            if not any(pattern.match(line.strip() if pattern.pattern.startswith("^(") else line) for pattern in KNOWN):
+                raise ReportError(f"line {number}: not read: {line.strip()}")
             continue
         match = SLACK.match(line)
         if match:
-            if current["end"] is None or current["group"] is None:
-                raise ReportError(f"line {number}: a path without its endpoint or group")
+            if current["end"] is None or current["group"] is None or current["arrival"] is None:
+                raise ReportError(f"line {number}: a path without its endpoint, group or data arrival")
             current["slack"] = float(match.group(1))
             paths.append(current)
             current = None
