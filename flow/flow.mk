@@ -149,9 +149,18 @@ check_bumps: $(PNR_DIR)/final.def
 	  || { echo "$(BUMPS_FILE) does not match this layout: run make bumps$(if $(GRADE), GRADE=$(GRADE))" >&2; exit 1; }
 
 # Floorplan and scan targets on the placed design
+# A speed grade keeps the released floorplan and placement, so its check reads
+# the released placed DEF with the grade's own scan chains.
 .PHONY: check_floorplan
-check_floorplan: $(PNR_DIR)/place.def
-	python3 scripts/check_floorplan.py $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt \
+ifeq ($(GRADE),)
+FLOORPLAN_DEF := $(PNR_DIR)/place.def
+check_floorplan: $(FLOORPLAN_DEF)
+else
+FLOORPLAN_DEF := $(BASE_PNR_DIR)/place.def
+check_floorplan: base_route $(PNR_DIR)/final.odb
+endif
+check_floorplan:
+	python3 scripts/check_floorplan.py $(FLOORPLAN_DEF) --chains $(PNR_DIR)/scan_chains.txt \
 	  --settings $(FLOW_DIR)/weaver_tldl/setup.tcl --settings $(FLOW_DIR)/weaver_tldl/floorplan.tcl
 
 # Hand-off views in build/handoff: each mode's timing model at each corner
