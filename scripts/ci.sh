@@ -40,7 +40,11 @@ signoff_verdict() {
   [ "${PIPESTATUS[0]}" -eq 0 ] && tail -n 1 "$out.txt" | grep -Eq "^SIGNOFF (PASS|OPEN|PARTIAL) "
 }
 
-for tool in signoff python3 make; do
+release_unchanged() {
+  make gds && sha256sum --check runs/weaver_tldl.sha256
+}
+
+for tool in signoff python3 make sha256sum; do
   if ! command -v "$tool" > /dev/null; then
     echo "missing tool: $tool"
     failed+=("tool-$tool")
@@ -66,6 +70,13 @@ step sim_inject_binary make sim-inject-binary INJECT_SEEDS="1 2 3"
 
 # Layout at full size through detailed routing and the routed ECO
 step flow make ci_flow
+
+# The released layout is the file of release 1.2's record (runs/weaver_tldl.sha256): the
+# speed grade's parameters change nothing in it
+step release_unchanged release_unchanged
+
+# The speed grade's sign-off configuration reads, with its locked limits (its layout is not built here)
+step grade_config signoff validate signoff/weaver_tldl_1500.toml
 
 # The bumps' feed points in the sign-off configuration belong to this layout
 step check_bumps make check_bumps
