@@ -1154,6 +1154,76 @@ Budgets
    * - throughput
      - 24.5 GB/s each way at the PHY pins
 
+Speed grade
+-----------
+
+A second grade of the block, ``weaver_tldl_1500``, runs ``core_clk`` at
+1.5 GHz for a chip whose core PLL runs there. It is the same RTL, netlist,
+outline, pins, macro placement, bump array, M8 and M9 mesh, orientation rule
+and spare cells. Only ``core_clk`` moves, because the PHY, AFU, register and
+scan clocks are set by the parts around the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - figure
+     - released block (1.35 GHz)
+     - speed grade (1.5 GHz)
+   * - ``core_clk`` period
+     - 740.7 ps
+     - 666.7 ps
+   * - setup uncertainty, 3% of the period rounded up to 0.1 ps
+     - 22.3 ps
+     - 20.1 ps (the grade's limit is 20.0 ps)
+   * - bound on every crossing into or out of ``core_clk``
+     - 740.7 ps
+     - 666.7 ps
+   * - bound on the reset pins and on ``scan_in`` and ``scan_out`` in
+       functional mode
+     - 740.7 ps
+     - 666.7 ps
+   * - core flit rate, one flit every two cycles
+     - 675 M flits/s, 43.2 GB/s, 1.73 times the link
+     - 750 M flits/s, 48.0 GB/s, 1.92 times the link
+   * - a four-command flit every four core cycles, against the link
+     - one flit every 3.46 core cycles; backlog at most 1.3 flits over
+       eight in a row
+     - one flit every 3.84 core cycles; backlog at most 0.3 flits over
+       eight in a row
+
+The functional constraints take the core period as a variable
+(``core_clk_period``), which the grade's own constraints set before they
+read the block's, so every figure that derives from it follows: the clock,
+its uncertainty, the crossing bounds and the port bounds above. Every
+crossing here is bounded by the shorter of its two periods, which is the
+core period for each. A Gray pointer that ``core_clk`` launches can step on
+two consecutive core edges (the elastic FIFO read pointer, the transmit FIFO
+write pointer and the transmit queue read pointers), so its bits must skew
+by less than one core period, 666.7 ps; a bit path of 720 ps beside one of
+40 ps would let a synchronizer take 010 between 001 and 011. The scan shift
+constraints do not depend on the core period.
+
+Latency and throughput. Only the core-clock part of the receive path
+shrinks: the 8-cycle decode budget and the pointer synchronizer ahead of it,
+about ten core cycles of 74.0 ps less each, so about 0.7 ns of the receive
+path's 11.9 ns. The transmit path waits behind 6 to 8 flits in the transmit
+FIFO at either core clock and gains under 4%. Throughput at the pins is
+bound by the link, 25.0 GB/s each way, and the goal stays 24.5 GB/s. The
+one-cycle run-length check and the 8-cycle queue write hold at the grade's
+period as at the released one.
+
+Layout. The grade starts from the released block's routed database. Its
+setup misses are cut first by moving cells on the failing paths to a faster
+threshold class of the same footprint, which leaves every cell where it
+stands and every wire as routed, within the SLVT share of 28% of cells; the
+grade's own routed ECO then repairs what remains, and hold, as the released
+block's does. A synthesis aimed at the grade's period would be used only if
+its cell area after the scan swap stayed within 1% of the released
+netlist's, since the outline holds that netlist at 63% and each 1% more
+area adds about 0.375 points of utilization. Every other target in Budgets
+is the same for the grade.
+
 Verification
 ------------
 
