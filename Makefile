@@ -85,10 +85,16 @@ ci:
 ci_flow: eco equiv
 
 # Small copies of the layout pictures for runs/ and the README
+# (a speed grade has the released placement, so only its routed picture)
 .PHONY: records
+ifeq ($(GRADE),)
 records: $(PNR_DIR)/place.png $(PNR_DIR)/final.png
 	convert $(PNR_DIR)/place.png -resize 800x -colors 64 runs/place.png
 	convert $(PNR_DIR)/final.png -resize 800x -colors 64 runs/final.png
+else
+records: $(PNR_DIR)/final.png
+	convert $(PNR_DIR)/final.png -resize 800x -colors 64 runs/$(CONFIG)_final.png
+endif
 
 # Sign-off
 early: $(SYNTH_NETLIST)

@@ -665,6 +665,72 @@ In all there are 810 gates, 162 flops and 81 tie cells, 1,053 cells and
 115.7 um2, which is 0.99% of the standard-cell area without the tie cells
 (run 8). They are not part of the planned size.
 
+Speed grade
+-----------
+
+A second grade of the block, ``weaver_tldl_1500``, runs ``core_clk`` at
+1.5 GHz (666.7 ps) for a chip whose core PLL runs there. Its views come from
+``make handoff GRADE=1500`` into ``build/weaver_tldl_1500/handoff/``, with the
+same file names as the released block's, and ``make check_handoff
+GRADE=1500`` checks them as above. Figures are from run 13
+(``runs/r13_speed_grade.rst``) against run 12 (release 1.2).
+
+What is the same: the RTL and the synthesized netlist, the outline
+(215.136 x 144.720 um), every pin with its layer and place, the macro
+placement, the bump array and its feed points, the M8 and M9 mesh, the
+orientation rule (both copies in R0), the spare cells, the scan chains and
+the scan shift constraints, and the PHY, AFU, register and scan clocks with
+their port budgets. The LEF abstract is the released one's outline and pins.
+
+What differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - released block, run 12
+     - speed grade, run 13
+   * - ``core_clk`` period, setup uncertainty
+     - 740.7 ps, 22.3 ps
+     - 666.7 ps, 20.1 ps
+   * - bound on crossings into and out of ``core_clk``, reset pins, and
+       ``scan_in``/``scan_out`` in ``func``
+     - 740.7 ps
+     - 666.7 ps
+   * - setup WNS at SS
+     - +33.1 ps
+     - +13.8 ps
+   * - hold WNS, every corner and mode
+     - +7.3 ps
+     - +7.3 ps
+   * - hold at TT, ``func`` and ``shift``
+     - +21.0 ps, +21.0 ps
+     - +21.0 ps, +21.0 ps
+   * - hold buffers
+     - 2.96% of cell area
+     - 2.97%
+   * - SLVT share of cells
+     - 5.6%
+     - 5.8%
+   * - worst insertion delay (``afu_clk`` in shift at SS)
+     - 374.5 ps
+     - 374.5 ps
+   * - power at the workload
+     - 249.4 mW
+     - 262.6 mW
+   * - static drop from the bumps, VDD and VSS
+     - 2.09%, 2.47%
+     - 2.19%, 2.59%
+
+The grade's cells differ from the released block's only in threshold class
+on some paths of ``core_clk`` and in the hold buffers of its own routed ECO,
+so its leakage is a little higher and its dynamic power follows the core
+clock. The drop limit of 3% a rail is the same, and holds at the grade's
+workload power. The Liberty views of the grade carry the ``core_clk``
+arcs at its own period, and its ``func`` SDC names the 666.7 ps clock: the
+chip reads one grade's views or the other's, never a mix.
+
 Estimates
 ---------
 

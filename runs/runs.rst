@@ -138,3 +138,25 @@ report the figure.
      - 0
      - 19,658
      - ``r12_release.rst``
+   * - 13
+     - 56d8424
+     - speed grade at 666.7 ps: threshold swaps on run 12's route stage,
+       routed ECO, whole sign-off and release run
+     - +13.8
+     - 0
+     - +7.3
+     - n/r (no new global route; hold buffers routed incrementally)
+     - 0
+     - 19,658
+     - ``r13_speed_grade.rst``
+   * - 14
+     - 1b432dc
+     - released block rebuilt from a clean checkout after the grade's
+       changes, whole sign-off (layout of run 10)
+     - +33.1
+     - 0
+     - +7.3
+     - 225 tracks at global route, 0 after detailed routing
+     - 0
+     - 19,658
+     - ``r14_release.rst``

@@ -14,3 +14,18 @@ weaver_tldl,setup_slack_ns,0.033062
 weaver_tldl,synth_cells,61015
 weaver_tldl,timed_endpoints,70396
 weaver_tldl,wire_length_um,551109
+weaver_tldl_1500,bench_rx_gbytes_per_s,24.981
+weaver_tldl_1500,bench_tx_gbytes_per_s,24.992
+weaver_tldl_1500,cell_area_um2,12116.5
+weaver_tldl_1500,core_area_um2,29598.6
+weaver_tldl_1500,die_area_um2,31134.5
+weaver_tldl_1500,excepted_endpoints,8780
+weaver_tldl_1500,exceptions,34
+weaver_tldl_1500,hold_slack_ns,0.007261
+weaver_tldl_1500,max_delays_ns,10.6667
+weaver_tldl_1500,period_ns,0.6667
+weaver_tldl_1500,power_mw,262.609
+weaver_tldl_1500,setup_slack_ns,0.013797
+weaver_tldl_1500,synth_cells,61015
+weaver_tldl_1500,timed_endpoints,70396
+weaver_tldl_1500,wire_length_um,551128
