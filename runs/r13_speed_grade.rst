@@ -1,5 +1,5 @@
 Run 13: the 1.5 GHz speed grade, closed by threshold swaps on the released layout
-===============================================================================
+=================================================================================
 
 The speed grade ``weaver_tldl_1500`` runs ``core_clk`` at 666.7 ps with
 20.1 ps of setup uncertainty (3% rounded up to 0.1 ps; the grade's limit is
