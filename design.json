@@ -3,6 +3,7 @@
   "files": [
     "rtl/weaver_pkg.sv",
     "rtl/cdc_pointer.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/credit_manager.sv",
     "rtl/link_registers.sv",

@@ -4,7 +4,8 @@
 // every cycle although the RAM answers two cycles after a read. The head is a
 // flop and holds until it is popped. Data in flight is dropped by flush.
 module queue_read_ahead #(
-  parameter int WIDTH = 46
+  parameter int WIDTH = 46,
+  parameter bit GATED = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -14,7 +15,8 @@ module queue_read_ahead #(
   input  logic [WIDTH-1:0] rdata,
   output logic             head_valid,
   output logic [WIDTH-1:0] head,
-  input  logic             pop
+  input  logic             pop,
+  input  logic             scan_en
 );
 
   logic [WIDTH-1:0] entry [3];
@@ -61,17 +63,59 @@ module queue_read_ahead #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take && fill > 2'd2) begin
-      entry[1] <= entry[2];
-    end else if (arrive && kept == 2'd1) begin
-      entry[1] <= rdata;
-    end
-  end
+  // The two entries behind the head load only while the queue backs up. On
+  // core_clk each has a clock gate; the afu_clk tree has no room for their
+  // delay.
+  logic entry1_shift;
+  logic entry1_load;
+  logic entry2_load;
 
-  always_ff @(posedge clk) begin
-    if (arrive && kept == 2'd2) begin
+  assign entry1_shift = take & (fill > 2'd2);
+  assign entry1_load = entry1_shift | (arrive & (kept == 2'd1));
+  assign entry2_load = arrive & (kept == 2'd2);
+
+  if (GATED) begin : g_gated
+    logic entry1_clk;
+    logic entry2_clk;
+
+    clock_gate u_gate_entry1 (
+      .clk        (clk),
+      .enable     (entry1_load),
+      .test_enable(scan_en),
+      .gated_clk  (entry1_clk)
+    );
+
+    clock_gate u_gate_entry2 (
+      .clk        (clk),
+      .enable     (entry2_load),
+      .test_enable(scan_en),
+      .gated_clk  (entry2_clk)
+    );
+
+    always_ff @(posedge entry1_clk) begin
+      if (entry1_shift) begin
+        entry[1] <= entry[2];
+      end else begin
+        entry[1] <= rdata;
+      end
+    end
+
+    always_ff @(posedge entry2_clk) begin
       entry[2] <= rdata;
+    end
+  end else begin : g_free
+    always_ff @(posedge clk) begin
+      if (entry1_shift) begin
+        entry[1] <= entry[2];
+      end else if (entry1_load) begin
+        entry[1] <= rdata;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (entry2_load) begin
+        entry[2] <= rdata;
+      end
     end
   end
 

@@ -26,7 +26,9 @@ module rx_elastic_fifo (
   output logic         two_beats,
   output logic [7:0]   lane_locked_core,
   output logic         aligned_core,
-  output logic         overflow_core
+  output logic         overflow_core,
+
+  input  logic         scan_en
 );
 
   import weaver_pkg::*;
@@ -348,12 +350,35 @@ module rx_elastic_fifo (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
-      if (read_arriving && arrive_slot == 3'(entry)) begin
+  for (genvar entry = 0; entry < 4; entry++) begin : g_ahead
+    logic arrive_here;
+    logic entry_load;
+    logic entry_clk;
+
+    assign arrive_here = read_arriving & (arrive_slot == 3'(entry));
+
+    clock_gate u_gate (
+      .clk        (core_clk),
+      .enable     (entry_load),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    if (entry < 3) begin : g_shift
+      assign entry_load = arrive_here | take_head;
+
+      always_ff @(posedge entry_clk) begin
+        if (arrive_here) begin
+          ahead[entry] <= ram_rdata;
+        end else begin
+          ahead[entry] <= ahead[entry + 1];
+        end
+      end
+    end else begin : g_last
+      assign entry_load = arrive_here;
+
+      always_ff @(posedge entry_clk) begin
         ahead[entry] <= ram_rdata;
-      end else if (take_head && entry < 3) begin
-        ahead[entry] <= ahead[(entry + 1) % 4];
       end
     end
   end

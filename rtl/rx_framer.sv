@@ -11,6 +11,7 @@ module rx_framer (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         check_rst_n,
+  input  logic         scan_en,
   input  logic [1:0]   link_state,
   input  logic [15:0]  replay_timeout,
   input  logic [7:0]   replay_limit,
@@ -114,15 +115,34 @@ module rx_framer (
   assign numbered = is_data | control_in;
   assign duplicate = behind(arrive_seq, expected_seq);
 
+  logic beat0_clk;
+  logic beat1_clk;
+
+  clock_gate u_gate_beat0 (
+    .clk        (clk),
+    .enable     (start),
+    .test_enable(scan_en),
+    .gated_clk  (beat0_clk)
+  );
+
+  clock_gate u_gate_beat1 (
+    .clk        (clk),
+    .enable     (second),
+    .test_enable(scan_en),
+    .gated_clk  (beat1_clk)
+  );
+
+  always_ff @(posedge beat0_clk) begin
+    beat0 <= beat;
+  end
+
+  always_ff @(posedge beat1_clk) begin
+    beat1 <= beat;
+  end
+
   // The terms are used only in the cycle after they are formed, so they load
   // every cycle and their flops need no enable mux on the XOR trees.
   always_ff @(posedge clk) begin
-    if (start) begin
-      beat0 <= beat;
-    end
-    if (second) begin
-      beat1 <= beat;
-    end
     term0 <= beat_term(beat);
     // A link flit's own crc field counts as zero
     flit_term <= advance(term0) ^ term1 ^ (is_data ? 36'd0 : crc_field_term);

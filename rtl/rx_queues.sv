@@ -6,6 +6,7 @@
 // reads through read-ahead heads, and the core counts the entries that the
 // AFU frees for the credit returns.
 module rx_queues (
+  input  logic         scan_en,
   input  logic         core_clk,
   input  logic         core_rst_n,
   input  logic         core_check_rst_n,
@@ -303,7 +304,8 @@ module rx_queues (
     .rdata     (cmd_rdata),
     .head_valid(cmd_head_valid),
     .head      (afu_cmd_payload),
-    .pop       (cmd_pop)
+    .pop       (cmd_pop),
+    .scan_en   (scan_en)
   );
 
   assign afu_cmd_valid = cmd_head_valid & afu_open;
@@ -334,7 +336,8 @@ module rx_queues (
     .rdata     (rsp_rdata),
     .head_valid(rsp_head_valid),
     .head      (afu_rsp_payload),
-    .pop       (rsp_pop)
+    .pop       (rsp_pop),
+    .scan_en   (scan_en)
   );
 
   assign afu_rsp_valid = rsp_head_valid & afu_open;
@@ -376,7 +379,8 @@ module rx_queues (
     .rdata     ({owner_read[1], data_rdata}),
     .head_valid(data_head_valid),
     .head      ({afu_data_owner, afu_data_payload}),
-    .pop       (data_pop)
+    .pop       (data_pop),
+    .scan_en   (scan_en)
   );
 
   assign afu_data_valid = data_head_valid & afu_open;

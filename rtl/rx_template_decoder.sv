@@ -21,6 +21,7 @@ module rx_template_decoder #(
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          check_rst_n,
+  input  logic                          scan_en,
   input  logic                          link_up,
   input  logic                          ctrl_valid,
   input  logic [447:0]                  ctrl_slots,
@@ -228,11 +229,18 @@ module rx_template_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      for (int s = 0; s < S; s++) begin
-        slot_data[s] <= ctrl_slots[112*s+:112];
-      end
+  logic slot_data_clk;
+
+  clock_gate u_gate_slot_data (
+    .clk        (clk),
+    .enable     (load),
+    .test_enable(scan_en),
+    .gated_clk  (slot_data_clk)
+  );
+
+  always_ff @(posedge slot_data_clk) begin
+    for (int s = 0; s < S; s++) begin
+      slot_data[s] <= ctrl_slots[112*s+:112];
     end
   end
 

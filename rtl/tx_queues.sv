@@ -6,6 +6,7 @@
 // read-ahead heads and data beats directly, and every read pointer steps by
 // one entry at most per core cycle, so that its Gray code crosses safely.
 module tx_queues (
+  input  logic         scan_en,
   input  logic         afu_clk,
   input  logic         afu_rst_n,
   input  logic         afu_port_rst_n,
@@ -300,7 +301,7 @@ module tx_queues (
     .rdata(cmd_rdata[91:46])
   );
 
-  queue_read_ahead #(.WIDTH(92)) u_cmd_head (
+  queue_read_ahead #(.WIDTH(92), .GATED(1'b1)) u_cmd_head (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .flush     (core_flush),
@@ -309,7 +310,8 @@ module tx_queues (
     .rdata     (cmd_rdata),
     .head_valid(cmd_valid),
     .head      (cmd_head),
-    .pop       (cmd_pop)
+    .pop       (cmd_pop),
+    .scan_en   (scan_en)
   );
 
   // Response queue
@@ -326,7 +328,7 @@ module tx_queues (
     .rdata(rsp_rdata)
   );
 
-  queue_read_ahead #(.WIDTH(46)) u_rsp_head (
+  queue_read_ahead #(.WIDTH(46), .GATED(1'b1)) u_rsp_head (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .flush     (core_flush),
@@ -335,7 +337,8 @@ module tx_queues (
     .rdata     (rsp_rdata),
     .head_valid(rsp_valid),
     .head      (rsp_head),
-    .pop       (rsp_pop)
+    .pop       (rsp_pop),
+    .scan_en   (scan_en)
   );
 
   // Data carriers, addressed by half and the pointer of that half

@@ -14,6 +14,7 @@ module tx_template_packer #(
   input  logic         clk,
   input  logic         rst_n,
   input  logic         check_rst_n,
+  input  logic         scan_en,
   input  logic         link_up,
 
   // Transmit queues
@@ -509,16 +510,49 @@ module tx_template_packer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 4; entry++) begin
-      if (push_ctrl && (push_index == 3'(entry))) begin
-        beat_buffer[entry] <= ctrl_flit[255:0];
-      end else if (push_ctrl && (push_index + 3'd1 == 3'(entry))) begin
-        beat_buffer[entry] <= ctrl_flit[511:256];
-      end else if (push && (push_index == 3'(entry))) begin
-        beat_buffer[entry] <= data_read_beat;
-      end else if (flit_taken && (entry < 2)) begin
-        beat_buffer[entry] <= beat_buffer[entry+2];
+  for (genvar entry = 0; entry < 4; entry++) begin : g_beat_buffer
+    logic ctrl_low_load;
+    logic ctrl_high_load;
+    logic data_load;
+    logic entry_load;
+    logic entry_clk;
+
+    assign ctrl_low_load = push_ctrl && (push_index == 3'(entry));
+    assign ctrl_high_load = push_ctrl && (push_index + 3'd1 == 3'(entry));
+    assign data_load = push && (push_index == 3'(entry));
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (entry_load),
+      .test_enable(scan_en),
+      .gated_clk  (entry_clk)
+    );
+
+    if (entry < 2) begin : g_shift
+      assign entry_load = ctrl_low_load || ctrl_high_load || data_load || flit_taken;
+
+      always_ff @(posedge entry_clk) begin
+        if (ctrl_low_load) begin
+          beat_buffer[entry] <= ctrl_flit[255:0];
+        end else if (ctrl_high_load) begin
+          beat_buffer[entry] <= ctrl_flit[511:256];
+        end else if (data_load) begin
+          beat_buffer[entry] <= data_read_beat;
+        end else begin
+          beat_buffer[entry] <= beat_buffer[entry+2];
+        end
+      end
+    end else begin : g_fill
+      assign entry_load = ctrl_low_load || ctrl_high_load || data_load;
+
+      always_ff @(posedge entry_clk) begin
+        if (ctrl_low_load) begin
+          beat_buffer[entry] <= ctrl_flit[255:0];
+        end else if (ctrl_high_load) begin
+          beat_buffer[entry] <= ctrl_flit[511:256];
+        end else begin
+          beat_buffer[entry] <= data_read_beat;
+        end
       end
     end
   end

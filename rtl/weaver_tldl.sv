@@ -213,7 +213,8 @@ module weaver_tldl #(
     .two_beats        (rxf_two_beats),
     .lane_locked_core (rxf_lane_locked_core),
     .aligned_core     (rxf_aligned_core),
-    .overflow_core    (rxf_overflow_core)
+    .overflow_core    (rxf_overflow_core),
+    .scan_en          (scan_en)
   );
 
   // ------------------------------------------------------------------
@@ -250,6 +251,7 @@ module weaver_tldl #(
     .clk               (core_clk_root),
     .rst_n             (core_reset_n),
     .check_rst_n       (core_check_rst_n),
+    .scan_en           (scan_en),
     .link_state        (link_state),
     .replay_timeout    (cfg_replay_timeout),
     .replay_limit      (cfg_replay_limit),
@@ -330,6 +332,7 @@ module weaver_tldl #(
     .clk               (core_clk_root),
     .rst_n             (core_reset_n),
     .check_rst_n       (core_check_rst_n),
+    .scan_en           (scan_en),
     .link_up           (link_up),
     .ctrl_valid        (fr_ctrl_valid),
     .ctrl_slots        (fr_ctrl_slots),
@@ -389,6 +392,7 @@ module weaver_tldl #(
   logic [45:0]  tt_reissue_wdata;
 
   rx_queues u_rx_queues (
+    .scan_en           (scan_en),
     .core_clk          (core_clk_root),
     .core_rst_n        (core_reset_n),
     .core_check_rst_n  (core_check_rst_n),
@@ -450,6 +454,7 @@ module weaver_tldl #(
   logic         txq_flush_done;
 
   tx_queues u_tx_queues (
+    .scan_en           (scan_en),
     .afu_clk           (afu_clk_root),
     .afu_rst_n         (afu_reset_n),
     .afu_port_rst_n    (afu_port_reset_n),
@@ -583,6 +588,7 @@ module weaver_tldl #(
     .clk               (core_clk_root),
     .rst_n             (core_reset_n),
     .check_rst_n       (core_check_rst_n),
+    .scan_en           (scan_en),
     .link_up           (link_up),
     .cmd_valid         (txq_cmd_valid),
     .cmd_head          (txq_cmd_head),
