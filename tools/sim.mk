@@ -12,7 +12,10 @@ SIM_PERIOD_NS ?= 0.7407
 
 SIM_TESTS := workload resets crc_errors xlate credits registers skew mixed slow_ack burst4 training
 
-SIM_RTL := rtl/weaver_pkg.sv $(filter-out rtl/weaver_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The RTL's clock gates hold the kit's gate cell, whose model is written from the kit's own
+CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SIM_CELLS := $(SIM_DIR)/cells/gate_cells.v
+SIM_RTL := rtl/weaver_pkg.sv $(filter-out rtl/weaver_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(SIM_CELLS)
 SIM_MODELS := $(sort $(wildcard tb/models/*.sv))
 SIM_BENCH := tb/bench_pkg.sv tb/host_link_model.sv tb/afu_model.sv tb/cfg_driver.sv tb/weaver_tldl_tb.sv
 SIM_SOURCES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
@@ -34,6 +37,10 @@ sim:
 	  done; \
 	done; \
 	exit $$failed
+
+$(SIM_CELLS): scripts/cell_models.py
+	@mkdir -p $(dir $@)
+	python3 scripts/cell_models.py $(CELL_MODEL_DIR) $@ --only 'ICG*'
 
 $(SIM_DIR)/files.f: $(SIM_SOURCES)
 	@mkdir -p $(SIM_DIR)
@@ -88,7 +95,6 @@ sim-random-start: $(SIM_RANDOM_BINARY)
 POPPY ?= poppy
 CHECK_DIR ?= build/sim_checks
 CHECK_THREADS ?= 4
-CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SCAN_CHAINS ?= build/pnr/scan_chains.txt
 RESET_X_NETLIST ?=
 RESET_X_PLUSARGS ?=
@@ -111,7 +117,7 @@ endef
 
 RESET_X_DIR = $(CHECK_DIR)/reset_x$(if $(RESET_X_NETLIST),_$(basename $(notdir $(RESET_X_NETLIST))))
 
-reset_x:
+reset_x: $(if $(RESET_X_NETLIST),,$(SIM_CELLS))
 	@mkdir -p $(RESET_X_DIR)
 ifneq ($(RESET_X_NETLIST),)
 	$(call cell_models,$(RESET_X_DIR)/cells.v,$(RESET_X_NETLIST))

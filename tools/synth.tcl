@@ -29,9 +29,11 @@ foreach macro $macros {
 
 # Cells
 # DFFHQx4 has no scan twin, and the layout swaps every flop for one. The platform's own list bars
-# the fractional drives, among them the HB delay cells that only hold repair may use, scan flops
-# and clock gates.
-set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# the fractional drives, among them the HB delay cells that only hold repair may use, and the scan
+# flops. The RTL's clock_gate wrapper holds ICGx4_ASAP7_75t_L, the one gate cell let through, and
+# every other gate stays barred.
+set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*
+  ICGx1_* ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4DC_* ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Registers
@@ -67,6 +69,9 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # Each clock root mux keeps its own cell and output net (u_core_clk_mux.clk_out and so on), so
 # that the layout finds the five roots by name
 set_dont_touch [get_cells {u_*_clk_mux}]
+
+# Each clock gate keeps its wrapper and cell as the clock muxes do
+set_dont_touch [get_cells -hierarchical -quiet *u_gate*]
 
 synthesize -tradeoff 3 -stages $out_dir/stages
 
