@@ -53,6 +53,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH_COMMAND)
 	cat $(SYNTH_DIR)/vt.txt
+	python3 scripts/clock_gate_report.py $(SYNTH_DIR)/$(TOP).v > $(SYNTH_DIR)/gates.txt \
+	  || { cat $(SYNTH_DIR)/gates.txt; rm -f $(SYNTH_DIR)/$(TOP).v; exit 1; }
+	tail -n 2 $(SYNTH_DIR)/gates.txt
 
 synth: $(SYNTH_NETLIST)
 

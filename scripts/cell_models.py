@@ -2,6 +2,7 @@
 """Write the kit's standard-cell Verilog models once for each threshold-voltage flavour."""
 
 import argparse
+import fnmatch
 import pathlib
 import re
 import sys
@@ -16,6 +17,7 @@ def main():
     parser.add_argument("model_dir", type=pathlib.Path, help="the platform's verilog/stdcell folder")
     parser.add_argument("output", type=pathlib.Path)
     parser.add_argument("--netlist", type=pathlib.Path, help="fail when a cell of this netlist has no model")
+    parser.add_argument("--only", help="write only the cells whose names match this pattern, as ICG*")
     parser.add_argument("--output-delay", type=float, default=0.0,
                         help="delay in ns on the outputs of flops and latches")
     args = parser.parse_args()
@@ -34,8 +36,11 @@ def main():
             primitives.setdefault(name, match.group(0))
         for match in MODULE.finditer(text):
             modules.setdefault(match.group(1), match.group(0))
+    if args.only:
+        modules = {base: body for base, body in modules.items() if fnmatch.fnmatchcase(base, args.only)}
     if not modules or not primitives:
-        sys.exit(f"cell_models: no modules or primitives found in {args.model_dir}")
+        sys.exit(f"cell_models: no modules or primitives found in {args.model_dir}"
+                 + (f" for {args.only}" if args.only else ""))
 
     lines = ["`timescale 1ns/10ps", ""]
     lines += [body + "\n" for body in primitives.values()]

@@ -20,12 +20,16 @@ ROOT_NET = "u_{}_mux.clk_out"
 # One line of report_arrival: the source clock and edge, then the early and
 # late arrival of a rise and of a fall at the pin ("---" where there is none)
 ARRIVAL = re.compile(r"^\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)$")
+# Newer timers put the arrival over all clocks ahead of those, without a clock
+ALL_CLOCKS = re.compile(r"^r \S+:\S+ f \S+:\S+$")
 
 
 def parse_arrival(text, source):
     """{(clock, edge): (rise or None, fall or None)}, each a pair of early and late arrivals."""
     found = {}
     for segment in filter(None, (part.strip() for part in text.split(" ; "))):
+        if ALL_CLOCKS.match(segment):
+            continue
         match = ARRIVAL.match(segment)
         if not match:
             raise InputError(f"{source}: unreadable arrival '{segment}'")
@@ -87,9 +91,15 @@ def parse_clock_log(text, source):
     sinks = {tree: [] for tree in roots}
     for fields in records(text, "SINK"):
         tree, kind, pin = field_count(fields, 3, "SINK", source)
-        if tree not in sinks or kind not in ("register", "macro"):
+        if tree not in sinks or kind not in ("register", "macro", "gate"):
             raise InputError(f"{source}: unreadable SINK record {fields}")
         sinks[tree].append((pin, kind))
+    behind = {}
+    for fields in records(text, "BEHIND"):
+        tree, pin, gate = field_count(fields, 3, "BEHIND", source)
+        if (gate, "gate") not in sinks.get(tree, []) or pin not in {name for name, _ in sinks[tree]}:
+            raise InputError(f"{source}: BEHIND record {fields} names no sink and gate of {tree}")
+        behind[pin] = gate
     others = {}
     for fields in records(text, "OTHER"):
         tree, pin, master = field_count(fields, 3, "OTHER", source)
@@ -108,11 +118,18 @@ def parse_clock_log(text, source):
         if count != len(sinks[tree]):
             raise InputError(f"{source}: {tree} states {count} sinks, {len(sinks[tree])} listed")
         for pin, kind in sinks[tree]:
+            timed = [pin, gate_input(pin)] if kind == "gate" else [pin]
             for corner in corners:
-                if (corner, pin) not in arrivals:
-                    raise InputError(f"{source}: no arrival of {pin} at {corner}")
+                for name in timed:
+                    if (corner, name) not in arrivals:
+                        raise InputError(f"{source}: no arrival of {name} at {corner}")
     return {"corners": corners, "parasitics": parasitics[0][0], "clocks": clocks, "registers": registers, "roots": roots, "sinks": sinks,
-            "others": others, "arrivals": arrivals}
+            "behind": behind, "others": others, "arrivals": arrivals}
+
+
+def gate_input(output):
+    """The clock pin of a clock gate, from its output pin."""
+    return output.rsplit("/", 1)[0] + "/CLK"
 
 
 def tree_clock(tree, clocks):
@@ -130,11 +147,19 @@ def judge_mode(mode, parsed, report):
     if sorted(corners) != sorted(CORNERS):
         raise InputError(f"{mode}: corners {' '.join(corners)}, want {' '.join(CORNERS)}")
 
-    # Coverage: each clocked register pin in one tree, each sink with an arrival
+    # Coverage: the register pins that the walk finds below the trees of a
+    # clock are exactly those that the timer clocks with it, and each sink
+    # has an arrival. The walk passes through clock gates.
     driving = {tree: tree_clock(tree, clocks) for tree in TREES}
-    in_trees = {pin for tree in TREES for pin, _ in parsed["sinks"][tree]}
-    clocked = set().union(*(parsed["registers"].get(clock, set()) for clock in set(driving.values())))
-    outside = sorted(clocked - in_trees)
+    in_trees = {pin for tree in TREES for pin, kind in parsed["sinks"][tree] if kind != "gate"}
+    outside = []
+    strangers = []
+    for clock in sorted(set(driving.values())):
+        walked = {pin for tree in TREES if driving[tree] == clock for pin, kind in parsed["sinks"][tree]
+                  if kind != "gate"}
+        clocked = parsed["registers"].get(clock, set())
+        outside += sorted(clocked - walked)
+        strangers += sorted(walked - clocked)
     latencies = {}
     unclocked = []
     for tree in TREES:
@@ -147,11 +172,16 @@ def judge_mode(mode, parsed, report):
                 else:
                     latencies.setdefault((tree, corner, kind), []).append((value, pin))
     unclocked = sorted(set(unclocked))
-    example = f", such as {(outside or unclocked)[0]}" if outside or unclocked else ""
-    report.figure(not outside and not unclocked, f"{mode} tree walk",
-                  f"{len(in_trees)} clock pins below the five roots, {len(outside)} clocked register pins "
-                  f"outside them, {len(unclocked)} without an arrival of their clock{example}",
-                  "every clocked register pin in a tree, with an arrival")
+    gated = [pin for pin in parsed["behind"] if pin in in_trees]
+    gates = {pin for tree in TREES for pin, kind in parsed["sinks"][tree] if kind == "gate"}
+    faults = outside + strangers + unclocked
+    report.figure(not faults, f"{mode} tree walk",
+                  f"{len(in_trees)} clock pins below the five roots ({len(gated)} behind {len(gates)} clock gates), "
+                  f"{len(outside)} clocked register pins outside them, {len(strangers)} that the timer doesn't clock "
+                  f"with their tree's clock, {len(unclocked)} without an arrival of their clock"
+                  + (f", such as {faults[0]}" if faults else ""),
+                  "the walk's register pins equal to the timer's, each with an arrival")
+    judge_gates(mode, parsed, driving, report)
     for tree, loads in sorted(parsed["others"].items()):
         report.note(f"{mode} {tree}: {len(loads)} loads on the tree that are neither buffers nor clock pins, "
                     f"such as {loads[0][0]} ({loads[0][1]})")
@@ -188,6 +218,36 @@ def judge_mode(mode, parsed, report):
                             f"a spread of {max(values) - min(values):.1f} ps between trees (no target)")
 
 
+def judge_gates(mode, parsed, driving, report):
+    """Each register behind a gate arrives after the gate's output, so the gate's delay is in its insertion."""
+    clocks = parsed["clocks"]
+    tree_of = {pin: tree for tree in TREES for pin, _ in parsed["sinks"][tree]}
+    gates = sorted(pin for tree in TREES for pin, kind in parsed["sinks"][tree] if kind == "gate")
+    if not gates:
+        report.note(f"{mode}: no clock gates in the trees")
+        return
+    delays = []
+    early = []
+    for corner in parsed["corners"]:
+        for gate in gates:
+            clock = driving[tree_of[gate]]
+            output = latency(parsed["arrivals"][(corner, gate)], clock, clocks[clock])
+            clock_pin = latency(parsed["arrivals"][(corner, gate_input(gate))], clock, clocks[clock])
+            if output is not None and clock_pin is not None and corner == "SS":
+                delays.append(output - clock_pin)
+        for pin, gate in parsed["behind"].items():
+            clock = driving[tree_of[pin]]
+            register = latency(parsed["arrivals"][(corner, pin)], clock, clocks[clock])
+            output = latency(parsed["arrivals"][(corner, gate)], clock, clocks[clock])
+            if register is not None and output is not None and register < output:
+                early.append(f"{pin} at {corner}")
+    delay_text = f"{min(delays):.1f} to {max(delays):.1f} ps at SS" if delays else "no delay measured at SS"
+    report.figure(not early and bool(delays), f"{mode} clock gates",
+                  f"{len(gates)} gates ({delay_text}) with {len(parsed['behind'])} sinks behind them, "
+                  f"{len(early)} sinks ahead of their gate's output" + (f", such as {early[0]}" if early else ""),
+                  "every sink behind a gate after its output")
+
+
 def check(args, report):
     require_files(args.def_file)
     sdc = constraint_files(args.sdc)
@@ -203,6 +263,7 @@ def check(args, report):
         environment = {
             "LAYOUT_DEF": str(Path(args.def_file).resolve()),
             "SDC_FILE": str(sdc[mode]),
+            "TIMING_MODE": mode,
             "SPEF_FILES": " ".join(spef),
             "CLOCK_TREE_BUILT": "0",
             "CORNERS": " ".join(CORNERS),

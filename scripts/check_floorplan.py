@@ -62,6 +62,7 @@ M4_PITCH_UM = 0.048
 SCAN_CHAINS = 16
 CHAIN_BALANCE = 0.01
 MAIN_CLOCK = "core_clk"
+TREES = ("core_clk", "phy_rx_clk", "phy_tx_clk", "afu_clk", "reg_clk")
 
 PLAIN_FLOP = re.compile(r"^(DFFHQN|DFFASRHQN)x\d")
 SCAN_FLOP = re.compile(r"^SDFHx\d")
@@ -459,6 +460,13 @@ def check_chains(report, path, scan_names, plain_names):
             previous = (position, kind, name, clock)
     report.item(not bad_crossings, "chain crossings",
                 f"{len(bad_crossings)} bad changes of clock" + (f", such as {bad_crossings[0]}" if bad_crossings else ""))
+
+    # The chain list names each cell's tree as the walk from the five roots
+    # found it, through clock gates. A cell that it did not reach has none.
+    treeless = [f"{name} ({clock})" for items in chains.values() for _, _, name, clock in items if clock not in TREES]
+    report.item(not treeless, "chain clocks",
+                f"{len(treeless)} chain cells on none of the five trees"
+                + (f", such as {treeless[0]}" if treeless else ""))
 
     missing = sorted(scan_names - set(seen))
     twice = sorted(name for name, count in seen.items() if count > 1)

@@ -66,6 +66,13 @@ def parse_hold_log(text, source, corner=HOLD_CORNER):
         raise InputError(f"{source}: no PARASITICS or CLOCKS record")
     if len(holds) != 1:
         raise InputError(f"{source}: no HOLD record for {corner}")
+    registers = records(text, "REGISTERS")
+    if len(registers) != 1 or len(registers[0]) != 3:
+        raise InputError(f"{source}: no REGISTERS record")
+    try:
+        timed, untimed = int(registers[0][0]), int(registers[0][1])
+    except ValueError:
+        raise InputError(f"{source}: unreadable REGISTERS record {registers[0]}")
     fields = holds[0]
     if fields[1:] == ["none"]:
         raise InputError(f"{source}: no hold check at {corner}, so nothing was timed")
@@ -77,13 +84,19 @@ def parse_hold_log(text, source, corner=HOLD_CORNER):
     except ValueError:
         raise InputError(f"{source}: unreadable HOLD record {fields}")
     return {"parasitics": parasitics[0][0], "clocks": clocks[0][0], "slack": slack, "endpoint": fields[2],
-            "failing": failing}
+            "failing": failing, "timed": timed, "untimed": untimed, "untimed_example": registers[0][2]}
 
 
 def judge_slack(mode, found, report):
     report.figure(found["slack"] >= 0, f"hold {HOLD_CORNER} {mode}",
                   f"worst slack {found['slack']:.1f} ps at {found['endpoint']}, "
                   f"{found['failing']} endpoints at or below 0", "at least 0 ps")
+    # In shift a clock gate with its test enable held at 1 would leave the
+    # registers behind it with no clock edge, and so out of this count
+    example = f", such as {found['untimed_example']}" if found["untimed"] else ""
+    report.figure(found["untimed"] == 0, f"hold {HOLD_CORNER} {mode} registers",
+                  f"{found['timed']} register clock pins timed, {found['untimed']} without their clock edge{example}",
+                  "every register clock pin timed")
     report.note(f"{mode}: propagated clocks ({found['clocks']}); parasitics from {found['parasitics']}")
 
 
@@ -102,6 +115,7 @@ def check(args, report):
         environment = {
             "LAYOUT_DEF": str(Path(args.def_file).resolve()),
             "SDC_FILE": str(sdc[mode]),
+            "TIMING_MODE": mode,
             "SPEF_FILES": " ".join(spef),
             "CLOCK_TREE_BUILT": "1",
             "HOLD_CORNER": HOLD_CORNER,

@@ -52,3 +52,42 @@ def test_chain_without_lockup_fails():
         in result.stdout
     assert "MISS chain balance: 3 to 6 flops a chain" in result.stdout
     assert "MISS chain count: 2 chains" in result.stdout
+
+
+def run_gated_chains(chains):
+    command = [sys.executable, str(CHECK), str(CASES / "floorplan_gated_bank.def"), "--chains", str(chains)]
+    for path in SETTINGS:
+        command += ["--settings", str(path)]
+    return subprocess.run(command, capture_output=True, text=True, cwd=ROOT)
+
+
+def test_flops_behind_a_clock_gate_on_the_chain_pass():
+    result = run_gated_chains(CASES / "scan_chains_gated.txt")
+    assert "ok   chain members: 7 flops in chains; 0 scan flops left out" in result.stdout
+    assert "ok   chain clocks: 0 chain cells on none of the five trees" in result.stdout
+
+
+def test_flops_behind_a_clock_gate_left_off_the_chain_fail():
+    result = run_gated_chains(CASES / "scan_chains_gated_missing.txt")
+    assert result.returncode == 1, result.stdout
+    assert "MISS chain members: 5 flops in chains; 2 scan flops left out, 0 twice, 0 not scan flops of this layout " \
+           "(0 plain), such as u_bank.value_0_reg" in result.stdout
+
+
+def test_chain_flops_on_no_tree_fail(tmp_path):
+    # What the chain list says where the walk stops at the gate
+    chains = tmp_path / "scan_chains.txt"
+    chains.write_text((CASES / "scan_chains_gated.txt").read_text().replace("value_0_reg core_clk", "value_0_reg none")
+                      .replace("value_1_reg core_clk", "value_1_reg none"))
+    result = run_gated_chains(chains)
+    assert result.returncode == 1, result.stdout
+    assert "MISS chain clocks: 2 chain cells on none of the five trees, such as u_bank.value_0_reg (none)" \
+           in result.stdout
+
+
+def test_clock_gate_listed_as_a_chain_flop_fails(tmp_path):
+    chains = tmp_path / "scan_chains.txt"
+    chains.write_text((CASES / "scan_chains_gated.txt").read_text() + "0 11 flop u_bank.u_gate.cell core_clk\n")
+    result = run_gated_chains(chains)
+    assert result.returncode == 1, result.stdout
+    assert "1 not scan flops of this layout (0 plain), such as u_bank.u_gate.cell" in result.stdout

@@ -63,3 +63,23 @@ def test_parasitics_older_than_the_layout_fail(tmp_path):
     os.utime(parasitics, (1_000_000, 1_000_000))
     with pytest.raises(InputError, match="older than"):
         spef_words([str(parasitics)], layout)
+
+
+def test_gated_registers_untimed_in_shift_fail(capsys):
+    # The gates' test enables held at 1: the registers behind them see no rising edge
+    path = CASES / "hold_shift_gated_untimed.log"
+    found = check_hold.parse_hold_log(path.read_text(), path)
+    report = Report()
+    check_hold.judge_slack("shift", found, report)
+    output = capsys.readouterr().out
+    assert report.misses == 1, output
+    assert "PASS hold TT shift: worst slack 12.8 ps" in output
+    assert "MISS hold TT shift registers: 16117 register clock pins timed, 16 without their clock edge, " \
+           "such as u_tx_replay.acked[0]$_DFFE_PP_/CLK" in output
+
+
+def test_timer_log_without_a_register_count_fails():
+    text = (CASES / "hold_shift_gated_untimed.log").read_text()
+    text = "\n".join(line for line in text.splitlines() if not line.startswith("REGISTERS")) + "\n"
+    with pytest.raises(InputError, match="no REGISTERS record"):
+        check_hold.parse_hold_log(text, "no count")
