@@ -6,7 +6,7 @@ PNR_THREADS ?= 8
 OUT_DIR ?= build
 PNR_DIR := $(OUT_DIR)/pnr
 FLOW_DIR := flow
-NETLIST ?= build/synth/weaver_tldl.v
+NETLIST ?= $(SYNTH_NETLIST)
 SDC_FILE ?= constraints/func$(if $(GRADE),_$(GRADE)).sdc
 SHIFT_SDC_FILE ?= constraints/shift.sdc
 PICTURE ?= openroad
@@ -16,7 +16,8 @@ PNR_ENV = FLOW_DIR=$(FLOW_DIR) PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
   NETLIST=$(NETLIST) SDC_FILE=$(SDC_FILE) SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)"
 
 FLOW_LIB := $(FLOW_DIR)/lib/stage.tcl $(FLOW_DIR)/lib/floorplan.tcl $(FLOW_DIR)/lib/scan.tcl \
-  $(FLOW_DIR)/lib/clock.tcl $(FLOW_DIR)/lib/report.tcl $(FLOW_DIR)/lib/mesh.tcl
+  $(FLOW_DIR)/lib/clock.tcl $(FLOW_DIR)/lib/report.tcl $(FLOW_DIR)/lib/mesh.tcl $(FLOW_DIR)/lib/gates.tcl \
+  $(FLOW_DIR)/lib/shift.tcl
 # A grade's functional constraints read the block's own, so both count
 CONSTRAINTS := $(sort $(SDC_FILE) constraints/func.sdc $(SHIFT_SDC_FILE)) $(wildcard constraints/*.tcl)
 FLOORPLAN_INPUTS := $(NETLIST) $(CONSTRAINTS) $(FLOW_LIB) \

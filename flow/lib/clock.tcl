@@ -65,7 +65,8 @@ proc strip_port_buffers {port} {
   puts "$port: [llength $cells] buffers and inverters taken out ahead of [llength $pins] pins"
 }
 
-# The clock of every net in the buffer trees below the given root nets.
+# The clock of every net in the buffer trees below the given root nets. A
+# clock gate's output net belongs to the tree of its clock pin.
 proc clock_of_nets {clock_nets} {
   set block [ord::get_db_block]
   set clock_of [dict create]
@@ -76,10 +77,22 @@ proc clock_of_nets {clock_nets} {
       foreach net $front {
         dict set clock_of [$net getName] $clock
         foreach iterm [$net getITerms] {
-          if {![$iterm isInputSignal] || ![regexp {^(BUF|CKBUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          if {![$iterm isInputSignal]} {
             continue
           }
-          foreach output [[$iterm getInst] getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match ICG* $master]} {
+            set gated [[$inst findITerm GCLK] getNet]
+            if {[[$iterm getMTerm] getName] eq "CLK" && $gated ne "NULL"} {
+              lappend next $gated
+            }
+            continue
+          }
+          if {![regexp {^(BUF|CKBUF|HB)} $master]} {
+            continue
+          }
+          foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
               lappend next [$output getNet]
             }
@@ -92,7 +105,8 @@ proc clock_of_nets {clock_nets} {
   return $clock_of
 }
 
-# The depth in buffers of every net in the trees below the given root nets.
+# The depth in tree cells (buffers and clock gates) of every net in the
+# trees below the given root nets.
 proc tree_depths {clock_nets} {
   set block [ord::get_db_block]
   set depths [dict create]
@@ -104,11 +118,18 @@ proc tree_depths {clock_nets} {
       foreach net $front {
         dict set depths [$net getName] $depth
         foreach iterm [$net getITerms] {
-          if {[$iterm isInputSignal] && [regexp {^(BUF|CKBUF)} [[[$iterm getInst] getMaster] getName]]} {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set master [[[$iterm getInst] getMaster] getName]
+          set output ""
+          if {[regexp {^(BUF|CKBUF)} $master]} {
             set output [[$iterm getInst] findITerm Y]
-            if {[$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
+          } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+            set output [[$iterm getInst] findITerm GCLK]
+          }
+          if {$output ne "" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
           }
         }
       }
@@ -145,7 +166,8 @@ proc macro_registers {inst clock clock_of {depth 4}} {
         }
         set cell [$other getInst]
         set master [$cell getMaster]
-        if {[$master isBlock]} {
+        # A gate's enable leads into the clock tree, not to a register
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
           continue
         }
         if {[regexp {^(SDFH|DFF)} [$master getName]]} {
@@ -201,6 +223,29 @@ proc tap_candidates {clock clock_of depths} {
     if {$driver eq "NULL" || ![dict exists $depths $name] || [dict get $depths $name] == 0} {
       continue
     }
+
+    # Macro clocks stay ungated, so no tap hangs below a clock gate
+    set gated 0
+    set upper $driver
+    while {$upper ne "NULL"} {
+      set upper_master [[[$upper getInst] getMaster] getName]
+      if {[string match ICG* $upper_master]} {
+        set gated 1
+        break
+      }
+      if {![regexp {^(BUF|CKBUF|HB)} $upper_master]} {
+        break
+      }
+      set upper_net [[[$upper getInst] findITerm A] getNet]
+      if {$upper_net eq "NULL"} {
+        break
+      }
+      set upper [$upper_net getFirstOutput]
+    }
+    if {$gated} {
+      continue
+    }
+
     set buffers_only 1
     set points {}
     foreach iterm [$net getITerms] {

@@ -145,6 +145,8 @@ proc stitch_scan_chains {clock_nets scan_inputs scan_outputs latch_master} {
   set grid 1024
 
   # Scan flops by clock, in Hilbert order
+  # The flops behind a clock gate hang on its output net, and belong to the
+  # tree of the gate's clock pin.
   set groups [dict create]
   dict for {clock net_name} $clock_nets {
     set net [$block findNet $net_name]
@@ -152,15 +154,40 @@ proc stitch_scan_chains {clock_nets scan_inputs scan_outputs latch_master} {
       error "no clock net $net_name"
     }
     set group {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![string match SDFH* [[$inst getMaster] getName]] || [[$inst findITerm SI] getNet] ne "NULL"} {
-        continue
+    set front [list $net]
+    while {$front ne {}} {
+      set next {}
+      foreach tree_net $front {
+        foreach iterm [$tree_net getITerms] {
+          if {![$iterm isInputSignal]} {
+            continue
+          }
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          set pin [[$iterm getMTerm] getName]
+          if {[string match ICG* $master] && $pin eq "CLK"} {
+            set output [$inst findITerm GCLK]
+          } elseif {[regexp {^(BUF|CKBUF|HB)} $master]} {
+            set output [$inst findITerm Y]
+          } else {
+            set output ""
+          }
+          if {$output ne ""} {
+            if {[$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+            continue
+          }
+          if {![string match SDFH* $master] || $pin ne "CLK" || [[$inst findITerm SI] getNet] ne "NULL"} {
+            continue
+          }
+          lassign [$inst getLocation] x y
+          set gx [expr {min($grid - 1, int($x / double($dbu) / $span * $grid))}]
+          set gy [expr {min($grid - 1, int($y / double($dbu) / $span * $grid))}]
+          lappend group [list [hilbert_position $grid $gx $gy] $inst $clock]
+        }
       }
-      lassign [$inst getLocation] x y
-      set gx [expr {min($grid - 1, int($x / double($dbu) / $span * $grid))}]
-      set gy [expr {min($grid - 1, int($y / double($dbu) / $span * $grid))}]
-      lappend group [list [hilbert_position $grid $gx $gy] $inst $clock]
+      set front $next
     }
     dict set groups $clock [lmap item [lsort -integer -index 0 $group] {lrange $item 1 2}]
   }

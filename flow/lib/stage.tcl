@@ -28,7 +28,24 @@ proc read_timing_modes {} {
   }
   read_sdc -mode shift $::env(SHIFT_SDC_FILE)
   set_propagated_clock [all_clocks]
+  free_gate_test_enables
   set_mode func
+}
+
+# The shift constraints hold scan_en at 1, and the timer then passes no
+# rising edge through a clock gate whose SE is held at 1, so the registers
+# behind the gates would go untimed in shift and their hold would not be
+# repaired. In the layout's shift scenes the case moves from the port to the
+# scan flops' own enable pins, and the gates' SE pins stay free.
+proc free_gate_test_enables {} {
+  set scan_enables {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend scan_enables [$inst getName]/SE
+    }
+  }
+  unset_case_analysis [get_ports $::scan_enable_port]
+  set_case_analysis 1 [get_pins $scan_enables]
 }
 
 proc open_stage {name} {

@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/lib/clock.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/lib/report.tcl
+source $::env(FLOW_DIR)/lib/gates.tcl
+source $::env(FLOW_DIR)/lib/shift.tcl
 
 open_stage place
 set_dont_use $dont_use_cells
@@ -25,6 +27,20 @@ set tool_options {}
 if {[info exists ::env(PNR_CTS_OPTIONS)]} {
   set tool_options $::env(PNR_CTS_OPTIONS)
 }
+
+# Trees below the clock gates
+# Each gate's tree is built on its own, while the gate still hangs on its
+# clock's root, and the gates then come off the roots so that the five
+# trees are built for the free registers alone. The gates go back on later,
+# each where its registers arrive with the free ones.
+set gate_nets [lmap gate [clock_gates] {[[$gate findITerm GCLK] getNet] getName}]
+if {$gate_nets ne {}} {
+  clock_tree_synthesis -clk_nets $gate_nets -buf_list $clock_buffers \
+    -sink_clustering_size 30 -sink_clustering_max_diameter 60 -apply_ndr none {*}$tool_options
+}
+set detached_gates [detach_gate_clock_pins]
+puts "clock: [llength $detached_gates] clock gates detached"
+
 clock_tree_synthesis -clk_nets [dict values $scan_clock_nets] \
   -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
@@ -47,10 +63,17 @@ set_mode func
 
 # The core_clk tree is the longest behind its mux, and the balanced scan_clk
 # tree put three buffer levels ahead of it. Its mux takes scan_clk from the
-# first of them instead, which shortens shift's longest tree and brings it
-# nearer the others.
+# port's own net instead, which shortens shift's longest tree; scan_clk
+# enters beside that mux. The few scan_clk buffers go to SLVT, and the four
+# other muxes move up their branches of the scan_clk tree until their
+# registers arrive with core_clk's. That leaves every tree over 35 ps short
+# of the insertion limit in shift, room that the clock gates need.
 set core_root [[ord::get_db_block] findNet [dict get $scan_clock_nets core_clk]]
-hang_on_tree_root scan_clk [[[$core_root getFirstOutput] getInst] getName]
+hang_on_port scan_clk [[[$core_root getFirstOutput] getInst] getName]
+port_tree_to_slvt scan_clk
+estimate_parasitics -placement
+set shift_aim [mean_arrival_in [tree_registers $core_root 200] shift_SS]
+align_shift_roots scan_clk [dict remove $scan_clock_nets core_clk] $shift_aim $shift_align_tolerance shift_SS
 
 # core_clk trunk
 # The trunk runs from the root mux at the southwest corner across the block,
@@ -83,6 +106,13 @@ estimate_parasitics -placement
 tap_macro_clock_pins $detached $scan_clock_nets $macro_clock_lead $macro_clock_tolerance \
   $macro_clock_reach $macro_clock_taps_per_net $macro_clock_buffer
 
+# Clock gates back on their trees
+# The macro taps come first: a net that a gate loads is no candidate for a
+# macro tap.
+tap_clock_gates $detached_gates $scan_clock_nets $gate_tap_tolerance $gate_tap_reach $gate_taps_per_net \
+  $gate_tap_buffer [list -buf_list $clock_buffers -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+  -apply_ndr none {*}$tool_options] $gate_pad_buffer
+
 # Port delays from the built trees
 # The AFU and configuration budgets count from the mean clock arrival at
 # their registers, which the constraints read once the trees exist. Shift
@@ -111,3 +141,4 @@ write_scan_chains $scan_clock_nets $chain_inputs $chain_outputs $::env(PNR_DIR)/
 # Trees and timing
 report_stage_timing $::env(PNR_DIR)/cts
 report_macro_clock_leads $scan_clock_nets $::env(PNR_DIR)/cts_macro_leads.rpt
+report_gate_arrivals $scan_clock_nets $::env(PNR_DIR)/cts_gates.rpt

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/lib/stage.tcl
 source $::env(FLOW_DIR)/lib/scan.tcl
 source $::env(FLOW_DIR)/lib/clock.tcl
 source $::env(FLOW_DIR)/lib/floorplan.tcl
+source $::env(FLOW_DIR)/lib/gates.tcl
 
 open_stage floorplan
 set_dont_use $dont_use_cells
@@ -37,6 +38,9 @@ foreach clock {core_clk phy_rx_clk phy_tx_clk afu_clk reg_clk} {
   set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
   $root setLocation $x $y
 }
+
+# Clock gates at the centres of their banks
+place_gates_at_banks
 
 source $::env(FLOW_DIR)/weaver_tldl/spares.tcl
 

@@ -33,8 +33,11 @@ foreach corner $corners {
 
 # Cells kept out of synthesis and repair
 # DFFHQx4 has no scan twin. The HB delay cells stay barred (they match *xp*)
-# until hold repair after the clock tree.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*}
+# until hold repair after the clock tree. ICGx4_ASAP7_75t_L, the cell that
+# the RTL's clock gates hold, is the one gate left free.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4* DFFLQ*
+  ICGx1_* ICGx2_* ICGx2p67DC_* ICGx3_* ICGx4DC_* ICGx4_ASAP7_75t_R ICGx4_ASAP7_75t_SL
+  ICGx5_* ICGx5p33DC_* ICGx6p67DC_* ICGx8DC_*}
 
 # Clock trees
 set clock_root_buffer BUFx24_ASAP7_75t_L
@@ -50,6 +53,17 @@ set macro_clock_taps_per_net 4
 # to seven of them, so the tap buffer is a strong SLVT one. One a pin on
 # BUFx6f took 45 ps and left no lead on the shallow trees.
 set macro_clock_buffer BUFx24_ASAP7_75t_SL
+# A gate, or a group's tap buffer, hangs on a tree net near it whose
+# arrival leads the free registers by the gate and the tree below it, within
+# 10 ps.
+set gate_tap_tolerance 10
+set gate_tap_reach 40
+set gate_taps_per_net 8
+set gate_tap_buffer BUFx12f_ASAP7_75t_SL
+set gate_pad_buffer BUFx4_ASAP7_75t_L
+# In shift the root muxes are moved until each tree's mean arrival is within
+# 10 ps of core_clk's.
+set shift_align_tolerance 10
 
 # Hold
 # Hold repair may use the HB delay cells, which the list above bars.
