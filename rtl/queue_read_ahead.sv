@@ -19,7 +19,9 @@ module queue_read_ahead #(
   input  logic             scan_en
 );
 
-  logic [WIDTH-1:0] entry [3];
+  // Packed: each entry has a clock gate of its own, and an unpacked array
+  // written on several clocks reads as a memory that no tool maps to flops.
+  logic [2:0][WIDTH-1:0] entry;
   logic [1:0]       fill;
   logic [1:0]       in_flight;
   logic             take;

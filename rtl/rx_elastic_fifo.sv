@@ -298,7 +298,9 @@ module rx_elastic_fifo (
   logic         read_pending;
   logic         read_arriving;
   logic [2:0]   ahead_count;
-  logic [255:0] ahead [4];
+  // Packed: each entry has a clock gate of its own, and an unpacked array
+  // written on several clocks reads as a memory that no tool maps to flops.
+  logic [3:0][255:0] ahead;
   logic [2:0]   ahead_reserved;
   logic         reserved_full;
   logic [2:0]   reserved_up;

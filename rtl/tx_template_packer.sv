@@ -493,7 +493,9 @@ module tx_template_packer #(
 
   // Four-beat output buffer, oldest beat in entry 0. A launching control
   // flit enters as two beats; no data beat lands in that cycle.
-  logic [255:0] beat_buffer [4];
+  // Packed: each entry has a clock gate of its own, and an unpacked array
+  // written on several clocks reads as a memory that no tool maps to flops.
+  logic [3:0][255:0] beat_buffer;
   logic         push;
   logic         push_ctrl;
   logic [2:0]   push_index;
