@@ -149,16 +149,19 @@ def judge_mode(mode, parsed, report):
 
     # Coverage: the register pins that the walk finds below the trees of a
     # clock are exactly those that the timer clocks with it, and each sink
-    # has an arrival. The walk passes through clock gates.
+    # has an arrival. The walk passes through clock gates. The SRAM views
+    # mark some write clocks as no register clock, so a macro pin counts on
+    # either side without being asked for on the other.
     driving = {tree: tree_clock(tree, clocks) for tree in TREES}
     in_trees = {pin for tree in TREES for pin, kind in parsed["sinks"][tree] if kind != "gate"}
+    macro_pins = {pin for tree in TREES for pin, kind in parsed["sinks"][tree] if kind == "macro"}
     outside = []
     strangers = []
     for clock in sorted(set(driving.values())):
         walked = {pin for tree in TREES if driving[tree] == clock for pin, kind in parsed["sinks"][tree]
-                  if kind != "gate"}
+                  if kind == "register"}
         clocked = parsed["registers"].get(clock, set())
-        outside += sorted(clocked - walked)
+        outside += sorted(clocked - walked - macro_pins)
         strangers += sorted(walked - clocked)
     latencies = {}
     unclocked = []

@@ -130,3 +130,13 @@ def test_behind_record_without_its_gate_fails():
     text = GATED.read_text().replace(f"\t{GATE}/GCLK\n", "\tu_tx_replay.other_gate/GCLK\n", 1)
     with pytest.raises(InputError, match="names no sink and gate"):
         check_clocks.parse_clock_log(text, "case")
+
+
+def test_macro_pin_that_the_timer_does_not_clock_passes(capsys):
+    line = "REGISTER\tcore_clk\tu_rx_elastic_fifo.g_ram[2].u_ram.u_macro/rclk\n"
+    text = GATED.read_text()
+    assert line in text
+    report = judge(text.replace(line, ""))
+    output = capsys.readouterr().out
+    assert report.misses == 0, output
+    assert "PASS func tree walk" in output
