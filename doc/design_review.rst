@@ -9,6 +9,12 @@ the Weaver-TLDL specification, or the reason why there is none.
 The last column names the tests and runs that cover it. "To run" marks a
 cover that has not run on the design yet.
 
+The clock gating section of the plan was reviewed later, when gates were
+added to the released block (rows P1 to P5). Their fixes are in the
+Weaver-TLDL specification, section Clock gating. Run 18 is the whole
+sign-off of the gated 1.35 GHz layout, and run 19 that of the 1.5 GHz
+grade.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 30 9 33 22
@@ -342,3 +348,73 @@ cover that has not run on the design yet.
      - Four cuts stay: a fifth adds 25% to the cuts, and an M7 landing of
        eight would break the deck's M7 width rule, which is judged.
      - Derived only
+   * - P1
+     - The synthesis script barred every ``ICG`` cell and kept registers by
+       name, under which an enable keeps its multiplexer, so synthesis would
+       insert no gate. Dropping the keep settings would lose the register
+       pairing that sign-off's equivalence rests on. Standard-cell power
+       would stay near 52.0 mW against an aim of 39.0 mW.
+     - serious
+     - The ``clock_gate`` wrapper holds ``ICGx4_ASAP7_75t_L`` and is placed
+       by hand in front of each bank. Synthesis lets only that cell through
+       and keeps the gates and its register policy.
+     - Synthesis gate report (``build/synth/gates.txt``): 15 gates, 3,204
+       of 16,427 registers behind them (pass). ``test_clock_gate_report.py``
+       (pass). Sign-off equivalence and RTL checks in runs 18 and 19 (to
+       run)
+   * - P2
+     - At SS with 40 ps input slew, ICGx4 takes 56.0 ps at 23 fF and 85.5
+       ps at 46 fF, against 43.0 and 53.8 ps for BUFx12, and drives at most
+       92 fF. In ``shift`` all five trees hang from ``scan_clk``, and the
+       ``afu_clk`` tree had 5.5 ps left of 380 ps. A gate in place of a
+       buffer level would give 387 to 406 ps.
+     - serious
+     - Each gate's delay is counted in its tree. A tree with less than about
+       35 ps left stays ungated (``phy_rx_clk``). Gated branches are built
+       and balanced explicitly, and skew is judged at the clock tree stage
+       with the gated registers counted.
+     - ``test_gated_trees.py`` and ``test_check_clocks.py`` (pass). The
+       clock check at every corner and mode in runs 18 and 19 (to run)
+   * - P3
+     - An ICG with ``SE`` held at 1 passes no rising edge in the router's
+       timer. Under the shift case on ``scan_en`` the flow would neither see
+       nor repair shift hold into gated registers, and the hold script
+       would skip them, while sign-off times them.
+     - serious
+     - The flow's ``shift`` scenes free the gates' ``SE`` and hold the case
+       at the scan flops' own ``SE`` pins. Sign-off and the hand-off keep
+       the shift constraints.
+     - ``test_check_hold.py`` and ``test_gated_trees.py`` (pass). The hold
+       script's endpoint count in ``shift``, and sign-off's hold in
+       ``shift`` at SS, TT and FF, in runs 18 and 19 (to run)
+   * - P4
+     - An enable meets the gate's clock 41 to 86 ps ahead of its registers
+       and needs 52 ps of setup against 23 ps at a scan flop, and a
+       synchronous reset joins every enable. The core reset fan-out into
+       the transmit queues had -24.0 ps at 666.7 ps in the grade's first
+       timing and about +50 ps at 740.7 ps. Gating those banks would fail
+       the grade by 70 to 115 ps.
+     - serious
+     - A bank is gated only with about 160 ps of enable slack at 740.7 ps
+       on the placed design, reset term included. Head ``entry[0]`` of every
+       queue, the run-length check, the tag tracker's second stage, the
+       replay CRC staging, the core reset fan-out into the transmit queues
+       and link registers, and the queue pointer classes keep their
+       multiplexers.
+     - Enable slack of the gated banks on the placed design (specification,
+       Clock gating). Placed and routed setup of both grades in runs 18 and
+       19 (to run)
+   * - P5
+     - The scan chain builder took only flops on the five root nets, and
+       the tree walks and the clock check followed only buffers and
+       inverters. Gated flops would sit on no chain, and insertion and skew
+       would be computed without them.
+     - serious
+     - A gate's output net belongs to the tree of its clock pin. The chain
+       builder, the tree walks, the clock check and the hold script pass
+       through gates, and each was seen to fail on a case with a gate.
+     - ``test_gated_trees.py``, ``test_check_floorplan.py``,
+       ``test_check_clocks.py`` and ``test_check_hold.py`` (pass). The
+       floorplan check's one place for every scan flop, the scan shift
+       through every chain and the clock check's sink counts in runs 18 and
+       19 (to run)

@@ -855,7 +855,8 @@ to the centroid of its sinks, and then as a balanced tree. The clock wire RC
 is set for the layers that the tree uses. The target is an insertion delay
 under 380 ps and a skew under 60 ps at the slow corner, in every tree. The
 estimate for ``core_clk`` is 280 to 320 ps, which holds only with that wire
-RC. SLVT clock buffers are held in reserve.
+RC. SLVT clock buffers are held in reserve, except on the ``scan_clk`` tree
+(section Clock gating).
 
 Macro clock pins are taken off the register tree before clock tree
 synthesis and hung on taps of their own ahead of their registers. The plan
@@ -890,18 +891,246 @@ after the clock, so the receive input paths need about 65 ps of added delay
 for hold. The ``afu_clk`` and ``reg_clk`` trees are local to their edges and
 the macro channels that they clock.
 
+The 15 clock gates hang on the ``core_clk`` tree, and the other four trees
+have none. The registers behind a gate are sinks of its clock's tree, and
+the gate's delay counts in that tree's insertion. The targets above apply
+with them counted. Section Clock gating describes how the gated branches
+are built.
+
+Clock gating
+------------
+
+Many registers load only under an enable. Without a gate, such a register
+still takes every clock edge and feeds its own output back through a hold
+multiplexer. A clock gate in front of a bank of them stops the bank's clock
+in the cycles when it holds.
+
+The gates are placed by hand in the RTL. The wrapper ``clock_gate`` holds
+the kit's ``ICGx4_ASAP7_75t_L``, in which a latch takes ``ENA`` or ``SE``
+while ``CLK`` is low, and ``GCLK`` is ``CLK`` ANDed with the latch. One gate
+stands in front of each bank. The bank's enable moves to the gate's ``ENA``
+and the hold multiplexer goes, and every register holds the same value in
+every cycle as before. The ``SE`` pin of every gate is driven from
+``scan_en``, which opens every gate in ``shift``. Synthesis keeps the gates
+and the register names that sign-off pairs with the RTL, and
+``ICGx4_ASAP7_75t_L`` is the only gate cell it may use.
+
+All gated banks are in ``core_clk``. The 15 gates stand in front of 3,204 of
+the block's 16,427 registers (19.5%).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 16 46
+
+   * - bank
+     - gates
+     - registers
+     - enable
+   * - elastic FIFO read-ahead, ``ahead[0]`` to ``ahead[3]``
+     - 4
+     - 4 x 256
+     - a read arrives into the entry, or for entries 0 to 2 the head is
+       taken (``take_head``) and the entries shift down
+   * - packer beat buffer, ``beat_buffer[0]`` to ``beat_buffer[3]``
+     - 4
+     - 4 x 256
+     - the low or high half of a control flit or a data beat is pushed into
+       the entry, or for entries 0 and 1 ``flit_taken``
+   * - framer ``beat0`` and ``beat1``
+     - 2
+     - 2 x 256
+     - the first (``start``) or second (``second``) beat of a flit
+   * - decoder ``slot_data``
+     - 1
+     - 368
+     - ``load``. Synthesis removes the 80 bits of the 448 that no logic
+       reads.
+   * - transmit command and response queue heads, ``entry[1]`` and
+       ``entry[2]``
+     - 4
+     - 2 x 92 + 2 x 46
+     - the entry loads, which happens only while the queue backs up
+
+The synthesis gate report lists the gates by bank with the registers behind
+each. It fails when a gate drives no register, when a gate's ``SE`` does not
+come from ``scan_en``, or when a gate stands in front of a synchronizer
+stage or another gate.
+
+Enable slack
+~~~~~~~~~~~~
+
+A gate costs its bank some setup margin on the enable. The enable must
+reach ``ENA`` ahead of the gate's own clock pin, which leads the registers
+by the gate's delay, and the gate's enable setup is longer than a scan
+flop's. A synchronous reset joins every enable of the registers that it
+clears. A bank is therefore gated only where its enable, the reset term
+included, has about 160 ps of setup slack at 740.7 ps on the placed design.
+That leaves room for the 74 ps that the 1.5 GHz grade takes from the period
+and for the gate's cost. None of the gated banks has a synchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - bank
+     - released, at D, 740.7 ps
+     - released, at D, 666.7 ps
+     - gated, at ENA, 740.7 ps
+     - gated, at ENA, 666.7 ps
+   * - ``tx_queues`` command head ``entry[1]``, ``entry[2]``
+     - 93.8
+     - 22.0
+     - 139.9
+     - 68.1
+   * - ``beat_buffer``
+     - 111.3
+     - 39.5
+     - 242.2
+     - 170.4
+   * - ``tx_queues`` response head ``entry[1]``, ``entry[2]``
+     - 151.4
+     - 79.6
+     - 216.9
+     - 145.1
+   * - ``ahead``
+     - 154.8
+     - 83.0
+     - 336.9
+     - 265.1
+   * - ``beat0``
+     - 173.6
+     - 101.8
+     - 353.2
+     - 281.4
+   * - ``slot_data``
+     - 213.0
+     - 141.2
+     - 407.0
+     - 335.2
+   * - ``beat1``
+     - 245.7
+     - 173.9
+     - 524.8
+     - 453.0
+
+Each figure is the worst setup slack of the bank in ps. The released figures
+are taken at the registers' D pins on the released placed design. They are
+a lower bound of the enable's slack, because the enable's path to D runs
+through the hold multiplexer. The gated figures are taken at the gates'
+``ENA`` pins on the placed gated design with ideal clocks. Ideal clocks
+leave out the gate's lead over its registers, which is part of the cost
+that the 160 ps allows for, and the gate's enable setup, 29 ps longer than
+a scan flop's, is already in them, so 131 ps at ``ENA`` meets the rule.
+The beat buffer shows why both columns are kept. Its D pins had 111.3 ps
+on the released design, under the rule, while its enables have 242.2 ps at
+the gates. The command queue head has the least room, 139.9 ps.
+
+Ungated registers
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - reason
+     - registers
+   * - ``phy_rx_clk`` tree in ``shift``
+     - the lane deskew words, 3,168 flops
+   * - ``afu_clk`` tree balance
+     - the receive queue heads, 790 flops
+   * - enable slack under 160 ps
+     - head ``entry[0]`` of every queue, whose enable carries the queue's
+       reset, the run-length check, the tag tracker's second stage, the
+       replay CRC staging, the fan-out of the core reset into the transmit
+       queues and link registers, and the queue pointer classes
+   * - load in nearly every cycle at the workload
+     - the lane descrambler and scrambler histories and the transmit FIFO's
+       two beat registers
+   * - too small to pay for a gate
+     - the 64 tag states (3 bits each) and the replay due fields (4 bits
+       each)
+   * - never gated
+     - synchronizer flops, reset synchronizers, the root clock muxes,
+       lockup latches and macro clock pins
+
+The deskew words are the largest bank with an enable. The ``phy_rx_clk``
+tree had under 35 ps of margin in ``shift`` before any gate, and a gated
+branch from its root to the words' registers took about 160 ps through its
+tap and gate, against 118 ps for the free registers. The gated words
+arrived about 40 to 45 ps late, and the run that gated them had 67 ps of
+skew and 394.9 ps of insertion on ``phy_rx_clk`` in ``shift``, over both
+targets.
+
+The receive queue heads sit on the small ``afu_clk`` tree, where their gates
+could not be balanced. Their registers arrived 11 to 55 ps late, with 57 ps
+of skew at the clock tree stage.
+
+Gated trees
+~~~~~~~~~~~
+
+A gate is a clock tree cell. It is slower than the buffer that it replaces,
+and the tree builder balances gated branches against free ones only
+coarsely. Each gate's delay counts in its tree's insertion in both modes,
+and a tree gets gates only while it keeps about 35 ps of its 380 ps at the
+slow corner in ``func`` and in ``shift``. The gated branches are built and
+balanced in these steps:
+
+#. Each gate's own tree, from ``GCLK`` to its registers, is built while the
+   gate still hangs on its clock's root.
+#. The gates come off their roots, and the five trees are built for the
+   free registers alone.
+#. Once the macro clock taps are in place, each gate goes back on the tree
+   net whose arrival leads the free registers' mean by the gate and the
+   tree below it. A bank made in a loop (``ahead`` and ``beat_buffer``)
+   gets a tap buffer in front of its four gates, with its own tree built to
+   their clock pins, and the tap goes back in their place. The bank then
+   loads its clock's tree with one pin.
+#. Three passes move every gate or tap that landed more than the tolerance
+   off, and each pass corrects the estimate by what the last one missed.
+   A tap that still lands late moves up to an earlier net, and one that
+   lands early gets pad buffers ahead of it.
+
+Skew is judged at the clock tree stage, before routing, with the registers
+behind the gates counted. The project's tree walks, clock check and hold
+script take a gate's output net as part of the tree of its clock pin.
+
+Shift
+~~~~~
+
+In ``shift`` all five trees hang from ``scan_clk``, and a longer branch in
+any tree moves the shift figures of all five. The margin that the gates
+need in ``shift`` is won on the ``scan_clk`` tree. The ``core_clk`` tree is
+the longest below its root mux, and that mux takes ``scan_clk`` from the
+port's own net rather than from a branch of the ``scan_clk`` tree. The
+``scan_clk`` buffers are SLVT. The other four muxes move up
+their branches of the ``scan_clk`` tree until their registers arrive with
+those of ``core_clk``, within 10 ps where the wire allows.
+
+An integrated clock gate whose ``SE`` is held at 1 passes no rising edge in
+the router's timer. Under the shift constraints, which hold ``scan_en`` at
+1, the registers behind the gates would go untimed in the layout flow, and
+their shift hold would be neither seen nor repaired. The flow's ``shift``
+scenes therefore remove the case on ``scan_en`` and hold the case at the
+scan flops' own ``SE`` pins instead. The gates' ``SE`` pins stay free, and
+the registers behind them are timed and repaired in ``shift``. Sign-off and
+the hand-off keep the shift constraints as they are.
+
 Scan
 ----
 
 Scan flops replace every flop except those of the synchronizers and the
 scan muxes. There are 16 chains (``scan_in[15:0]`` to ``scan_out[15:0]``),
-each inside one clock tree where possible. Where a chain crosses from one
-tree to another, a lockup latch is placed between the trees. In ``shift``
-the five trees are driven from ``scan_clk`` through their root muxes and
-reach their leaves at different times, so hold repair in shift is planned
-around the lockup latches and kept out of the decoder's and packer's slot
-muxes. The chains are stitched by location after the first global
-placement.
+each inside one clock tree where possible, and every scan flop, gated or
+not, is on one of them. The chain builder walks each tree through its clock
+gates, so the flops behind a gate join the chains of the gate's clock. The
+gate cell is not a scan flop and is on no chain. Where a chain crosses from
+one tree to another, a lockup latch is placed between the trees. In
+``shift`` the five trees are driven from ``scan_clk`` through their root
+muxes and reach their leaves at different times, so hold repair in shift is
+planned around the lockup latches and kept out of the decoder's and
+packer's slot muxes. It covers the registers behind the clock gates as
+well (section Clock gating). The chains are stitched by location after the
+first global placement.
 
 Hold repair may use the HB delay cells, which the platform's default
 don't-use list bars. The hold-buffer estimate is 5 to 6% of standard-cell

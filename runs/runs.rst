@@ -160,3 +160,53 @@ report the figure.
      - 0
      - 19,658
      - ``r14_release.rst``
+   * - 15
+     - not kept
+     - 107 clock gates with the deskew words, routed; power only
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r15_clock_gating.rst``
+   * - 16
+     - not kept
+     - 11 core_clk gates, taps on trunk nets, routed; power only
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r15_clock_gating.rst``
+   * - 17
+     - not kept
+     - 21 gates with the queue heads, routed; power only
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - n/r
+     - ``r15_clock_gating.rst``
+   * - 18
+     - f1f40a3
+     - 15 core_clk gates, whole sign-off; rebuilt byte for byte from a clean clone
+     - +24.0
+     - 0
+     - +9.7
+     - n/r
+     - 0
+     - 19,490
+     - ``r15_clock_gating.rst``
+   * - 19
+     - f1f40a3
+     - speed grade at 666.7 ps on run 18: threshold swaps, routed ECO, whole sign-off
+     - +11.8
+     - 0
+     - +10.4
+     - n/r
+     - 0
+     - 19,490
+     - ``r15_clock_gating.rst``
