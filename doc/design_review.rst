@@ -374,7 +374,7 @@ grade.
        and balanced explicitly, and skew is judged at the clock tree stage
        with the gated registers counted.
      - ``test_gated_trees.py`` and ``test_check_clocks.py`` (pass). The
-       clock check at every corner and mode in runs 18 and 19 (to run)
+       clock check at every corner and mode in runs 18 and 19 (pass)
    * - P3
      - An ICG with ``SE`` held at 1 passes no rising edge in the router's
        timer. Under the shift case on ``scan_en`` the flow would neither see
@@ -386,7 +386,7 @@ grade.
        the shift constraints.
      - ``test_check_hold.py`` and ``test_gated_trees.py`` (pass). The hold
        script's endpoint count in ``shift``, and sign-off's hold in
-       ``shift`` at SS, TT and FF, in runs 18 and 19 (to run)
+       ``shift`` at SS, TT and FF, in runs 18 and 19 (pass)
    * - P4
      - An enable meets the gate's clock 41 to 86 ps ahead of its registers
        and needs 52 ps of setup against 23 ps at a scan flop, and a
@@ -403,7 +403,7 @@ grade.
        multiplexers.
      - Enable slack of the gated banks on the placed design (specification,
        Clock gating). Placed and routed setup of both grades in runs 18 and
-       19 (to run)
+       19 (pass)
    * - P5
      - The scan chain builder took only flops on the five root nets, and
        the tree walks and the clock check followed only buffers and
@@ -417,4 +417,4 @@ grade.
        ``test_check_clocks.py`` and ``test_check_hold.py`` (pass). The
        floorplan check's one place for every scan flop, the scan shift
        through every chain and the clock check's sink counts in runs 18 and
-       19 (to run)
+       19 (pass)
