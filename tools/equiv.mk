@@ -14,6 +14,9 @@ EQUIV_THREADS ?= 4
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_MACROS := fakeregfile_64x64 fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64
 EQUIV_MACRO_LIBS := $(foreach macro,$(EQUIV_MACROS),$(EQUIV_LIB_DIR)/$(macro).lib)
+# The RTL's clock_gate wrapper holds the kit's gate cell: the reference reads the sequential
+# library first (as synthesis does, since the first library sets the units), then the macros.
+EQUIV_GATE_LIB := $(EQUIV_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 EQUIV_CELL_LIBS := $(sort $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_*_SS_nldm_*.lib*))
 empty :=
 space := $(empty) $(empty)
@@ -24,7 +27,7 @@ EQUIV_LIB_LIST := $(subst $(space),$(comma)$(space),$(foreach lib,$(EQUIV_CELL_L
 equiv_layout: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_LAYOUT_DIR)
 	mkdir -p $(EQUIV_LAYOUT_DIR)/job
-	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_MACRO_LIBS)) --remove-port scan_out \
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQUIV_GATE_LIB) $(EQUIV_MACRO_LIBS)) --remove-port scan_out \
 	  --findings $(EQUIV_LAYOUT_DIR)/job/reference.found -o $(EQUIV_LAYOUT_DIR)/job/reference.v $(RTL_FILES) \
 	  > $(EQUIV_LAYOUT_DIR)/reference.log 2>&1 || { tail -5 $(EQUIV_LAYOUT_DIR)/reference.log; exit 1; }
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_LAYOUT_DIR)/job/stages
