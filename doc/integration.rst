@@ -335,28 +335,29 @@ block's clock pin, given as mean / latest in ps.
      - TT
      - FF
    * - ``core_clk``
-     - 312.6 / 322.5
-     - 249.2 / 258.1
-     - 216.8 / 225.3
+     - 307.4 / 326.2
+     - 242.0 / 261.7
+     - 207.9 / 230.6
    * - ``phy_rx_clk``
-     - 202.4 / 209.1
-     - 154.8 / 161.5
-     - 130.1 / 137.3
+     - 204.7 / 210.7
+     - 156.1 / 161.8
+     - 130.9 / 136.8
    * - ``phy_tx_clk``
-     - 168.2 / 175.0
-     - 124.9 / 131.2
-     - 102.0 / 108.1
+     - 181.0 / 186.6
+     - 136.1 / 141.1
+     - 112.3 / 117.1
    * - ``afu_clk``
-     - 193.5 / 198.0
-     - 146.5 / 150.3
-     - 121.9 / 125.5
+     - 198.7 / 206.1
+     - 150.9 / 157.6
+     - 125.9 / 132.4
    * - ``reg_clk``
-     - 137.7 / 139.0
-     - 100.7 / 101.9
-     - 80.7 / 82.0
+     - 124.1 / 125.0
+     - 91.1 / 92.0
+     - 73.2 / 74.1
 
-The figures come from the routed layout's tree report of run 8
-(``build/pnr/final_trees.rpt``).
+The figures come from the routed layout's tree report of run 18
+(``build/pnr/final_trees.rpt``). Registers behind a clock gate count with
+the gate's delay in their arrival.
 
 .. list-table:: ``scan_clk`` through each tree (``shift``)
    :header-rows: 1
@@ -367,32 +368,35 @@ The figures come from the routed layout's tree report of run 8
      - TT
      - FF
    * - ``core_clk``
-     - 333.3 / 343.2
-     - 263.6 / 272.5
-     - 227.9 / 236.4
+     - 302.3 / 321.0
+     - 237.2 / 257.0
+     - 203.8 / 226.5
    * - ``phy_rx_clk``
-     - 345.3 / 352.0
-     - 266.2 / 272.9
-     - 223.8 / 231.0
+     - 323.8 / 329.8
+     - 265.0 / 270.7
+     - 235.8 / 241.8
    * - ``phy_tx_clk``
-     - 340.4 / 347.2
-     - 258.5 / 264.8
-     - 213.7 / 219.8
+     - 295.7 / 301.4
+     - 241.1 / 246.0
+     - 213.5 / 218.2
    * - ``afu_clk``
-     - 359.1 / 363.6
-     - 273.1 / 277.0
-     - 226.5 / 230.1
+     - 253.8 / 261.3
+     - 198.4 / 205.1
+     - 169.9 / 176.4
    * - ``reg_clk``
-     - 349.0 / 350.3
-     - 261.8 / 263.0
-     - 213.6 / 214.8
+     - 239.8 / 240.6
+     - 191.5 / 192.4
+     - 166.0 / 166.9
 
-The figures come from the same report of run 8.
+The figures come from the same report of run 18.
 
 Every tree is held under 380 ps of insertion delay and 60 ps of skew at
-every corner in both modes. In run 8 the worst insertion delay was 362.3 ps
-(``afu_clk`` in ``shift`` at SS) and the worst skew at the register clock
-pins 20.0 ps (``core_clk``).
+every corner in both modes. In run 18 the project's clock check gave a worst
+insertion delay of 324.6 ps (``core_clk`` in ``func`` at SS) and a worst skew
+at the register clock pins of 46.5 ps (``core_clk`` at FF); the router's tree
+report above, from the router's own timer, gives up to 329.8 ps
+(``phy_rx_clk`` in ``shift`` at SS). The 1.5 GHz grade's trees (run 19)
+differ from these by 0.1 ps at most.
 
 Power
 -----
@@ -457,18 +461,73 @@ the block's, from the pads down. What lies above the pads, the bumps, the
 package and the board, is the chip's, and must be budgeted beside the
 block's figure.
 
-In run 10 the block drew 356 mA on each net at the workload, on average
-14.8 mA through each VDD bump and 17.8 mA through each VSS bump, more
-through the bumps over the west macro columns. Sign-off's drop from the bump pads was
-14.6 mV (2.09%) on VDD, at the receive command queue's low half, and
-17.3 mV (2.47%) on VSS, at its high half on the west edge. That leaves
-3.7 mV of the 3% on VSS for what lies above the pads, if the chip counts
-the requirement there too.
+In run 18 (release 1.4) the block drew 350 mA on each net at the workload,
+on average 14.6 mA through each VDD bump and 17.5 mA through each VSS bump,
+more through the bumps over the west macro columns. Sign-off's drop from the
+bump pads was 14.6 mV (2.08%) on VDD, at the receive command queue's low
+half, and 17.3 mV (2.47%) on VSS, at its high half on the west edge. That
+leaves 3.7 mV of the 3% on VSS for what lies above the pads, if the chip
+counts the requirement there too. The 1.5 GHz grade (run 19) drew 368 mA on
+each net, with a drop of 2.19% on VDD and 2.59% (18.1 mV) on VSS.
 
-At the sustained workload, which carried 24.98 GB/s each way, the block
-drew 249.4 mW in run 10, of which the 26 macros took about 200 mW
-(their Liberty power plus the 1.8 mW per active macro of the requirements).
-The chip's two copies draw twice the figure of one.
+Sign-off's power at the sustained workload, which carried 24.98 GB/s each
+way, by its groups. Release 1.3 had no clock gate; release 1.4 has 15 gates
+in front of 3,204 of the 16,427 registers (19.5%), all in ``core_clk``
+(specification, section Clock gating):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - group (mW)
+     - 1.35 GHz, release 1.3
+     - 1.35 GHz, run 18
+     - 1.5 GHz, release 1.3
+     - 1.5 GHz, run 19
+   * - total (``power_mw``)
+     - 249.4
+     - 245.1
+     - 262.6
+     - 257.7
+   * - macros
+     - 200.1
+     - 200.1
+     - 210.6
+     - 210.6
+   * - registers (sequential)
+     - 24.4
+     - 21.1
+     - 25.9
+     - 22.1
+   * - clock tree buffers and gates
+     - 13.6
+     - 13.5
+     - 14.5
+     - 14.3
+   * - combinational
+     - 11.4
+     - 10.5
+     - 11.6
+     - 10.7
+   * - standard cells (total less macros)
+     - 49.3
+     - 45.0
+     - 52.0
+     - 47.0
+   * - leakage, part of the groups above
+     - not recorded
+     - 3.5
+     - not recorded
+     - 3.5
+
+The gates take 8.7% (1.35 GHz) and 9.5% (1.5 GHz) off the standard cells'
+power; most of what remains is clock at the register pins of banks that
+load in nearly every cycle or stay ungated for their trees. The macros'
+figure, four fifths of the total, is the estimate of their typical Liberty
+views, which charge a fixed energy on every rising and falling edge of each
+macro's clock, whether or not the macro reads or writes, plus the 1.8 mW per active macro of the
+requirements; the macro clocks are not gated. The chip's two copies draw
+twice the figure of one.
 
 
 Resets
@@ -537,7 +596,10 @@ output feeds the next flop, so a chain inverts once for each flop and its
 polarity at ``scan_out`` follows from its length. The layout writes the
 chain order as ``build/pnr/scan_chains.txt``, one line per cell with its
 chain, position, kind, instance and clock tree, for the test pattern
-generator. The spare flops are in no chain.
+generator. The spare flops are in no chain. The 3,204 flops behind the 15
+clock gates are scan flops on the chains like any other: ``scan_en`` drives
+every gate's test enable, so in shift each gate stays open, and in a capture
+cycle, with ``scan_en`` at 0, each gate follows its enable as in ``func``.
 
 Only shift is constrained and signed off. The tester drives ``scan_in`` and
 samples ``scan_out`` with 2 ns each way at 100 MHz. A capture cycle, with
@@ -672,15 +734,15 @@ A second grade of the block, ``weaver_tldl_1500``, runs ``core_clk`` at
 1.5 GHz (666.7 ps) for a chip whose core PLL runs there. Its views come from
 ``make handoff GRADE=1500`` into ``build/weaver_tldl_1500/handoff/``, with the
 same file names as the released block's, and ``make check_handoff
-GRADE=1500`` checks them as above. Figures are from run 13
-(``runs/r13_speed_grade.rst``) against run 12 (release 1.2).
+GRADE=1500`` checks them as above. Figures are from run 19 against run 18
+(release 1.4, ``runs/r15_clock_gating.rst``).
 
 What is the same: the RTL and the synthesized netlist, the outline
 (215.136 x 144.720 um), every pin with its layer and place, the macro
 placement, the bump array and its feed points, the M8 and M9 mesh, the
-orientation rule (both copies in R0), the spare cells, the scan chains and
-the scan shift constraints, and the PHY, AFU, register and scan clocks with
-their port budgets. The LEF abstract is the released one's outline and pins.
+orientation rule (both copies in R0), the spare cells, the clock gates and
+their trees, the scan chains and the scan shift constraints, and the PHY,
+AFU, register and scan clocks with their port budgets. The LEF abstract is the released one's outline and pins.
 
 What differs:
 
@@ -689,8 +751,8 @@ What differs:
    :widths: 34 33 33
 
    * - item
-     - released block, run 12
-     - speed grade, run 13
+     - released block, run 18
+     - speed grade, run 19
    * - ``core_clk`` period, setup uncertainty
      - 740.7 ps, 22.3 ps
      - 666.7 ps, 20.1 ps
@@ -699,28 +761,28 @@ What differs:
      - 740.7 ps
      - 666.7 ps
    * - setup WNS at SS
-     - +33.1 ps
-     - +13.8 ps
+     - +24.0 ps
+     - +11.8 ps
    * - hold WNS, every corner and mode
-     - +7.3 ps
-     - +7.3 ps
+     - +9.7 ps
+     - +10.4 ps
    * - hold at TT, ``func`` and ``shift``
-     - +21.0 ps, +21.0 ps
-     - +21.0 ps, +21.0 ps
+     - +16.0 ps, +16.0 ps
+     - +16.6 ps, +16.6 ps
    * - hold buffers
-     - 2.96% of cell area
-     - 2.97%
+     - 4.43% of cell area
+     - 4.43%
    * - SLVT share of cells
-     - 5.6%
-     - 5.8%
-   * - worst insertion delay (``afu_clk`` in shift at SS)
-     - 374.5 ps
-     - 374.5 ps
+     - 10.8%
+     - 10.9%
+   * - worst insertion delay (``core_clk`` in ``func`` at SS)
+     - 324.6 ps
+     - 324.7 ps
    * - power at the workload
-     - 249.4 mW
-     - 262.6 mW
+     - 245.1 mW
+     - 257.7 mW
    * - static drop from the bumps, VDD and VSS
-     - 2.09%, 2.47%
+     - 2.08%, 2.47%
      - 2.19%, 2.59%
 
 The grade's cells differ from the released block's only in threshold class

@@ -243,6 +243,11 @@ There are two modes, each with its own constraints.
   ``scan_en`` selects the scan path of every scan flop. Only ``scan_clk`` is
   timed.
 
+The clock gates follow their enables in ``func``, where ``scan_en`` is 0. In
+``shift`` their test enable ``SE``, driven from ``scan_en``, holds every gate
+open, so that each scan flop behind a gate takes every ``scan_clk`` edge
+(section Clock gating).
+
 Crossings
 ---------
 
@@ -635,6 +640,13 @@ Units
      - ``u_*_clk_mux``, ``u_*_reset``, ``u_*_flush_*``
      - each domain
      - tree root muxes, reset synchronizers, flush and status synchronizers
+   * - ``clock_gate`` (15)
+     - ``u_gate*`` in ``u_rx_elastic_fifo``, ``u_rx_framer``,
+       ``u_rx_template_decoder``, ``u_tx_template_packer`` and the
+       transmit command and response queue heads of ``u_tx_queues``
+     - ``core_clk``
+     - integrated clock gates in front of register banks (section Clock
+       gating)
 
 Memories
 --------
