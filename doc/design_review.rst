@@ -403,7 +403,10 @@ grade.
        multiplexers.
      - Enable slack of the gated banks on the placed design (specification,
        Clock gating). Placed and routed setup of both grades in runs 18 and
-       19 (pass)
+       19 (pass); the clock-gating checks at the gates' ``ENA`` on the
+       routed layouts, worst setup +90.3 ps (run 18) and +23.0 ps (run 19)
+       at SS, worst hold +89.6 ps at FF (report of
+       ``scripts/gate_checks.tcl``)
    * - P5
      - The scan chain builder took only flops on the five root nets, and
        the tree walks and the clock check followed only buffers and
