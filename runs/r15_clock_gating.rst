@@ -5,6 +5,18 @@ The RTL gained hand-placed clock gates (specification, section Clock
 gating): one ``clock_gate`` wrapper around ``ICGx4_ASAP7_75t_L``, test
 enable on ``scan_en``. Sources: commits b98fe88 to f1f40a3.
 
+Synthesis and placement
+-----------------------
+
+Synthesis keeps the 15 gates and their 3,204 registers (``build/synth/gates.txt``;
+bits per gate 46 to 368, the table of the specification, section Clock
+gating). Against the release 1.3 netlist rebuilt from 6a99112, on the
+flow's own figures: synthesized area with the macros 17,106.8 to
+16,697.6 um2 (-2.4%), standard-cell area after the scan swap (the
+floorplan's ``core:`` line) 11,021 to 10,612 um2 (-3.7%), with the same core
+of 210.82 x 140.40 um, and utilization after detailed placement 65.3% to
+64.0%. Each gate takes the place of its bank's hold multiplexers.
+
 Attempts
 --------
 
@@ -81,6 +93,21 @@ insertion 324.6 ps (``core_clk``, func, SS), worst skew 46.5 ps
 of the free registers' mean at the clock tree stage. The macro clock pins
 lead by 12.4 to 120.7 ps (16 of 48 in the planned window).
 
+Clock-gating checks at the gates' ``ENA`` pins on the routed layouts
+(``scripts/gate_checks.tcl``, a report without a verdict, in func with
+propagated clocks and the routed SPEF; sign-off's slack check times the same
+checks with every other endpoint):
+
+.. code-block:: text
+
+   layout   setup, worst at SS                             hold, worst at FF
+   run 18   +90.3 ps  u_tx_queues.u_cmd_head...entry1       +89.6 ps  g_ahead[3]
+   run 19   +23.0 ps  u_tx_queues.u_cmd_head...entry2       +89.6 ps  g_ahead[3]
+
+The routed setup figure is lower than the placed, ideal-clock one of the
+specification (139.9 ps at 740.7 ps), since the gate's clock pin leads its
+registers by the gate's delay and its branch.
+
 The hold script counts 16,453 register clock pins timed in shift, none
 without its clock edge, on the release 1.3 layout (rebuilt from 6a99112)
 and on run 18's.
@@ -105,7 +132,36 @@ Sign-off
    clean clone of f1f40a3, empty build/: make signoff SIGNOFF_OPTIONS=--record
            SIGNOFF PASS weaver_tldl: 28 passed, every own check passed
            final.def 9195e877..., final.gds 51638803... (run 18's, byte for byte)
+   signoff run signoff/weaver_tldl.toml --release, own --out, run 18's build (30 min)
+           SIGNOFF PASS weaver_tldl: 29 passed; not applicable: frozen, antenna, rebuilt,
+           levels, faults (record 17 of 17)
+   signoff run signoff/weaver_tldl_1500.toml --release, own --out, run 19's build (32 min)
+           SIGNOFF PASS weaver_tldl_1500: 29 passed; not applicable: frozen, antenna, rebuilt,
+           levels, faults (record 17 of 17)
 
-Not run: the ``--release`` runs of both grades, the grade's build from a
-clean clone, cloning of gates (no bank spread past its gate's tree), and
-any proof of the four surviving mutants.
+Release rebuild
+---------------
+
+From a clean clone of b2430a9 (layout inputs those of f1f40a3) with an
+empty ``build/``: ``make eco gds handoff`` and ``make eco gds handoff
+GRADE=1500`` built both layouts, then ``make signoff
+SIGNOFF_OPTIONS=--record`` and ``make signoff GRADE=1500
+SIGNOFF_OPTIONS=--record`` ran one after the other and found every stage up
+to date by content.
+
+.. code-block:: text
+
+   weaver_tldl       SIGNOFF PASS: 28 passed (35 min); hold, cells, clocks (64 figures),
+                     floorplan, bumps, hand-off (104 figures), scan shift through 16 chains
+                     (16,133 flops), reset_x: all passed; runs/signoff.csv unchanged
+                     final.def 9195e87716e6296481df270843dcb58ee325164690c86c653658ddb4ad513fae
+                     final.gds 51638803cfeaab683988533b11921cdd00b069880048e75444a20905d8889bad
+                     (run 18's, byte for byte; runs/weaver_tldl.sha256)
+   weaver_tldl_1500  SIGNOFF PASS: 28 passed (37 min); the same own checks, all passed;
+                     runs/signoff.csv unchanged
+                     final.def 738b442cf05dd48d90cc5495fc6babcef6c11c0ff73f9befa659baf083a78558
+                     final.gds 9fd06ae2351963822bb13a672779b7d91df9e85dd689fd58f0e4668bca944e91
+                     (run 19's, byte for byte)
+
+Not run: cloning of gates (no bank spread past its gate's tree), and any
+proof of the four surviving mutants.

@@ -192,7 +192,8 @@ report the figure.
      - ``r15_clock_gating.rst``
    * - 18
      - f1f40a3
-     - 15 core_clk gates, whole sign-off; rebuilt byte for byte from a clean clone
+     - 15 core_clk gates, whole sign-off and release run; rebuilt byte for byte
+       from a clean clone of f1f40a3
      - +24.0
      - 0
      - +9.7
@@ -202,7 +203,30 @@ report the figure.
      - ``r15_clock_gating.rst``
    * - 19
      - f1f40a3
-     - speed grade at 666.7 ps on run 18: threshold swaps, routed ECO, whole sign-off
+     - speed grade at 666.7 ps on run 18: threshold swaps, routed ECO, whole
+       sign-off and release run
+     - +11.8
+     - 0
+     - +10.4
+     - n/r
+     - 0
+     - 19,490
+     - ``r15_clock_gating.rst``
+   * - 20
+     - b2430a9
+     - release 1.4 rebuilt from a clean clone, 1.35 GHz block, whole sign-off
+       (layout of run 18, byte for byte)
+     - +24.0
+     - 0
+     - +9.7
+     - n/r
+     - 0
+     - 19,490
+     - ``r15_clock_gating.rst``
+   * - 21
+     - b2430a9
+     - release 1.4 rebuilt from a clean clone, 1.5 GHz grade, whole sign-off
+       (layout of run 19, byte for byte)
      - +11.8
      - 0
      - +10.4
