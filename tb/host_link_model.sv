@@ -95,6 +95,33 @@ module host_link_model
   int down_blocks = 0;
   int init_count = 0;
 
+  // Training rules. The receive lanes are held out of lock while down, lock after
+  // lock_good_blocks good blocks and align on the first init flit after lock. Send init starts
+  // with 64 link-down blocks and ends at a good idle flit, or once 128 init flits have followed
+  // the first good init. A training time-out takes the link down for 1024 core cycles.
+  int lock_good_blocks = 64;
+  bit timeout_on = 1;
+  int timeout_cycles = 4096;
+
+  // An older far end, whose lanes lock while it is down and take flits from lock on, with no
+  // init flit to align on
+  bit early_lock = 0;
+
+  // Test controls: take the link down from this end, or stay in send init with every init flit
+  // failing its CRC in its second beat
+  bit take_down = 0;
+  bit bad_inits_only = 0;
+
+  bit rx_aligned = 0;
+  bit rx_got_init = 0;
+  bit rx_got_idle = 0;
+  int inits_at_good_init = 0;
+  int tail_blocks = 0;
+  bit timed_out = 0;
+  real locked_since = -1.0;
+  int training_timeouts = 0;
+  real send_init_ns = 0.0;
+
   // Flags from the receive side
   bit rx_got_init_or_idle = 0;
   bit rx_got_idle_or_control = 0;
@@ -324,6 +351,41 @@ module host_link_model
     rx_saw_down = 0;
   endfunction
 
+  // Send init ends at a good idle flit, or 128 init flits after the first good init
+  function automatic bit send_init_done();
+    if (single_init) begin
+      return rx_got_init_or_idle && !(single_init && init_count == 0);
+    end
+    return rx_got_idle || (rx_got_init && init_count - inits_at_good_init >= 128);
+  endfunction
+
+  // Training time-out, counted while every lane is locked
+  function automatic void check_training_timeout();
+    if (!timeout_on || !rx_locked || !(state == STATE_SEND_INIT || state == STATE_SEND_IDLE)) begin
+      locked_since = -1.0;
+      return;
+    end
+    if (locked_since < 0.0) begin
+      locked_since = $realtime;
+    end
+    if ($realtime - locked_since >= timeout_cycles * core_period_ns) begin
+      training_timeouts++;
+      go_down("training time-out");
+      timed_out = 1;
+      locked_since = -1.0;
+    end
+  endfunction
+
+  // First beat of an init flit on every lane, with one count
+  function automatic bit is_init_beat(logic [255:0] beat);
+    for (int i = 0; i < 8; i++) begin
+      if (beat[32*i +: 32] != {8'h00, beat[23:16], 16'hA5C3}) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   // Pad every lane with link-down words up to the longest queue, so that all lanes stand level
   // before the skew blocks go in
   function automatic void even_lane_lag();
@@ -359,6 +421,11 @@ module host_link_model
     ack_due.delete();
     rx_got_init_or_idle = 0;
     rx_got_idle_or_control = 0;
+    rx_got_init = 0;
+    rx_got_idle = 0;
+    tail_blocks = 0;
+    timed_out = 0;
+    send_init_ns = $realtime;
     for (int k = 0; k < 4; k++) begin
       credit_returned[k] = 0;
       credit_used[k] = 0;
@@ -792,16 +859,29 @@ module host_link_model
     if (rx_saw_down && state != STATE_DOWN) begin
       go_down("far end lost");
     end
+    if (take_down) begin
+      take_down = 0;
+      go_down("taken down by the test");
+    end
+    check_training_timeout();
     case (state)
       STATE_DOWN: begin
         push_down_block();
         down_blocks++;
-        if (enable && down_blocks >= 64 && $realtime - down_since >= 256 * core_period_ns) begin
+        if (enable && $realtime - down_since >= (timed_out ? 1024 : 256) * core_period_ns) begin
           enter_send_init();
         end
       end
       STATE_SEND_INIT: begin
-        if (exact_inits > 0) begin
+        if (tail_blocks < 64) begin
+          push_down_block();
+          tail_blocks++;
+        end else if (bad_inits_only) begin
+          flit = init_flit(init_count[7:0]);
+          init_count++;
+          flit[300] = ~flit[300];
+          push_flit(flit, 0);
+        end else if (exact_inits > 0) begin
           if (init_count < exact_inits) begin
             flit = init_flit(init_count[7:0]);
             init_count++;
@@ -813,7 +893,7 @@ module host_link_model
             training_idles = 0;
             progress("host: send idle");
           end
-        end else if (rx_got_init_or_idle && !(single_init && init_count == 0)) begin
+        end else if (send_init_done()) begin
           state = STATE_SEND_IDLE;
           progress("host: send idle");
         end else begin
@@ -1097,6 +1177,13 @@ module host_link_model
         end
         rx_got_init_or_idle = 1;
       end
+      if (lone_good && kind == KIND_INIT && !rx_got_init) begin
+        rx_got_init = 1;
+        inits_at_good_init = init_count;
+      end
+      if (lone_good && kind == KIND_IDLE) begin
+        rx_got_idle = 1;
+      end
       return;
     end
 
@@ -1362,12 +1449,17 @@ module host_link_model
           end
           if (!rx_locked) begin
             rx_good_blocks++;
-            if (rx_good_blocks >= 64) begin
+            if (rx_good_blocks >= lock_good_blocks) begin
               rx_locked = 1;
               rx_bad_blocks = 0;
             end
           end else begin
-            process_flit({received_beat, rx_beat0});
+            if (!rx_aligned && (early_lock || is_init_beat(rx_beat0))) begin
+              rx_aligned = 1;
+            end
+            if (rx_aligned) begin
+              process_flit({received_beat, rx_beat0});
+            end
           end
         end else begin
           rx_good_blocks = 0;
@@ -1375,6 +1467,13 @@ module host_link_model
             fail("host: second word without its first word");
           end
         end
+      end
+
+      // Receive lanes held out of lock while down
+      if (state == STATE_DOWN && !early_lock) begin
+        rx_locked = 0;
+        rx_good_blocks = 0;
+        rx_aligned = 0;
       end
     end
   end

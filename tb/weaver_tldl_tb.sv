@@ -1323,16 +1323,16 @@ module weaver_tldl_tb;
     afu_traffic = 1;
     #1500;
 
-    // Retrain with the host held down until it has locked on the block's init flits, and every
-    // one of those corrupted, so that only the block's idle flits move the host on. Lane 6 locks
-    // about 67 blocks after send init, and then gets 15 bad sync headers well inside its second
-    // window of 64 blocks, which must keep lock.
+    // Retrain with the host held down for 1 us and every init flit of the block corrupted, so
+    // that only the block's idle flits move the host on. Lane 6 locks about 67 blocks after send
+    // init, and then gets 15 bad sync headers well inside its fourth window of 64 blocks, which
+    // must keep lock.
     progress("training: retrain, block init flits corrupted, 15 bad headers on lane 6");
     idle_ends = host.init_ended_by_idle;
     host.corrupt_rx_kind = 4;
     host.corrupt_rx_count = 1000;
     host.bad_header_lane = 6;
-    host.bad_header_from = 150;
+    host.bad_header_from = 280;
     host.bad_header_blocks = 15;
     host.enable = 0;
     host.send_init_while_up = 1;
@@ -1368,12 +1368,15 @@ module weaver_tldl_tb;
     require(host.cadence_checks > 100, "transmit cadence checked");
     cfg.expect_read(LINK_DOWNS, downs_before + 2);
 
-    // The host has locked on the block's init flits while it was down, so it takes the block's
-    // init at once and sends one init flit only, corrupted, then a corrupted idle flit. That
+    // Here and in the next case the host is an older far end, with no time-out of its own, whose
+    // lanes lock while it is down. It has locked on the block's init flits, so it takes the
+    // block's init at once and sends one init flit only, corrupted, then a corrupted idle flit. That
     // init passes before the block's lanes have locked, so the block has nothing to align on,
     // takes the link down at its training time-out and comes back after the host.
     progress("training: host sends one init flit, corrupted, then a corrupted idle flit");
     host_downs = host.down_count;
+    host.early_lock = 1;
+    host.timeout_on = 0;
     host.enable = 0;
     host.send_init_while_up = 1;
     wait (host.state == STATE_DOWN);
@@ -1434,6 +1437,8 @@ module weaver_tldl_tb;
             $sformatf("host sent %0d init flits, every one corrupted", host.init_count));
     host.exact_inits = 0;
     host.training_idle_mask = 0;
+    host.early_lock = 0;
+    host.timeout_on = 1;
     require(host.corrupted_training_idles == 2, "two of the host's training idle flits corrupted");
     require(host.down_count == host_downs + 1, "the block came up at the host's good idle flits, with no time-out");
 
