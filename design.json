@@ -115,6 +115,8 @@
       "+test=slow_ack +seed=1",
       "+test=burst4 +seed=1",
       "+test=training +seed=1",
+      "+test=leave_down +seed=1",
+      "+test=retrain +seed=1",
       "+test=mixed +seed=2"
     ]
   },

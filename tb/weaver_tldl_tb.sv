@@ -1486,6 +1486,351 @@ module weaver_tldl_tb;
     cfg.expect_read(LINK_DOWNS, downs_before + 6);
   endtask
 
+  // Link-down runs at the block's transmit lanes, timed on lane 0. A run covers the block's
+  // down period and the 64 blocks that follow its move to send init.
+  real block_down_start_ns = 0.0;
+  real block_down_end_ns = 0.0;
+  int block_down_runs = 0;
+  bit block_down_run = 0;
+
+  always @(negedge phy_tx_clk) begin
+    if (phy_tx_lane_header[1:0] == 2'b10 && !block_down_run) begin
+      block_down_run = 1;
+      block_down_start_ns = $realtime;
+    end else if (phy_tx_lane_header[1:0] inside {2'b00, 2'b01} && block_down_run) begin
+      block_down_run = 0;
+      block_down_end_ns = $realtime;
+      block_down_runs++;
+    end
+  end
+
+  // The 64-block tail at the lanes: 128 word cycles and the empty cycles among them
+  function automatic real down_tail_ns();
+    return 132 * phy_tx_period_ns;
+  endfunction
+
+  // Latest first flit word after the release of a hold. The release reaches the core within 4
+  // edges of its own clock and 4 core edges, and the move to send init reaches the lanes within
+  // 1 core edge and 2 phy_tx_clk edges. The tail and the first word follow within 136 phy_tx_clk
+  // cycles: one empty cycle more than the tail holds, the word cycle, and half a cycle to our
+  // sample.
+  function automatic real leave_allowance_ns(real release_period_ns);
+    return 4 * release_period_ns + 5 * core_period_ns + (2 + 136) * phy_tx_period_ns;
+  endfunction
+
+  task automatic wait_down_run(int runs, real limit_ns);
+    real start;
+    start = $realtime;
+    while (block_down_runs <= runs && $realtime - start < limit_ns) begin
+      #5;
+    end
+  endtask
+
+  // Only core_rst_n brings back a block that cannot leave down, so a failed case ends with one
+  // and the next case starts from a link that is up. The host stays down until the block has
+  // left down, so that the block trains first.
+  task automatic recover_link(string after);
+    progress($sformatf("core_rst_n to bring the link back after %s", after));
+    host.enable = 0;
+    host.take_down = 1;
+    @(posedge core_clk);
+    core_rst_n = 0;
+    #50;
+    @(posedge core_clk);
+    #0.1;
+    core_rst_n = 1;
+    #600;
+    host.enable = 1;
+    wait_link_up(4000);
+  endtask
+
+  // Traffic both ways for a while, then nothing in flight
+  task automatic traffic_burst(real length_ns);
+    host_traffic = 1;
+    afu_traffic = 1;
+    #(length_ns);
+    drain(4000);
+  endtask
+
+  // One hold of the link in down: 0 link_enable clear, 1 a lane_enable bit cleared and set again
+  // while down, 2 phy_rx_rst_n, 3 phy_tx_rst_n, 4 afu_rst_n
+  task automatic hold_link_down(int hold, real hold_ns);
+    string names[5] = '{"link_enable clear", "lane_enable[3] clear", "phy_rx_rst_n", "phy_tx_rst_n", "afu_rst_n"};
+    logic [31:0] downs;
+    real start_ns;
+    real release_ns;
+    real release_period_ns;
+    real latest_ns;
+    real late_cycles;
+    int runs;
+    int host_downs;
+    int timeouts;
+    string name;
+    name = $sformatf("%s for %0.0f ns", names[hold], hold_ns);
+    progress($sformatf("leave_down: %s", name));
+    read_counter(LINK_DOWNS, downs);
+    host_downs = host.down_count;
+    timeouts = host.training_timeouts;
+    runs = block_down_runs;
+    host.cadence_relaxed = 1;
+
+    // Hold
+    start_ns = $realtime;
+    case (hold)
+      0: cfg.write_register(LINK_CTRL, 32'h0000_FF02);
+      1: begin
+        cfg.write_register(LINK_CTRL, 32'h0000_FF02);
+        cfg.write_register(LINK_CTRL, 32'h0000_F702);
+        cfg.write_register(LINK_CTRL, 32'h0000_F703);
+      end
+      2: begin @(posedge phy_rx_clk); phy_rx_rst_n = 0; end
+      3: begin @(posedge phy_tx_clk); phy_tx_rst_n = 0; end
+      default: begin @(posedge afu_clk); afu_rst_n = 0; end
+    endcase
+    #(hold_ns - ($realtime - start_ns));
+
+    // Release. A register write has taken effect in the core before cfg_ack rises.
+    release_period_ns = 0.0;
+    case (hold)
+      0, 1: begin
+        cfg.write_register(LINK_CTRL, 32'h0000_FF03);
+        release_ns = cfg_ack_rise_ns;
+      end
+      2: begin
+        @(posedge phy_rx_clk);
+        #0.1;
+        phy_rx_rst_n = 1;
+        release_ns = $realtime;
+        release_period_ns = phy_period_ns;
+        fork
+          check_link_leave(1, release_ns, name);
+        join_none
+      end
+      3: begin
+        @(posedge phy_tx_clk);
+        #0.1;
+        phy_tx_rst_n = 1;
+        release_ns = $realtime;
+        release_period_ns = phy_tx_period_ns;
+      end
+      default: begin
+        @(posedge afu_clk);
+        #0.1;
+        afu_rst_n = 1;
+        release_ns = $realtime;
+        release_period_ns = afu_period_ns;
+      end
+    endcase
+
+    // Leave down
+    latest_ns = ((release_ns > start_ns + 256 * core_period_ns) ? release_ns : start_ns + 256 * core_period_ns)
+                + leave_allowance_ns(release_period_ns);
+
+    // After afu_rst_n each queue crossing's core pointer walks back to zero one step a core
+    // cycle, up to 128 steps, and then settles for 7 cycles
+    if (hold == 4) begin
+      latest_ns += 136 * core_period_ns;
+    end
+    wait_down_run(runs, latest_ns - $realtime + 1000.0);
+    if (block_down_runs <= runs) begin
+      fail($sformatf("leave_down: %s: the link had not left down %0.0f ns after the release",
+                     name, $realtime - release_ns));
+      recover_link(name);
+    end else begin
+      late_cycles = (block_down_end_ns - latest_ns) / core_period_ns;
+      progress($sformatf("leave_down: first flit word %0.1f ns after the release, latest allowed %0.1f ns",
+                         block_down_end_ns - release_ns, latest_ns - release_ns));
+      check(block_down_end_ns <= latest_ns,
+            $sformatf("leave_down: %s: the link left down about %0.0f core cycles late (first flit word %0.1f ns after the release)",
+                      name, late_cycles, block_down_end_ns - release_ns));
+      wait_link_up(3000);
+      if (!(host.state == STATE_UP && afu_rx_link_up === 1'b1)) begin
+        recover_link(name);
+      end else begin
+        cfg.read(LINK_DOWNS, downs);
+        check(downs == 1 && host.down_count == host_downs + 1 && host.training_timeouts == timeouts,
+              $sformatf("leave_down: %s: LINK_DOWNS %0d, host saw %0d link downs and %0d training time-outs; expected 1, 1 and 0",
+                        name, downs, host.down_count - host_downs, host.training_timeouts - timeouts));
+      end
+    end
+    host.cadence_relaxed = 0;
+    traffic_burst(1000);
+  endtask
+
+  // Until its lanes lose lock, the block takes the host's first link-down words as a flit, which
+  // fails its CRC or has a reserved kind. That is one error at most, which we clear.
+  task automatic clear_far_end_down_error(string name);
+    logic [31:0] errors;
+    logic [31:0] protocol;
+    read_counter(CRC_ERRORS, errors);
+    read_counter(PROTOCOL_ERRORS, protocol);
+    check(errors + protocol[31:16] + protocol[15:0] <= 1,
+          $sformatf("%s: CRC_ERRORS %0d and PROTOCOL_ERRORS %08h, expected one error at most", name, errors, protocol));
+  endtask
+
+  // The host stays in send init with every init flit failing its CRC in its second beat, so that
+  // the block's lanes lock and align but it never moves on. At a training time-out the check of a
+  // failed init flit can fall in the first cycle of down, which must not count in CRC_ERRORS. That
+  // happens at about half of the time-outs, depending on the phase of the flits, so we run five.
+  // Each down period must last 1024 core cycles.
+  task automatic timeouts_with_failed_inits(int count);
+    logic [31:0] errors;
+    logic [31:0] downs;
+    logic [31:0] previous;
+    real start;
+    real length_ns;
+    real shortest_ns;
+    real longest_ns;
+    int runs;
+    int rises;
+    progress($sformatf("leave_down: %0d training time-outs on init flits that fail their check", count));
+    drain(4000);
+    read_counter(CRC_ERRORS, errors);
+    read_counter(LINK_DOWNS, downs);
+    shortest_ns = 1024 * core_period_ns + 128 * phy_tx_period_ns;
+    longest_ns = 1024 * core_period_ns + leave_allowance_ns(0.0);
+    host.cadence_relaxed = 1;
+    host.timeout_on = 0;
+    host.bad_inits_only = 1;
+    runs = block_down_runs;
+    host.take_down = 1;
+    wait_down_run(runs, 4000);
+    clear_far_end_down_error("leave_down: host takes the link down");
+    rises = 0;
+    previous = 0;
+    for (int k = 0; k < count; k++) begin
+      runs = block_down_runs;
+      start = $realtime;
+      while (!block_down_run && $realtime - start < 6000) begin
+        #5;
+      end
+
+      // The host goes down with the block at the last time-out, and comes back once the block
+      // has left down, so that the block trains first and both ends train afresh
+      if (k == count - 1) begin
+        host.bad_inits_only = 0;
+        host.timeout_on = 1;
+        host.enable = 0;
+        host.take_down = 1;
+      end
+      wait_down_run(runs, 2000);
+      if (block_down_runs <= runs) begin
+        fail($sformatf("leave_down: no training time-out %0d", k + 1));
+        break;
+      end
+      length_ns = block_down_end_ns - block_down_start_ns;
+      check(length_ns >= shortest_ns && length_ns <= longest_ns,
+            $sformatf("leave_down: link-down run of %0.1f ns after training time-out %0d, expected %0.1f to %0.1f ns",
+                      length_ns, k + 1, shortest_ns, longest_ns));
+      cfg.read(CRC_ERRORS, errors);
+      if (errors != previous) begin
+        rises++;
+        progress($sformatf("leave_down: CRC_ERRORS rose to %0d at training time-out %0d", errors, k + 1));
+      end
+      previous = errors;
+    end
+    host.bad_inits_only = 0;
+    host.timeout_on = 1;
+    host.enable = 1;
+    wait_link_up(4000);
+    host.cadence_relaxed = 0;
+    cfg.read(CRC_ERRORS, errors);
+    check(errors == 0, $sformatf("leave_down: CRC_ERRORS %0d after %0d training time-outs on failed init flits (rose at %0d of them)",
+                                 errors, count, rises));
+    cfg.read(LINK_DOWNS, downs);
+    check(downs == count + 1, $sformatf("leave_down: LINK_DOWNS %0d, expected %0d", downs, count + 1));
+    cfg.write_register(CRC_ERRORS, 32'h0);
+    traffic_burst(1000);
+  endtask
+
+  // Holds of the link in down longer than 1024 core cycles, and one that ends between 512 and
+  // 767 core cycles after the link went down
+  task automatic run_leave_down();
+    traffic_burst(1000);
+    hold_link_down(0, 1000.0);
+    hold_link_down(1, 1000.0);
+    hold_link_down(2, 1000.0);
+    hold_link_down(3, 1000.0);
+    hold_link_down(4, 1000.0);
+    hold_link_down(2, 440.0);
+    timeouts_with_failed_inits(5);
+    require(host.down_runs_checked >= 10, "link-down runs checked");
+  endtask
+
+  // A retrain in which the host leaves down first: 0 the block held in core_rst_n for 1 us while
+  // the host goes down and trains alone, 1 the host taking the link down while up, which the
+  // block sees 16 bad blocks later
+  task automatic far_end_first(int kind);
+    string names[2] = '{"block released 1 us after the host went down", "host takes the link down while up"};
+    logic [31:0] downs;
+    int host_downs;
+    int timeouts;
+    int runs;
+    real lead_ns;
+    string name;
+    name = $sformatf("%s, host locks after %0d good blocks", names[kind], host.lock_good_blocks);
+    progress($sformatf("retrain: %s", name));
+    host_traffic = 1;
+    afu_traffic = 1;
+    #800;
+
+    // The host purges what it sent when it goes down, which holds only once the block is down too
+    if (kind == 1) begin
+      drain(4000);
+    end
+    read_counter(LINK_DOWNS, downs);
+    host_downs = host.down_count;
+    timeouts = host.training_timeouts;
+    runs = block_down_runs;
+    host.cadence_relaxed = 1;
+    if (kind == 0) begin
+      @(posedge core_clk);
+      core_rst_n = 0;
+      #1000;
+      @(posedge core_clk);
+      #0.1;
+      core_rst_n = 1;
+    end else begin
+      host.take_down = 1;
+    end
+
+    // The block's first flit word marks its move to send init, 64 blocks earlier
+    wait_down_run(runs, 4000);
+    require(block_down_runs > runs, $sformatf("retrain: %s: block left down", name));
+    lead_ns = (block_down_end_ns - down_tail_ns()) - host.send_init_ns;
+    progress($sformatf("retrain: host left down %0.0f ns before the block", lead_ns));
+    require(host.state != STATE_DOWN && lead_ns > 0.0, $sformatf("retrain: %s: host left down first", name));
+
+    // Training takes about 1 us from here, and one time-out about 5 us
+    wait_link_up(2500);
+    if (!(host.state == STATE_UP && afu_rx_link_up === 1'b1)) begin
+      wait_link_up(4500);
+    end
+    if (!(host.state == STATE_UP && afu_rx_link_up === 1'b1)) begin
+      recover_link(name);
+    end else begin
+      cfg.read(LINK_DOWNS, downs);
+      check(downs == 32'(kind) && host.down_count == host_downs + 1 && host.training_timeouts == timeouts,
+            $sformatf("retrain: %s: LINK_DOWNS %0d, host saw %0d link downs and %0d training time-outs; expected %0d, 1 and 0",
+                      name, downs, host.down_count - host_downs, host.training_timeouts - timeouts, kind));
+    end
+    if (kind == 1) begin
+      clear_far_end_down_error($sformatf("retrain: %s", name));
+    end
+    host.cadence_relaxed = 0;
+    traffic_burst(1000);
+  endtask
+
+  task automatic run_retrain();
+    traffic_burst(1000);
+    far_end_first(0);
+    far_end_first(1);
+    host.lock_good_blocks = 1;
+    far_end_first(0);
+    far_end_first(1);
+    host.lock_good_blocks = 64;
+  endtask
+
   // Scan mode: the five roots take scan_clk. This ends the run, since the link is lost.
   task automatic run_scan_mode();
     progress("training: scan mode");
@@ -1577,6 +1922,8 @@ module weaver_tldl_tb;
       "slow_ack": run_slow_ack();
       "burst4": run_burst4();
       "training": run_training();
+      "leave_down": run_leave_down();
+      "retrain": run_retrain();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     check_error_counters();
