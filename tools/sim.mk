@@ -10,7 +10,7 @@ SIM_SEED ?= 1
 SIM_SEEDS ?= 1 2 3 4 5
 SIM_PERIOD_NS ?= 0.7407
 
-SIM_TESTS := workload resets crc_errors xlate credits registers skew mixed slow_ack burst4 training
+SIM_TESTS := workload resets crc_errors xlate credits registers skew mixed slow_ack burst4 training leave_down retrain
 
 # The RTL's clock gates hold the kit's gate cell, whose model is written from the kit's own
 CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
