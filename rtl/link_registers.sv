@@ -25,7 +25,7 @@ module link_registers (
   input  logic        crc_error,
   input  logic        replay_started,
   input  logic        replay_request_sent,
-  input  logic        afu_error,
+  input  logic [1:0]  afu_error_events,
   input  logic [3:0]  host_errors,
   input  logic        link_down_event,
   output logic        link_enable,
@@ -217,7 +217,7 @@ module link_registers (
       crc_errors <= count32(crc_errors, clear_crc, crc_error);
       replay_starts <= count16(replay_starts, clear_replay, {3'd0, replay_started});
       replay_requests <= count16(replay_requests, clear_replay, {3'd0, replay_request_sent});
-      afu_errors <= count16(afu_errors, clear_protocol, {3'd0, afu_error});
+      afu_errors <= count16(afu_errors, clear_protocol, {2'd0, afu_error_events});
       host_error_total <= count16(host_error_total, clear_protocol, host_errors);
       link_downs <= count32(link_downs, clear_link_downs, link_down_event);
     end

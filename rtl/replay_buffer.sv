@@ -5,7 +5,9 @@
 // idle, init, replay request or replay start flit, or a stored flit during a
 // replay. The beat stages insert the acknowledgement and compute the CRC one
 // beat per stage. Numbered flits are written into the single-port macros as
-// they pass, and the macros are read only while a replay is resent. The
+// they pass, and the macros are read only while a replay is resent. Replay
+// requests and replay starts go out as rows of nine, so that the far end,
+// which acts only on a whole row, never takes data flits for one. The
 // training machine walks down, send init, send idle and up.
 module replay_buffer (
   input  logic         clk,
@@ -34,6 +36,7 @@ module replay_buffer (
   input  logic [7:0]   expected_seq,
   input  logic         send_replay_req,
   input  logic         replay_failed,
+  input  logic         discard,
 
   output logic [1:0]   link_state,
   output logic         link_down,
@@ -71,13 +74,18 @@ module replay_buffer (
   logic        late_entry;
   logic        go_down;
   logic        leave_down;
+  logic        init_heard;
+  logic [7:0]  closing_inits;
+  logic        inits_done;
 
-  // A far end that locked on our init flits while it was down sends one init
-  // flit and then idles, and that init can pass before our lanes lock. With
-  // nothing left to align on, we give up after 4096 locked cycles of training
-  // and stay down four times as long, so that the far end is already sending
-  // init flits when we come back.
+  // Training that cannot finish gives up after 4096 locked cycles, and the
+  // down period that follows is four times the usual one to space out retries
   assign training_timeout = training_cycles[12];
+
+  // The far end's lanes may have been released only just before its first
+  // init reached us, so we keep sending init for another 128 flits, enough
+  // for its 64-block lock and its alignment on an init flit
+  assign inits_done = closing_inits[7];
 
   assign go_down = !peers_rst_n
                  || !link_enable
@@ -88,7 +96,7 @@ module replay_buffer (
                  || ((state == LINK_UP) && good_init)
                  || training_timeout;
 
-  assign leave_down = (late_entry ? down_cycles[10] : down_cycles[8])
+  assign leave_down = (late_entry ? down_cycles[10] : |down_cycles[10:8])
                     && peers_rst_n
                     && link_enable
                     && (lane_enable == 8'hFF)
@@ -128,7 +136,7 @@ module replay_buffer (
             state <= LINK_DOWN;
             link_down_event <= 1'b1;
             late_entry <= training_timeout;
-          end else if (good_init || good_idle) begin
+          end else if (good_idle || inits_done) begin
             state <= LINK_SEND_IDLE;
           end
         end
@@ -216,7 +224,13 @@ module replay_buffer (
   logic [7:0] replay_pointer;
   logic       replay_more;
   logic       request_pending;
+  logic       replay_in_window;
   logic [7:0] init_count;
+
+  // Row of nine replay requests or replay starts: flits still to send
+  logic [3:0] row_left;
+  logic       row_request;
+  logic       row_open;
 
   // Per-entry data flits due, for replay start and readout
   logic [3:0] due [128];
@@ -228,6 +242,8 @@ module replay_buffer (
   logic       take_init;
   logic       take_request;
   logic       take_start;
+  logic       take_row;
+  logic       drop_replay;
   logic       take_readout;
   logic       take_flit;
   logic       finish_replay;
@@ -236,12 +252,18 @@ module replay_buffer (
   assign readout_free = !slot_busy[3] && !slot_busy[4];
   assign run_open = (run_left != 4'd0);
 
+  // A request row whose discard has ended is cut short; the far end ignores
+  // the part that went out
+  assign row_open = (row_left != 4'd0) && !(row_request && !discard);
+
   always_comb begin
     take_packer = 1'b0;
     take_idle = 1'b0;
     take_init = 1'b0;
     take_request = 1'b0;
     take_start = 1'b0;
+    take_row = 1'b0;
+    drop_replay = 1'b0;
     take_readout = 1'b0;
     finish_replay = 1'b0;
     if (state == LINK_SEND_INIT) begin
@@ -249,20 +271,25 @@ module replay_buffer (
     end else if (state == LINK_SEND_IDLE) begin
       // A flit lost in send idle may be the far end's first numbered one, so
       // the replay request goes out from here too
-      if (request_pending) begin
+      if (row_open) begin
+        take_row = select_free && room;
+      end else if (request_pending) begin
         take_request = select_free && room;
       end else begin
         take_idle = select_free && idle_room;
       end
     end else if (state == LINK_UP) begin
-      if (replay_active) begin
+      if (row_open) begin
+        take_row = select_free && room;
+      end else if (replay_active) begin
         take_readout = replay_more && readout_free && room;
         finish_replay = !replay_more && (slot_busy[4:2] == 3'd0);
       end else if (run_open) begin
         take_packer = select_free && room && flit_valid;
       end else if (select_free && room) begin
         if (replay_armed) begin
-          take_start = 1'b1;
+          take_start = replay_in_window;
+          drop_replay = !replay_in_window;
         end else if (request_pending) begin
           take_request = 1'b1;
         end else if (flit_valid && !replay_pending) begin
@@ -274,7 +301,7 @@ module replay_buffer (
     end
   end
 
-  assign take_flit = take_packer || take_idle || take_init || take_request || take_start;
+  assign take_flit = take_packer || take_idle || take_init || take_request || take_start || take_row;
 
   // FIFO room, counting flits selected and not yet seen in fifo_flits_used
   logic       beat1_written;
@@ -341,6 +368,36 @@ module replay_buffer (
     end
   end
 
+  // Init flits sent since the first good init of this send init period
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != LINK_SEND_INIT) begin
+      init_heard <= 1'b0;
+      closing_inits <= '0;
+    end else begin
+      if (good_init) begin
+        init_heard <= 1'b1;
+      end
+      if (init_heard && take_init && !inits_done) begin
+        closing_inits <= closing_inits + 8'd1;
+      end
+    end
+  end
+
+  // Rows
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_down) begin
+      row_left <= '0;
+      row_request <= 1'b0;
+    end else if (take_start || take_request) begin
+      row_left <= 4'd8;
+      row_request <= take_request;
+    end else if (take_row) begin
+      row_left <= row_left - 4'd1;
+    end else if (!row_open) begin
+      row_left <= '0;
+    end
+  end
+
   // Replay requests, ours and the far end's
   always_ff @(posedge clk) begin
     if (!rst_n || link_down) begin
@@ -352,23 +409,22 @@ module replay_buffer (
       replay_pointer <= '0;
       replay_more <= 1'b0;
       request_pending <= 1'b0;
+      replay_in_window <= 1'b0;
     end else begin
-      if (replay_req_valid && link_up) begin
+      // A request for a number that is neither stored nor the next new one
+      // is ignored, on arrival and again when its start row would go out
+      if (replay_req_valid && link_up && ((replay_req_seq - oldest_seq) <= stored)) begin
         replay_pending <= 1'b1;
         replay_armed <= 1'b0;
         replay_seq <= replay_req_seq;
-      end else if (take_start) begin
+      end else if (take_start || drop_replay) begin
         replay_pending <= 1'b0;
         replay_armed <= 1'b0;
       end else begin
         replay_armed <= replay_pending && !replay_active;
       end
-      // A request outside the stored window replays nothing
-      if ((replay_seq - oldest_seq) <= stored) begin
-        replay_from <= replay_seq;
-      end else begin
-        replay_from <= write_seq;
-      end
+      replay_from <= replay_seq;
+      replay_in_window <= (replay_seq - oldest_seq) <= stored;
       if (take_start) begin
         replay_active <= 1'b1;
         replay_pointer <= replay_from;
@@ -381,7 +437,7 @@ module replay_buffer (
       end
       if (send_replay_req && (link_up || state == LINK_SEND_IDLE)) begin
         request_pending <= 1'b1;
-      end else if (take_request) begin
+      end else if (take_request || !discard) begin
         request_pending <= 1'b0;
       end
     end
@@ -394,14 +450,19 @@ module replay_buffer (
       replay_started <= 1'b0;
       replay_request_sent <= 1'b0;
     end else begin
-      replay_started <= take_start;
-      replay_request_sent <= take_request;
+      replay_started <= take_row && (row_left == 4'd1) && !row_request;
+      replay_request_sent <= take_row && (row_left == 4'd1) && row_request;
     end
   end
 
   // Link fields of generated flits, taken when their second beat is built
   logic [3:0] start_due;
   logic [7:0] start_seq;
+  logic [3:0] second_row;
+
+  always_ff @(posedge clk) begin
+    second_row <= take_row ? (row_left - 4'd1) : 4'd8;
+  end
 
   always_ff @(posedge clk) begin
     if (take_start) begin
@@ -430,9 +491,9 @@ module replay_buffer (
         second_source <= SOURCE_PACKER;
       end else if (take_init) begin
         second_source <= SOURCE_INIT;
-      end else if (take_request) begin
+      end else if (take_request || (take_row && row_request)) begin
         second_source <= SOURCE_REQUEST;
-      end else if (take_start) begin
+      end else if (take_start || take_row) begin
         second_source <= SOURCE_START;
       end else begin
         second_source <= SOURCE_IDLE;
@@ -513,10 +574,12 @@ module replay_buffer (
       end
       SOURCE_REQUEST: begin
         link_field[3:0] = KIND_REPLAY_REQ;
+        link_field[7:4] = second_row;
         link_field[23:16] = expected_seq;
       end
       SOURCE_START: begin
         link_field[3:0] = KIND_REPLAY_START;
+        link_field[7:4] = second_row;
         link_field[23:16] = start_seq;
         link_field[27:24] = start_due;
       end
@@ -575,9 +638,9 @@ module replay_buffer (
         stage_beat <= '0;
       end
       stage_second <= 1'b0;
-      stage_lone <= take_init || take_request || take_start;
+      stage_lone <= take_init || take_request || take_start || take_row;
       stage_data <= take_packer && flit_data;
-      stage_start <= take_start;
+      stage_start <= take_start || (take_row && !row_request);
       stage_store <= take_packer;
     end else begin
       stage_beat <= (second_source == SOURCE_PACKER) ? packer_second : link_beat;

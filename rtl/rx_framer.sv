@@ -7,6 +7,9 @@
 // through its own XOR tree as it arrives and the check in the third cycle only
 // adds the span state, or the all-ones start for a lone flit. A failed span
 // or a reserved kind puts the framer into discard until a good replay start.
+// Replay requests and starts count only as the last flit of a whole row of
+// nine: a run holds at most eight data flits, so in discard, where run
+// lengths are lost, data flits can never pass for a row.
 module rx_framer (
   input  logic         clk,
   input  logic         rst_n,
@@ -152,16 +155,19 @@ module rx_framer (
   logic check_valid;
   logic check_data;
   logic check_duplicate;
+  logic check_training;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       check_valid <= 1'b0;
       check_data <= 1'b0;
       check_duplicate <= 1'b0;
+      check_training <= 1'b0;
     end else begin
       check_valid <= second & ~link_is_down;
       check_data <= is_data;
       check_duplicate <= numbered & duplicate;
+      check_training <= training;
     end
   end
 
@@ -186,6 +192,17 @@ module rx_framer (
   logic        close_good;
   logic        lone_good;
   logic        resync;
+  logic        request_good;
+  logic        row_flit;
+  logic        row_first;
+  logic        row_follows;
+  logic        row_complete;
+  logic        row_open;
+  logic        row_start;
+  logic [3:0]  row_next;
+  logic [7:0]  row_seq;
+  logic [3:0]  row_due;
+  logic [3:0]  row_value;
   logic        bad_flit;
   logic        enter_discard;
   logic        may_discard;
@@ -204,13 +221,21 @@ module rx_framer (
   assign kind_start = kind == KIND_REPLAY_START;
   assign kind_reserved = ~(kind_control | kind_idle | kind_init | kind_request | kind_start);
 
-  // Discard is entered only once numbered flits may flow
-  assign may_discard = ~training;
+  // Discard is entered only once numbered flits may flow, judged by the state
+  // in which the flit arrived
+  assign may_discard = ~check_training;
   assign normal = check_valid & ~check_data & ~discard;
   assign closes_span = normal & (kind_control | kind_idle);
   assign close_good = closes_span & span_ok;
   assign lone_good = check_valid & ~check_data & ~kind_reserved & lone_ok;
-  assign resync = lone_good & kind_start;
+  assign row_value = beat1[199:196];
+  assign row_flit = lone_good & (kind_request | kind_start);
+  assign row_first = row_flit & (row_value == 4'd8);
+  assign row_follows = row_flit & row_open & (kind_start == row_start) & (row_value == row_next)
+                     & (beat1[215:208] == row_seq) & ((beat1[219:216] == row_due) | kind_request);
+  assign row_complete = row_follows & (row_value == 4'd0);
+  assign resync = row_complete & kind_start;
+  assign request_good = row_complete & kind_request;
   assign bad_flit = normal & (kind_reserved | (closes_span & ~span_ok) | (~(kind_control | kind_idle) & ~lone_ok));
   assign enter_discard = bad_flit & may_discard;
   assign arrive_ahead = behind(expected_seq, arrive_seq);
@@ -227,6 +252,28 @@ module rx_framer (
         span_state <= span_advanced ^ flit_term;
       end
       span_advanced <= advance(advance(span_state));
+    end
+  end
+
+  // Row of replay requests or starts
+  always_ff @(posedge clk) begin
+    if (!rst_n || link_is_down) begin
+      row_open <= 1'b0;
+    end else if (check_valid) begin
+      row_open <= row_first | (row_follows & ~row_complete);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      if (row_first) begin
+        row_start <= kind_start;
+        row_next <= 4'd7;
+        row_seq <= beat1[215:208];
+        row_due <= beat1[219:216];
+      end else begin
+        row_next <= row_next - 4'd1;
+      end
     end
   end
 
@@ -338,17 +385,17 @@ module rx_framer (
       span_done <= closes_span & ~link_is_down;
       span_good <= close_good;
       span_flush <= link_is_down | resync | enter_discard;
-      good_init <= lone_good & kind_init;
+      good_init <= lone_good & kind_init & ~discard;
       good_idle <= close_good & kind_idle;
       good_control <= close_good & kind_control;
-      ack_valid <= close_good | (lone_good & (kind_request | kind_start));
+      ack_valid <= close_good | row_complete;
       ack_seq <= beat1[207:200];
-      replay_req_valid <= lone_good & kind_request;
+      replay_req_valid <= request_good;
       replay_req_seq <= beat1[215:208];
       send_replay_req <= (enter_discard & ~discard) | (discard & timer_expired & ~limit_reached & ~resync);
       replay_failed <= discard & timer_expired & limit_reached & ~resync;
-      crc_error <= bad_flit & ~kind_reserved & may_discard;
-      reserved_kind <= normal & kind_reserved & may_discard;
+      crc_error <= bad_flit & ~(kind_reserved & lone_ok) & may_discard;
+      reserved_kind <= normal & kind_reserved & lone_ok & may_discard;
     end
   end
 

@@ -332,7 +332,9 @@ module tx_template_packer #(
 
   // Room is registered and counts the data flits of the previous run still
   // to go. Room for the longest run is good whatever this cycle adds;
-  // otherwise a packet picked this cycle clears room for one cycle.
+  // otherwise a packet picked this cycle clears room for one cycle. In the
+  // cycle a control flit is taken, neither it nor its run is counted yet in
+  // the free entries or in out_run_left, so room is cleared for that cycle.
   logic [4:0] room_needed;
   logic [4:0] room_longest;
 
@@ -340,7 +342,7 @@ module tx_template_packer #(
   assign room_longest = 5'd8 + {1'b0, out_run_left};
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
+    if (!rst_n || !link_up || ctrl_taken) begin
       room <= 1'b0;
     end else begin
       room <= (replay_free_flits > {3'd0, room_longest})

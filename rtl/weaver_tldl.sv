@@ -663,6 +663,7 @@ module weaver_tldl #(
     .expected_seq      (rx_expected_seq),
     .send_replay_req   (rx_send_replay_req),
     .replay_failed     (rx_replay_failed),
+    .discard           (rx_discard),
     .link_state        (link_state),
     .link_down         (link_down),
     .link_up           (link_up),
@@ -720,11 +721,11 @@ module weaver_tldl #(
   // Registers and configuration port
   // ------------------------------------------------------------------
   logic [3:0]   host_error_count;
-  logic         afu_error_any;
+  logic [1:0]   afu_error_count;
 
   assign host_error_count = {1'b0, tt_host_errors} + {3'b0, dec_host_error} + {3'b0, steer_host_error}
                           + {3'b0, rxq_overflow} + {3'b0, rx_reserved_kind};
-  assign afu_error_any = tt_afu_error | pk_afu_error;
+  assign afu_error_count = {1'b0, tt_afu_error} + {1'b0, pk_afu_error};
 
   link_registers u_link_registers (
     .reg_clk           (reg_clk_root),
@@ -745,7 +746,7 @@ module weaver_tldl #(
     .crc_error         (rx_crc_error),
     .replay_started    (rb_replay_started),
     .replay_request_sent(rb_replay_request_sent),
-    .afu_error         (afu_error_any),
+    .afu_error_events  (afu_error_count),
     .host_errors       (host_error_count),
     .link_down_event   (rb_link_down_event),
     .link_enable       (cfg_link_enable),
