@@ -234,8 +234,9 @@ grade.
      - One end's only init flit was corrupted. It went up while the other
        end waited for an init flit that never came.
      - serious
-     - Three-step training: init until a good init or idle arrives, then
-       idle until a good idle or control arrives. The exact case first
+     - Three-step training: init until a good idle arrives or 128 more init
+       flits have followed the first good init, then idle until a good idle
+       or control arrives. The exact case first
        failed in simulation in two ways, both fixed: a corrupted flit in
        send idle left the receiver in discard with no replay request
        allowed, and an end whose only init flit passed before its lanes

@@ -290,11 +290,11 @@ Clocks
      - chip PLL
      - none
    * - ``phy_rx_clk``
-     - 805.66 MHz
+     - 250 to 805.66 MHz
      - PHY receive clock
      - ``phy_rx_lane_*``
    * - ``phy_tx_clk``
-     - 805.66 MHz
+     - 250 to 805.66 MHz
      - PHY transmit clock
      - ``phy_tx_lane_*``
    * - ``afu_clk``
@@ -311,7 +311,10 @@ Clocks
      - ``scan_in``, ``scan_out`` in ``shift``
 
 The functional clocks are asynchronous to each other, and the block divides
-none of them. Each enters through a clock mux at the root of its tree, which
+none of them. The two PHY clocks need not be equal to each other. The block
+is timed with both at 805.66 MHz, and the link's 24.5 GB/s each way holds
+only near that frequency. Below 250 MHz, training may outlast its 4096-cycle
+time-out. Each enters through a clock mux at the root of its tree, which
 passes ``scan_clk`` while ``scan_mode`` is 1.
 
 The Liberty views carry the tree delays in their arcs, so the chip's timing
@@ -538,9 +541,9 @@ Each clock domain has its own asynchronous active-low reset pin
 ``reg_rst_n``). The pins may be asserted and released at any time and in any
 order, and the two copies' resets are independent. Each pin is synchronized
 in its own domain, and the flops take the synchronized reset on clock edges.
-The synchronizer holds the reset for the first two edges after the release,
-so a clock may start before or after its reset is released. The AFU and
-configuration ports close at the assertion without any clock.
+Every clock must be running, and give at least two edges, while its reset
+pin is low. The AFU and configuration ports close at the assertion without
+any clock.
 
 No power-up order is needed. A reset of the core, either PHY domain or the
 AFU takes the link down, and the link trains again only after every one of

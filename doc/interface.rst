@@ -21,8 +21,8 @@ Clocks, resets and test
 port           dir   bits  meaning
 ============== ===== ===== ========================================================
 core_clk       in    1     1.35 GHz core clock, from the chip PLL
-phy_rx_clk     in    1     805.66 MHz receive clock from the PHY
-phy_tx_clk     in    1     805.66 MHz transmit clock from the PHY
+phy_rx_clk     in    1     receive clock from the PHY, 250 to 805.66 MHz
+phy_tx_clk     in    1     transmit clock from the PHY, 250 to 805.66 MHz
 afu_clk        in    1     1.0 GHz AFU clock
 reg_clk        in    1     100 MHz configuration clock
 scan_clk       in    1     100 MHz test clock, used only in scan shift
@@ -37,7 +37,11 @@ scan_in        in    16    serial input of scan chains 0 to 15
 scan_out       out   16    serial output of scan chains 0 to 15, defined while scan_mode is 1
 ============== ===== ===== ========================================================
 
-The five clocks are asynchronous to each other. scan_mode and scan_en are
+The five clocks are asynchronous to each other. The two PHY clocks come from
+different sources and need not be equal to each other. Each may run at any
+frequency from 250 MHz to 805.66 MHz, the frequency at which the block is
+timed. The link carries 24.5 GB/s each way only near 805.66 MHz, and below
+250 MHz training may outlast its time-out. scan_mode and scan_en are
 held at 0 in functional operation. In scan shift, scan_mode is 1 and every
 register of the block is clocked by scan_clk.
 
@@ -207,13 +211,15 @@ is dropped too, and returns nothing, since the host spends no credit on
 it. Each of these raises the host protocol error count by one. Data flits of a run
 are given to the packets of the control flit in slot order by their
 data_flits; those of a dropped packet, and any beyond the sum, are dropped.
-AFU responses are sent to the host as written, whatever their code, except
-that data_flits 3 is refused as stated above.
+A run that exceeds the sum raises the host protocol error count by at least
+one. AFU responses are sent to the host as written, whatever their code,
+except that data_flits 3 is refused as stated above.
 
 When a tag enters reissue, the block writes a response with code 4
-(reissue) and that tag into afu_rx_rsp. The AFU then sends the command
-again with the same tag. Reissue responses use a response queue entry that
-is never owed to the host, so they cannot be blocked by host responses.
+(reissue), that tag, and data_flits and info 0 into afu_rx_rsp. The AFU
+then sends the command again with the same tag. Reissue responses use a
+response queue entry that is never owed to the host, so they cannot be
+blocked by host responses.
 
 Link-up and link-down on the AFU side
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -246,13 +252,14 @@ header    transmit meaning
 2'b10     link down: no word, data bits 0
 ========= ===========================================================
 
-The transmitter sends 16 blocks (32 words) and then one empty cycle, in a
-fixed cadence of 33 cycles that starts when phy_tx_rst_n is released. The
-PHY's gearbox takes no data in that cycle. While the link is down the
-transmitter sends header 2'b10 in every cycle but the empty one, for at
-least 64 blocks after any link-down event, however short. It also sends an
-empty cycle in place of a flit when its transmit FIFO does not hold both
-beats of the next flit; this does not happen once the link is up.
+The transmitter sends 32 word cycles and then one empty cycle, in a fixed
+cadence of 33 cycles that starts when phy_tx_rst_n is released. The PHY's
+gearbox takes no data in that cycle. The empty cycle may fall between the
+two words of a block. While the link is down the transmitter sends header
+2'b10 in every cycle but the empty one, for at least 64 blocks after any
+link-down event, however short. It also sends an empty cycle in place of a
+flit when its transmit FIFO does not hold both beats of the next flit; this
+does not happen once the link is up.
 
 The receive PHY drops phy_rx_lane_valid in its own empty cycles; the block
 ignores a lane in every cycle where its valid bit is 0, and valid gaps may
@@ -266,8 +273,10 @@ Each receive lane finds the block boundary by itself. Out of lock, it takes
 a word with header 2'b01 followed by a word with header 2'b00 as a good
 block; any other pair is a bad block, and the lane then slips by one word.
 It is locked after 64 good blocks in a row. In lock, it counts bad blocks
-in windows of 64 blocks and loses lock when a window holds 16. A lane with
-its bit of lane_enable clear is held out of lock.
+in consecutive windows of 64 blocks counted from lock, and loses lock when a
+window holds 16. A lane with its bit of lane_enable clear is held out of
+lock. A transmit lane whose lane_enable bit is clear sends header 2'b10 in
+every cycle but the empty one.
 
 Scrambling
 ~~~~~~~~~~
@@ -296,7 +305,9 @@ link flits, which end in a 64-bit link field at flit[511:448].
 link field bits      field
 ==================== ==============================================================
 [451:448]  [3:0]     kind: 1 control, 2 idle, 3 init, 4 replay request, 5 replay start
-[455:452]  [7:4]     run: data flits that follow this control flit, 0 to 8
+[455:452]  [7:4]     control: run, the data flits that follow this flit, 0 to 8;
+                     replay request and replay start: row, the flits of the
+                     row still to follow, 8 to 0
 [463:456]  [15:8]    ack: sequence number of the next flit that this end expects
 [471:464]  [23:16]   seq: replay request and replay start: a sequence number;
                      init: the init count
@@ -329,8 +340,8 @@ slot bits   field
 Bits of a slot that its type leaves unused are 0. The run field of a
 control flit equals the sum of data_flits over its command and response
 slots, and the data flits of the run follow the control flit in slot order.
-Idle, init, replay request and replay start flits have no slots and a run
-of 0. An init flit carries, in bits [31:0] of each of its 16 32-bit words
+Idle, init, replay request and replay start flits have no slots and no
+run. An init flit carries, in bits [31:0] of each of its 16 32-bit words
 other than the two that hold the link field, the word
 {8'h00, count, 16'hA5C3}, where count is its init count; the link field
 carries kind 3 and the same count in seq.
@@ -355,9 +366,10 @@ the last bit, with the crc field itself taken as 0 while it is computed.
 A control or idle flit closes a CRC span: its crc covers the data flits
 since the last control or idle flit, then the flit itself. An init or
 replay request flit covers itself alone, and does not close or disturb a
-span. A replay start flit covers itself alone and ends any open span
-without closing it: the span's uncommitted writes are dropped, and the
-next span starts with the first flit after the replay start. The register
+span. A replay start flit covers itself alone, and the last flit of a row
+of replay starts ends any open span without closing it: the span's
+uncommitted writes are dropped, and the next span starts with the first
+flit after the row. The register
 starts at all ones at the first flit of every span and for every lone
 flit.
 
@@ -368,10 +380,12 @@ The link comes up through an init exchange at each end.
 
 1. Down: the transmitter sends link-down headers, and every queue, FIFO
    and tag is emptied. The end stays down for at least 256 core cycles, and
-   while link_enable is clear or any lane_enable bit is clear.
+   while link_enable is clear or any lane_enable bit is clear. Its receive
+   lanes are held out of lock while it is down.
 2. Send init: the end sends init flits back to back, with counts 0, 1, 2
    and so on. Its receive lanes lock and align on the far end's flits. It
-   moves on when it receives a good init or idle flit.
+   moves on when it receives a good idle flit, or once it has sent 128
+   more init flits after the first good init flit that it received.
 3. Send idle: the end sends idle flits. It moves on when it receives a good
    idle or control flit.
 4. Up: numbered flits flow. Sequence numbers, acknowledgements, the replay
@@ -382,10 +396,15 @@ received init flit while up, a receive FIFO overflow, a replay that is not
 answered within replay_limit requests, link_enable cleared, and a reset of
 core_rst_n, phy_rx_rst_n, phy_tx_rst_n or afu_rst_n, in any state.
 
+The 128 init flits cover the far end's lock and alignment, since a good
+init flit shows only that the far end's lanes are no longer held.
 Training times out after 4096 core cycles in send init and send idle with
 every lane locked. The link then goes down, and this down period lasts 1024
 core cycles instead of 256. In send idle the end also sends a replay request
 when a received flit fails its check.
+
+The link goes down replay_timeout core cycles after the last of
+replay_limit unanswered replay requests, and both fields must be at least 1.
 
 Lane alignment
 ~~~~~~~~~~~~~~
@@ -413,25 +432,43 @@ lone flit. When it passes, the span's flits are delivered and their writes
 committed. When a flit in the place of a link flit fails its CRC, whatever
 its kind field says, or has a reserved kind, the receiver drops all
 uncommitted writes of the span and enters discard. In discard it checks
-every flit as a lone flit and acts only on good replay request, replay
-start and init flits (an init flit takes the link down). In send init a
-flit that fails its check is ignored. From send idle on, the receiver
+every flit as a lone flit and acts only on whole rows of replay requests
+and replay starts (below). In send init a flit that fails its check is
+ignored. From send idle on, the receiver
 numbers flits and uses discard as in up, and the transmitter sends and
 answers replay requests.
 Meanwhile its transmitter sends a replay request carrying the receiver's
 next expected number, at once and then every replay_timeout core cycles,
 each time at the end of its own current run.
 
+Outside discard and send init, a link flit with a reserved kind whose CRC,
+checked as a lone flit, passes raises the host protocol error count by one,
+and one whose CRC fails counts in CRC_ERRORS.
+
+Replay requests and replay starts are sent in rows. A row is nine flits of
+one kind, back to back, with the same seq and due and with row 8, 7 and so
+on down to 0. A receiver acts on a replay request or a replay start, and
+takes its ack, only at the flit with row 0 of a whole row: nine flits in a
+row that each pass their check as lone flits, of the same kind, seq and
+due, with row counting down from 8. A run holds at most 8 data flits, so a
+whole row always contains a real link flit and data flits can never be
+taken for one. A row that is broken is ignored. When discard ends, no
+further replay request row starts, and a row still going out is cut short.
+Init flits are ignored in discard. A far end that goes down sends at least
+64 link-down blocks, and these take the lanes out of lock and the link
+down.
+
 A replay request makes the far transmitter finish its current run, send a
-replay start flit and then resend every stored flit from the requested
+row of replay starts and then resend every stored flit from the requested
 number on. The replay start carries that number in seq and, in due, the
 data flits still due in the run that number falls in, the named flit
-included (0 when it names a control flit). A replay start is sent even
-when no stored flit is to be resent. Resent flits carry the current ack
-and a fresh CRC. A replay request for a number that is neither stored nor
-the next new number is ignored.
+included (0 when it names a control flit). A row of replay starts is sent
+even when no stored flit is to be resent. Resent flits carry the current
+ack and a fresh CRC. A replay request for a number that is neither stored
+nor the next new number, when it arrives or when its row of replay starts
+would be sent, is ignored.
 
-A good replay start, in discard or not, ends discard, drops all
+A good row of replay starts, in discard or not, ends discard, drops all
 uncommitted writes, and sets the number of the next flit to arrive to its
 seq and the data flits due to its due. A numbered flit whose number is
 below the receiver's next expected one is a duplicate: its CRC is checked
@@ -450,15 +487,17 @@ once the credits of a packet that takes no entry: a translation pending or
 xlate_done response, or a dropped packet with the data credits of the
 flits that it claims. The block's receive capacity is 32 commands, 31
 responses (one entry of the 32 is kept for reissues) and 64 data flits
-shared by the two data kinds.
+shared by the two data kinds. A packet sent beyond the host's credits may
+still be delivered, but a write that finds its queue or data carrier full
+is dropped and counted as a host protocol error.
 
 Registers
 ---------
 
 Registers are 32 bits wide and addressed by word. An address not listed
-reads 0 and ignores writes. Settings that the PHY domains use take effect
-only while the link is down; credit settings are taken at the move to send
-init.
+reads 0 and ignores writes, and so do bits not listed. Settings that the PHY
+domains use take effect only while the link is down; credit settings are
+taken at the move to send init.
 
 ======= ================ ====== ==========================================================
 addr    name             access fields (reset value)
@@ -476,8 +515,11 @@ addr    name             access fields (reset value)
                                 [31:24] response data (32)
 0x04    LINK_STATUS      ro     [7:0] lane_lock, [8] aligned, [10:9] link state
                                 (0 down, 1 send init, 2 send idle, 3 up), [11] discard
-0x05    CRC_ERRORS       rc     [31:0] spans that failed their CRC
-0x06    REPLAY_COUNT     rc     [15:0] replay starts sent, [31:16] replay requests sent
+0x05    CRC_ERRORS       rc     [31:0] flits that failed their CRC and put the receiver
+                                into discard; failures in discard and in send init are
+                                not counted
+0x06    REPLAY_COUNT     rc     [15:0] rows of replay starts sent, [31:16] rows of
+                                replay requests sent
 0x07    PROTOCOL_ERRORS  rc     [15:0] AFU protocol errors, [31:16] host protocol errors
 0x08    LINK_DOWNS       rc     [31:0] link-down events
 ======= ================ ====== ==========================================================
@@ -485,7 +527,8 @@ addr    name             access fields (reset value)
 A register marked rc is cleared by a write of any value. Counters saturate
 at all ones. A write to LINK_CTRL, REPLAY_CTRL, RX_CREDITS or TX_CREDITS
 while the link is up is accepted and takes effect at the next link-down or
-move to send init, as stated above.
+move to send init, as stated above. Clearing link_enable takes the link
+down at once.
 
 Configuration handshake
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -360,12 +360,27 @@ beats leave in link order, the AFU must drain receive data without waiting
 on any other transfer.
 
 After a CRC error the framer enters discard. It checks every flit as a lone
-flit and acts only on good replay request and replay start flits, while the
-transmitter sends a replay request at the end of its current run and again
-every ``replay_timeout`` core cycles. A good replay start ends discard and
-sets the number of the next flit to arrive and the data flits still due.
-Slots and data of a flit whose number lies below the next expected number
-are dropped, so a flit that is sent twice is delivered once.
+flit and acts only on whole rows of replay requests and replay starts,
+while the transmitter sends a row of replay requests at the end of its
+current run and again every ``replay_timeout`` core cycles. A good row of
+replay starts ends discard and sets the number of the next flit to arrive
+and the data flits still due. Slots and data of a flit whose number lies
+below the next expected number are dropped, so a flit that is sent twice is
+delivered once.
+
+Rows are there because discard loses the run lengths. A data flit may hold
+anything, including a copy of a link flit with a valid CRC, and in discard
+the framer cannot tell it from a real one. Each replay request and replay
+start therefore goes out nine times back to back, with the same ``seq`` and
+``due`` and a row field counting 8 down to 0, and the framer acts only at
+row 0 of nine good flits in a row. A run holds at most eight data flits, so
+one of any nine flits in a row is a real link flit. If that flit passes as
+a row flit it is a real one, the real row follows it without a gap, and the
+flit with row 0 is therefore real. Init flits, the only other kind that
+would act in discard, are ignored there. A far end that goes down sends at
+least 64 link-down blocks, which are bad blocks, so our lanes lose lock and
+take the link down without the init flit. A row costs nine flit times,
+about 23 ns, on each replay.
 
 The interface document leaves some cases of this protocol open. The design
 settles them as follows, and the reference model follows the same rules:
@@ -378,10 +393,14 @@ settles them as follows, and the reference model follows the same rules:
 * The ``due`` field of a replay start counts the flit named by ``seq`` when
   that flit is a data flit. The owners of those data flits come from the
   control flit of their run, which the receiver has already committed.
-* A replay request whose number lies below the oldest stored entry is stale
-  (the far receiver has since committed past it) and is ignored. Entries
-  from the replay read pointer on are freed only after they have been sent
-  again, even if an acknowledgement covers them.
+* A replay request whose number is neither stored nor the next new number
+  is stale (the far receiver has since committed past it) and is ignored.
+  The window is judged when the request arrives and again when its row of
+  replay starts would go out, because acknowledgements may free the number
+  in between. Entries from the replay read pointer on are freed only after
+  they have been sent again, even if an acknowledgement covers them.
+* A row of replay requests that is still going out when discard ends is cut
+  short, and no new one starts.
 * From send idle on, the receiver numbers flits and runs discard as in up,
   and the transmitter both sends and answers replay requests. In send idle
   a pending replay request goes out ahead of the next idle flit. A flit
@@ -422,9 +441,11 @@ packer waits while a replay is read out. Idle flits are not stored. The
 acknowledgement and CRC are inserted as each flit leaves, so a replayed flit
 carries the current acknowledgement. A cumulative acknowledgement frees
 every stored flit below its number. A replay request from the far end makes
-the transmitter finish its current run, send a replay start flit and then
-resend from the requested number. An empty replay still sends the replay
-start.
+the transmitter finish its current run, send a row of replay starts and
+then resend from the requested number. An empty replay still sends the row of
+replay starts. In the cycle that the replay buffer takes a control flit,
+neither that flit nor its run is yet counted in the free entries, so the
+packer holds its next launch for that cycle.
 
 The core keeps the transmit FIFOs between six and eight flits full and
 writes an idle flit when nothing else is ready. Eight flits drain in
@@ -445,27 +466,40 @@ Link training
 
 The link machine lives in ``replay_buffer`` and has the four states of the
 interface: down, send init, send idle and up. Sequence numbers, the replay
-buffer and credits restart at the move to send init. Training has three
-steps, so that a single corrupted flit cannot leave one end up and the
-other waiting. An end sends init flits until it receives a good init or
-idle flit, then idle flits until it receives a good idle or control flit.
-Only then does it send numbered flits. In the case where end B has locked
-first and end A's only init flit is corrupted, B still moves on when A's
-first good idle flit arrives.
+buffer and credits restart at the move to send init. While the link is
+down the receive lanes are held out of lock, and the transmit lanes send
+link-down blocks, for 64 more blocks after the move to send init. The down
+period lasts at least 256 core cycles, counted from the link-down, and ends
+as soon as nothing else holds the link down.
 
-Training has a time-out. The machine counts the core cycles it spends in
-send init or send idle with all eight lanes locked, and the count restarts
+Training has three steps, so that a single corrupted flit cannot leave one
+end up and the other waiting. An end sends init flits, then idle flits
+once the far end has shown that it can hear us, and numbered flits once
+both ends have. Our lanes lock after 64 good blocks and align on the first
+init flit after lock, and the far end's lanes need the same from us. A good
+init flit from the far end shows that it is in send init with its lanes
+released, but not that they have locked yet. So after the first good init
+flit we send 128 more init flits before we move to send idle, which covers
+the far end's 64-block lock and its alignment. A good idle flit shows that
+the far end has already aligned on our init flits, and we move to send idle
+at once. In send idle we move up on a good idle or control flit. The rule
+holds whichever end leaves down first. The end that leaves down later still
+sends 64 link-down blocks, during which the far end's lanes are out of
+lock, and its own lanes lock on the far end's init flits in about the same
+time. Neither end stops sending init flits before 128 of them have followed
+a good init from the other, so both ends lock and align, and a retrain takes
+no time-out. If end B has locked first and end A's only good init flit is
+corrupted, B still moves on when A's first good idle flit arrives.
+
+Training has a time-out for a far end that never completes it, or lanes
+that aligned wrongly. The machine counts the core cycles it spends in send
+init or send idle with all eight lanes locked, and the count restarts
 whenever a lane is out of lock or the machine is in another state. At 4096
 cycles (3.03 us, about 1,200 flit times at the link rate) it takes the link
-down, and that down period lasts 1024 core cycles instead of the usual 256.
-The time-out is needed because a far end that locked on our init flits
-while it was still down sends one init flit and then idles, and that init
-flit can pass before our own lanes lock, which leaves them locked with
-nothing to align on. The longer wait makes sure that the far end has gone
-back to sending init flits by the time we leave down. A far end that stays
-down keeps our lanes locked on its link-down blocks, so while it is down
-the time-out takes the link down again about every 3.8 us (4096 + 1024
-cycles), and each of these counts in ``LINK_DOWNS``.
+down, and that down period lasts 1024 core cycles instead of the usual 256,
+to space out the retries. A far end that stays down sends link-down blocks,
+which are bad blocks, so our lanes stay out of lock and the time-out does
+not run.
 
 Any link-down event (loss of lock in send idle or up, an init flit while up,
 a receive FIFO overflow, ``replay_limit`` unanswered replay requests, the
