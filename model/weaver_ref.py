@@ -12,6 +12,8 @@ WORD_BITS = 32
 SEQUENCE_MODULUS = 256
 REPLAY_ENTRIES = 128
 MAX_RUN = 8
+ROW_FLITS = 9
+CLOSING_INITS = 128
 
 # Link field kinds
 KIND_CONTROL = 1
@@ -144,6 +146,11 @@ class LinkField:
     due: int = 0
     crc: int = 0
 
+    @property
+    def row(self):
+        # Replay request and replay start flits carry their row where a control flit has its run
+        return self.run
+
 
 def link_field_of(flit):
     return LinkField(
@@ -181,9 +188,9 @@ def init_body(count):
     return body
 
 
-def lone_flit(kind, ack=0, seq=0, due=0, body=0):
+def lone_flit(kind, ack=0, seq=0, due=0, body=0, row=0):
     """A link flit that covers itself alone, with its CRC."""
-    flit = with_link_field(body, LinkField(kind=kind, ack=ack, seq=seq, due=due))
+    flit = with_link_field(body, LinkField(kind=kind, run=row, ack=ack, seq=seq, due=due))
     return with_crc(flit, crc_lone(flit))
 
 
@@ -647,6 +654,7 @@ class LinkEnd:
         self.response_queue = deque()
         self.delivered = []
         self.crc_errors = 0
+        self.host_errors = 0
         self.replay_starts_sent = 0
         self.replay_requests_sent = 0
         self.down_reason = None
@@ -656,6 +664,8 @@ class LinkEnd:
     def restart(self):
         self.state = LINK_SEND_INIT
         self.init_count = 0
+        self.init_heard = False
+        self.closing_inits = 0
         limits = self.initial_credits.limit
         self.credits = CreditCounter(**limits)
 
@@ -667,6 +677,10 @@ class LinkEnd:
         self.transmit_crc = CRC_INIT
         self.far_request = None
         self.return_owed = dict.fromkeys(CREDIT_KINDS, 0)
+        self.row_kind = None
+        self.row_left = 0
+        self.row_seq = 0
+        self.row_due = 0
 
         self.expected = 0
         self.arriving = 0
@@ -678,6 +692,7 @@ class LinkEnd:
         self.request_now = False
         self.request_timer = 0
         self.requests_unanswered = 0
+        self.row_heard = None
 
     def take_down(self, reason):
         self.state = LINK_DOWN
@@ -759,35 +774,73 @@ class LinkEnd:
         flit = with_link_field(entry.body, LinkField(kind=KIND_CONTROL, run=entry.run, ack=self.expected))
         return self._close(flit), "control"
 
+    def _in_window(self, seq):
+        """Stored, or the next new number."""
+        return sequence_distance(self.oldest, seq) <= sequence_distance(self.oldest, self.next_seq)
+
+    def _open_row(self, kind, seq, due):
+        self.row_kind = kind
+        self.row_left = ROW_FLITS
+        self.row_seq = seq
+        self.row_due = due
+
+    def _send_row(self):
+        self.row_left -= 1
+        flit = lone_flit(self.row_kind, ack=self.expected, seq=self.row_seq, due=self.row_due, row=self.row_left)
+        if self.row_kind == KIND_REPLAY_REQUEST:
+            if not self.row_left:
+                self.replay_requests_sent += 1
+            return flit, "replay_request"
+
+        # The resend starts after the last flit of the row, with a fresh span
+        if not self.row_left:
+            self.run_remaining = self.row_due
+            self.transmit_crc = CRC_INIT
+            self.replay_starts_sent += 1
+        return flit, "replay_start"
+
     def transmit(self):
         """The next flit and what it is."""
         if self.state == LINK_DOWN:
             return None, "down"
         if self.state == LINK_SEND_INIT:
-            flit = make_init_flit(self.init_count)
-            self.init_count = (self.init_count + 1) % 256
-            return flit, "init"
+            if self.closing_inits < CLOSING_INITS:
+                flit = make_init_flit(self.init_count)
+                self.init_count = (self.init_count + 1) % 256
+                if self.init_heard:
+                    self.closing_inits += 1
+                return flit, "init"
+            self.state = LINK_SEND_IDLE
+
+        # A request row is cut short once a replay start has ended discard
+        if self.row_kind == KIND_REPLAY_REQUEST and not self.discard:
+            self.row_left = 0
+        if self.row_left:
+            return self._send_row()
 
         if self.run_remaining:
             return self._send_stored()
 
-        if self.request_now:
-            self.request_now = False
-            self.replay_requests_sent += 1
-            self.requests_unanswered += 1
-            if self.requests_unanswered > self.replay_limit:
-                self.take_down("replay not answered")
-            return lone_flit(KIND_REPLAY_REQUEST, ack=self.expected, seq=self.expected), "replay_request"
-
+        # The far end's request goes first. A row is longer than a short
+        # replay_timeout, so two ends in discard that put their own requests
+        # first would never answer each other.
         if self.far_request is not None:
             start = self.far_request
             self.far_request = None
-            due = self.stored[start].due if start in self.stored and start != self.next_seq else 0
-            self.send_pointer = start
-            self.run_remaining = due
-            self.transmit_crc = CRC_INIT
-            self.replay_starts_sent += 1
-            return lone_flit(KIND_REPLAY_START, ack=self.expected, seq=start, due=due), "replay_start"
+            if self._in_window(start):
+                due = self.stored[start].due if start != self.next_seq else 0
+                self.send_pointer = start
+                self._open_row(KIND_REPLAY_START, start, due)
+                return self._send_row()
+
+        if self.request_now:
+            self.request_now = False
+            self.requests_unanswered += 1
+            if self.requests_unanswered > self.replay_limit:
+                self.take_down("replay not answered")
+                return None, "down"
+            self._open_row(KIND_REPLAY_REQUEST, self.expected, 0)
+            return self._send_row()
 
         if self.state == LINK_UP and not self.replaying():
             self._store_new_control()
@@ -808,14 +861,15 @@ class LinkEnd:
             self.oldest = sequence_after(self.oldest)
 
     def _far_replay_request(self, seq):
-        # A request for a number already acknowledged is stale: the far receiver is past it.
-        if sequence_distance(self.oldest, seq) > sequence_distance(self.oldest, self.next_seq):
-            return
-        self.far_request = seq
+        if self._in_window(seq):
+            self.far_request = seq
 
     # receive side
-    def _enter_discard(self):
-        self.crc_errors += 1
+    def _enter_discard(self, host_error=False):
+        if host_error:
+            self.host_errors += 1
+        else:
+            self.crc_errors += 1
         self.pending = []
         self.discard = True
         self.request_now = True
@@ -859,31 +913,36 @@ class LinkEnd:
                 self.request_now = True
                 self.request_timer = self.replay_timeout
 
+    def _follow_row(self, flit, link):
+        """The link field of a whole row's last flit; None for every other flit."""
+        expected = self.row_heard
+        self.row_heard = None
+        if link.kind not in (KIND_REPLAY_REQUEST, KIND_REPLAY_START) or crc_lone(flit) != link.crc:
+            return None
+        if link.row == ROW_FLITS - 1:
+            expected = (link.kind, link.seq, link.due, link.row)
+        if expected != (link.kind, link.seq, link.due, link.row):
+            return None
+        if link.row == 0:
+            return link
+        self.row_heard = (link.kind, link.seq, link.due, link.row - 1)
+        return None
+
+    def _act_on_row(self, link):
+        if link.kind == KIND_REPLAY_START:
+            self._replay_start(link)
+            return
+        self._apply_ack(link.ack)
+        self._far_replay_request(link.seq)
+
     def receive(self, flit):
         if self.state == LINK_DOWN:
             return
         link = link_field_of(flit)
 
-        if self.state == LINK_SEND_INIT:
-            if crc_lone(flit) == link.crc and link.kind in (KIND_INIT, KIND_IDLE):
-                self.state = LINK_SEND_IDLE
-            elif crc_lone(flit) == link.crc and link.kind == KIND_REPLAY_REQUEST:
-                self._far_replay_request(link.seq)
-            return
-
-        if self.discard:
-            if crc_lone(flit) != link.crc:
-                return
-            if link.kind == KIND_REPLAY_REQUEST:
-                self._apply_ack(link.ack)
-                self._far_replay_request(link.seq)
-            elif link.kind == KIND_REPLAY_START:
-                self._replay_start(link)
-            elif link.kind == KIND_INIT and self.state == LINK_UP:
-                self.take_down("init while up")
-            return
-
-        if self.due:
+        # Data flits of a run break any row
+        if self.due and not self.discard:
+            self.row_heard = None
             self.receive_crc = crc_update(self.receive_crc, flit, FLIT_BITS)
             # A duplicate's owner is never used, and may belong to an older run.
             owner = None
@@ -892,6 +951,22 @@ class LinkEnd:
             self.pending.append(Pending(self.arriving, data=flit, owner=owner))
             self.arriving = sequence_after(self.arriving)
             self.due -= 1
+            return
+        row_end = self._follow_row(flit, link)
+
+        if self.state == LINK_SEND_INIT:
+            if crc_lone(flit) == link.crc and link.kind == KIND_IDLE:
+                self.state = LINK_SEND_IDLE
+            elif crc_lone(flit) == link.crc and link.kind == KIND_INIT:
+                self.init_heard = True
+            elif row_end is not None and row_end.kind == KIND_REPLAY_REQUEST:
+                self._far_replay_request(row_end.seq)
+            return
+
+        # In discard run lengths are lost, so only whole rows count and init flits are ignored
+        if self.discard:
+            if row_end is not None:
+                self._act_on_row(row_end)
             return
 
         if link.kind in (KIND_INIT, KIND_REPLAY_REQUEST, KIND_REPLAY_START):
@@ -902,15 +977,12 @@ class LinkEnd:
                 if self.state == LINK_UP:
                     self.take_down("init while up")
                 return
-            self._apply_ack(link.ack)
-            if link.kind == KIND_REPLAY_REQUEST:
-                self._far_replay_request(link.seq)
-            else:
-                self._replay_start(link)
+            if row_end is not None:
+                self._act_on_row(row_end)
             return
 
         if link.kind not in (KIND_CONTROL, KIND_IDLE):
-            self._enter_discard()
+            self._enter_discard(host_error=crc_lone(flit) == link.crc)
             return
         crc = crc_update(self.receive_crc, crc_zeroed(flit), FLIT_BITS)
         self.receive_crc = CRC_INIT
@@ -931,6 +1003,7 @@ class LinkEnd:
 
     def _replay_start(self, link):
         self.discard = False
+        self.request_now = False
         self.requests_unanswered = 0
         self.pending = []
         self.arriving = link.seq
@@ -949,7 +1022,8 @@ class LinkEnd:
 
     def idle(self):
         return (not self.command_queue and not self.response_queue and not self.stored
-                and not self.run_remaining and not self.discard and not any(self.return_owed.values()))
+                and not self.run_remaining and not self.row_left and self.far_request is None
+                and not self.discard and not any(self.return_owed.values()))
 
 
 class Link:

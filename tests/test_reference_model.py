@@ -340,8 +340,9 @@ def test_replay_after_a_corrupted_flit_delivers_once_in_order(label):
 def test_corrupted_replay_request_is_sent_again():
     first_error, _ = corrupt_once(0, "control", after=45)
 
+    # One flit in each of the first two rows, so that both rows are broken
     def fault(index, count, label, flit):
-        if index == 1 and label == "replay_request" and fault.hits < 2:
+        if index == 1 and label == "replay_request" and fault.hits < 2 and row_of(flit) == 4:
             fault.hits += 1
             return flit ^ (1 << 300)
         return first_error(index, count, label, flit)
@@ -405,6 +406,316 @@ def test_init_flit_while_up_takes_the_link_down():
     link.run(10)
     second.receive(ref.make_init_flit(3))
     assert second.state == ref.LINK_DOWN
+
+
+def test_send_init_goes_on_for_128_init_flits_after_the_first_good_init():
+    end = ref.LinkEnd("a")
+    assert [end.transmit()[1] for _ in range(5)] == ["init"] * 5
+    end.receive(ref.make_init_flit(7) ^ 1 << 40)
+    assert [end.transmit()[1] for _ in range(300)] == ["init"] * 300
+
+    end.receive(ref.make_init_flit(8))
+    assert end.state == ref.LINK_SEND_INIT
+    assert [end.transmit()[1] for _ in range(129)] == ["init"] * 128 + ["idle"]
+    assert end.state == ref.LINK_SEND_IDLE
+
+
+def test_send_init_moves_on_at_a_good_idle():
+    end = ref.LinkEnd("a")
+    end.transmit()
+    end.receive(ref.lone_flit(ref.KIND_IDLE))
+    assert end.state == ref.LINK_SEND_IDLE
+    assert end.transmit()[1] == "idle"
+
+
+# ----------------------------------------------------------------------
+# Rows of replay requests and replay starts
+# ----------------------------------------------------------------------
+
+# Interface, Acknowledgement and replay: nine flits, row field at link field [7:4]
+ROW_FLITS = 9
+WHOLE_ROW = list(range(ROW_FLITS - 1, -1, -1))
+
+
+def row_of(flit):
+    return ref.field_get(flit, 452, 4)
+
+
+def row_flits(kind, seq, rows=WHOLE_ROW, due=0, ack=0):
+    flits = []
+    for row in rows:
+        flit = ref.with_link_field(0, ref.LinkField(kind=kind, run=row, ack=ack, seq=seq, due=due))
+        flits.append(ref.with_crc(flit, ref.crc_lone(flit)))
+    return flits
+
+
+def up_pair():
+    """Two ends brought up over a link, then driven flit by flit."""
+    first = ref.LinkEnd("a")
+    second = ref.LinkEnd("b")
+    bring_up(ref.Link(first, second))
+    return first, second
+
+
+def pass_flits(source, sink, count):
+    labels = []
+    for _ in range(count):
+        flit, label = source.transmit()
+        sink.receive(flit)
+        labels.append(label)
+    return labels
+
+
+def enter_discard(end):
+    end.receive(ref.lone_flit(ref.KIND_IDLE) ^ 1 << 5)
+    assert end.discard
+
+
+def command_deliveries(number, command, data):
+    deliveries = [ref.Delivery(number, item=command)]
+    for offset, flit in enumerate(data, start=1):
+        deliveries.append(ref.Delivery(ref.sequence_after(number, offset), data=flit, owner=0))
+    return deliveries
+
+
+@pytest.mark.parametrize("first_image", ["replay_start", "init"])
+def test_data_holding_link_flit_images_is_delivered_once(first_image):
+    # The control flit that owns the run fails on the line, so the receiver
+    # meets both data flits in discard, where run lengths are lost.
+    generator = random.Random(21)
+    host = ref.LinkEnd("host")
+    block = ref.LinkEnd("block")
+    command = ref.Command(opcode=2, tag=7, data_flits=2, address=0x1000)
+
+    def fault(index, count, label, flit):
+        if index == 0 and label == "control" and not fault.hits and command in ref.decode_control(flit)[0]:
+            fault.hits += 1
+            return flit ^ 1 << 17
+        return flit
+    fault.hits = 0
+    link = ref.Link(host, block, fault=fault)
+    bring_up(link)
+    sent = offer_traffic(host, generator, 20)
+    link.run_until_quiet()
+    check_exactly_once(sent, block)
+
+    number = host.next_seq
+    if first_image == "init":
+        image = ref.make_init_flit(5)
+    else:
+        image = row_flits(ref.KIND_REPLAY_START, number, rows=[0])[0]
+    fake = ref.make_control_flit([ref.Command(opcode=15, tag=9, address=0xFA4EFA4EFA4EFA4E)])
+    data = [image, fake]
+    delivered = len(block.delivered)
+    host.send_command(command, data)
+    link.run_until_quiet()
+
+    assert fault.hits == 1
+    assert block.delivered[delivered:] == command_deliveries(number, command, data)
+    assert block.crc_errors == 1
+
+
+def test_stale_replay_request_is_ignored():
+    generator = random.Random(22)
+    sender = ref.LinkEnd("a")
+    receiver = ref.LinkEnd("b")
+    link = ref.Link(sender, receiver)
+    bring_up(link)
+    offer_traffic(sender, generator, 80)
+    link.run_until_quiet()
+    number = sender.next_seq
+    assert number >= 64
+
+    command = ref.Command(tag=3, data_flits=1, address=0x2000)
+    delivered = len(receiver.delivered)
+    sender.send_command(command, [0xD1])
+    assert pass_flits(sender, receiver, 2) == ["control", "data"]
+
+    # A request 64 below the far end's acknowledgement
+    for flit in row_flits(ref.KIND_REPLAY_REQUEST, number - 64, ack=number):
+        sender.receive(flit)
+    assert pass_flits(sender, receiver, 4) == ["idle"] * 4
+    assert sender.replay_starts_sent == 0
+
+    # A request for a stored number is still answered
+    for flit in row_flits(ref.KIND_REPLAY_REQUEST, number, ack=number):
+        sender.receive(flit)
+    assert pass_flits(sender, receiver, ROW_FLITS + 3) == ["replay_start"] * ROW_FLITS + ["control", "data", "idle"]
+    assert receiver.delivered[delivered:] == command_deliveries(number, command, [0xD1])
+
+
+def test_repeated_request_freed_before_its_start_row_is_ignored():
+    sender, receiver = up_pair()
+    commands = [ref.Command(opcode=1, tag=tag, data_flits=2, address=tag) for tag in range(3)]
+    data = [0x100 + index for index in range(6)]
+    for tag, command in enumerate(commands):
+        sender.send_command(command, data[2 * tag:2 * tag + 2])
+    first = sender.next_seq
+
+    # The control flit fails on the line
+    flit, label = sender.transmit()
+    assert label == "control"
+    receiver.receive(flit ^ 1 << 17)
+    assert receiver.discard
+    assert pass_flits(sender, receiver, 6) == ["data"] * 6
+
+    # The receiver's request row, then the start row and the first resent flits
+    for _ in range(ROW_FLITS):
+        sender.receive(receiver.transmit()[0])
+    labels = []
+    while "control" not in labels:
+        labels += pass_flits(sender, receiver, 1)
+    labels += pass_flits(sender, receiver, 1)
+    assert labels == ["replay_start"] * ROW_FLITS + ["control", "data"]
+    assert not receiver.discard
+
+    # A repeat sent before the start row arrived, while its number is stored,
+    # and then an acknowledgement that frees that number
+    for flit in row_flits(ref.KIND_REPLAY_REQUEST, first, ack=first):
+        sender.receive(flit)
+    assert first in sender.stored
+    sender.receive(receiver.transmit()[0])
+    assert first not in sender.stored
+
+    assert pass_flits(sender, receiver, 10) == ["data"] * 5 + ["idle"] * 5
+    assert sender.replay_starts_sent == 1
+    expected = []
+    for command in commands:
+        expected.append(ref.Delivery(first, item=command))
+    expected += [ref.Delivery(ref.sequence_after(first, 1 + index), data=flit, owner=0)
+                 for index, flit in enumerate(data)]
+    assert receiver.delivered == expected
+
+
+def test_replay_start_row_names_the_requested_flit():
+    sender, receiver = up_pair()
+    sender.send_command(ref.Command(tag=1, data_flits=2), [0x11, 0x22])
+    first = sender.next_seq
+    assert pass_flits(sender, receiver, 3) == ["control", "data", "data"]
+    for flit in row_flits(ref.KIND_REPLAY_REQUEST, first + 1, ack=first):
+        sender.receive(flit)
+
+    row = []
+    for _ in range(ROW_FLITS):
+        assert sender.replay_starts_sent == 0
+        row.append(sender.transmit())
+    assert [label for _, label in row] == ["replay_start"] * ROW_FLITS
+    assert [row_of(flit) for flit, _ in row] == WHOLE_ROW
+    fields = [ref.link_field_of(flit) for flit, _ in row]
+    assert {(link.kind, link.seq, link.due) for link in fields} == {(ref.KIND_REPLAY_START, first + 1, 2)}
+    assert all(ref.crc_lone(flit) == link.crc for (flit, _), link in zip(row, fields))
+    assert sender.replay_starts_sent == 1
+    assert [sender.transmit()[1] for _ in range(3)] == ["data", "data", "idle"]
+
+
+def broken_rows(kind, seq):
+    whole = row_flits(kind, seq)
+    other = ref.KIND_REPLAY_START if kind == ref.KIND_REPLAY_REQUEST else ref.KIND_REPLAY_REQUEST
+    return {
+        "row 1 skipped": row_flits(kind, seq, rows=[8, 7, 6, 5, 4, 3, 2, 0]),
+        "row 5 repeated": row_flits(kind, seq, rows=[8, 7, 6, 5, 5, 4, 3, 2, 1, 0]),
+        "no row 8": whole[1:],
+        "seq changed": whole[:4] + row_flits(kind, seq + 1, rows=[4]) + whole[5:],
+        "due changed": whole[:4] + row_flits(kind, seq, rows=[4], due=1) + whole[5:],
+        "kind changed": whole[:4] + row_flits(other, seq, rows=[4]) + whole[5:],
+        "failed flit": whole[:4] + [whole[4] ^ 1 << 100] + whole[5:],
+        "idle between": whole[:4] + [ref.lone_flit(ref.KIND_IDLE)] + whole[4:],
+    }
+
+
+ROW_CASES = ["row 1 skipped", "row 5 repeated", "no row 8", "seq changed", "due changed",
+             "kind changed", "failed flit", "idle between"]
+
+
+@pytest.mark.parametrize("case", ROW_CASES)
+def test_broken_request_row_is_not_acted_on(case):
+    sender, receiver = up_pair()
+    sender.send_command(ref.Command(tag=1, data_flits=2), [0x11, 0x22])
+    first = sender.next_seq
+    pass_flits(sender, receiver, 3)
+    for flit in broken_rows(ref.KIND_REPLAY_REQUEST, first)[case]:
+        sender.receive(flit)
+    assert "replay_start" not in [sender.transmit()[1] for _ in range(ROW_FLITS + 3)]
+
+    # The next whole row is taken, and a new row 8 restarts a row
+    for flit in row_flits(ref.KIND_REPLAY_REQUEST, first, rows=[8, 7, 6]) + row_flits(ref.KIND_REPLAY_REQUEST, first):
+        sender.receive(flit)
+    assert sender.transmit()[1] == "replay_start"
+
+
+@pytest.mark.parametrize("case", ROW_CASES)
+def test_broken_start_row_does_not_end_discard(case):
+    end, _ = up_pair()
+    enter_discard(end)
+    for flit in broken_rows(ref.KIND_REPLAY_START, end.expected)[case]:
+        end.receive(flit)
+    assert end.discard
+    for flit in row_flits(ref.KIND_REPLAY_START, end.expected):
+        end.receive(flit)
+    assert not end.discard
+
+
+def test_row_ack_is_taken_at_its_last_flit():
+    sender, receiver = up_pair()
+    sender.send_command(ref.Command(tag=1, data_flits=2), [0x11, 0x22])
+    first = sender.next_seq
+    assert pass_flits(sender, receiver, 4) == ["control", "data", "data", "idle"]
+    row = row_flits(ref.KIND_REPLAY_REQUEST, sender.next_seq, ack=receiver.expected)
+    for flit in row[:-1]:
+        sender.receive(flit)
+    assert len(sender.stored) == 3 and first in sender.stored
+    sender.receive(row[-1])
+    assert not sender.stored
+
+
+def test_no_replay_request_once_a_replay_start_has_ended_discard():
+    # The request falls due while a run of 8 goes out, and the start row
+    # arrives before the run ends.
+    end, far = up_pair()
+    for tag in range(4):
+        end.send_command(ref.Command(tag=tag, data_flits=2), [tag, 0x100 + tag])
+    assert pass_flits(end, far, 3) == ["control", "data", "data"]
+    enter_discard(end)
+    for flit in row_flits(ref.KIND_REPLAY_START, end.expected):
+        end.receive(flit)
+    assert not end.discard
+    assert pass_flits(end, far, 10) == ["data"] * 6 + ["idle"] * 4
+    assert end.replay_requests_sent == 0
+
+
+def test_request_row_is_cut_short_when_discard_ends():
+    end, far = up_pair()
+    enter_discard(end)
+    flits = [end.transmit() for _ in range(3)]
+    assert [label for _, label in flits] == ["replay_request"] * 3
+    assert [row_of(flit) for flit, _ in flits] == [8, 7, 6]
+    for flit, _ in flits:
+        far.receive(flit)
+
+    for flit in row_flits(ref.KIND_REPLAY_START, end.expected):
+        end.receive(flit)
+    assert pass_flits(end, far, 3) == ["idle"] * 3
+    assert end.replay_requests_sent == 0
+    assert "replay_start" not in [far.transmit()[1] for _ in range(ROW_FLITS + 3)]
+
+
+@pytest.mark.parametrize("kind", [0, 6, 9, 15])
+def test_reserved_kind_with_a_good_crc_is_a_host_protocol_error(kind):
+    end, _ = up_pair()
+    end.receive(ref.lone_flit(kind))
+    assert end.discard
+    assert end.crc_errors == 0
+    assert end.host_errors == 1
+
+
+@pytest.mark.parametrize("bit", [2, 3])
+def test_reserved_kind_with_a_failed_crc_is_a_crc_error(bit):
+    # An idle flit (kind 2) with kind bit 2 or 3 flipped reads 6 or 10.
+    end, _ = up_pair()
+    end.receive(ref.lone_flit(ref.KIND_IDLE) ^ 1 << (448 + bit))
+    assert end.discard
+    assert end.crc_errors == 1
+    assert end.host_errors == 0
 
 
 # ----------------------------------------------------------------------
