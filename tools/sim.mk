@@ -158,43 +158,74 @@ INJECT_BINARY_SOURCES := tb/inject/cdc_pointer_binary.sv $(filter-out rtl/cdc_po
 
 $(SIM_DIR)/verilator_inject/Vweaver_tldl_tb: $(INJECT_SOURCES)
 	@mkdir -p $(SIM_DIR)/verilator_inject
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -DSYNC_DELAY_MODEL \
 	  --top-module weaver_tldl_tb -Mdir $(SIM_DIR)/verilator_inject $(INJECT_SOURCES) \
 	  > $(SIM_DIR)/verilator_inject/build.log 2>&1
 
 $(SIM_DIR)/verilator_inject_binary/Vweaver_tldl_tb: $(INJECT_BINARY_SOURCES)
 	@mkdir -p $(SIM_DIR)/verilator_inject_binary
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -DSYNC_DELAY_MODEL \
 	  --top-module weaver_tldl_tb -Mdir $(SIM_DIR)/verilator_inject_binary $(INJECT_BINARY_SOURCES) \
 	  > $(SIM_DIR)/verilator_inject_binary/build.log 2>&1
 
 # $(call inject_runs,BINARY,LOG_PREFIX): every test on every seed, one line of verdict a run. The
 # model's INJECT lines follow the bench's verdict and are left out of it, as is the closing report.
-# A failing run that INJECT_MISSES lists, with the same first message, is a listed miss; a listed
-# run that passes fails, so that the list follows the design.
+# A failing run is a listed miss only when it reached the bench's verdict, logged every error it
+# counted, and each of its failure lines contains a text that INJECT_MISSES lists for it, each
+# such text seen. Anything else fails: an unlisted failure, a hang, a stop without a verdict, or a
+# listed run that passes, so that the list follows the design.
 INJECT_MISSES := tb/inject/listed_misses.txt
+
+# The list comes first, then the log; prints PASS, MISS, FAIL or STALE and the reason
+INJECT_JUDGE = \
+  FILENAME == ARGV[1] { \
+    if ($$1 == test && $$2 == seed) { \
+      if (index(" " keys " ", " " $$3 " ") == 0) keys = keys (keys == "" ? "" : " ") $$3; \
+      $$1 = $$2 = $$3 = ""; texts++; text[texts] = substr($$0, 4) \
+    } \
+    next \
+  } \
+  /^- / || /^INJECT / { next } \
+  { last = $$0 } \
+  /^BENCH FAIL watchdog$$/ { hang = 1; next } \
+  /^BENCH FAIL [0-9]+ errors$$/ { total = $$3; next } \
+  /^BENCH FAIL / || /Assertion failed/ || /%Error/ { \
+    failures++; line = $$0; \
+    if (sub(/^BENCH FAIL [0-9]+ /, "", line)) logged++; \
+    if (first == "") first = line; \
+    hit = 0; \
+    for (i = 1; i <= texts; i++) if (index(line, text[i])) { hit = 1; seen[i] = 1 } \
+    if (!hit) { unlisted++; if (first_unlisted == "") first_unlisted = line } \
+  } \
+  END { \
+    if (last == "BENCH PASS" && failures == 0) { print (texts ? "STALE passes, but is listed as a miss in " list : "PASS"); exit } \
+    if (hang) { print "FAIL hang: the watchdog ended the run"; exit } \
+    if (last !~ /^BENCH FAIL [0-9]+ errors$$/) { print "FAIL no verdict from the bench, the first failure: " (first == "" ? "none" : first); exit } \
+    if (failures == 0 || logged != total) { print "FAIL " total " errors counted and " logged " logged, so the run cannot be judged whole"; exit } \
+    if (unlisted) { print "FAIL " unlisted " of " failures " failures not listed, the first: " first_unlisted; exit } \
+    for (i = 1; i <= texts; i++) if (!seen[i]) { print "FAIL no failure line contains the listed text: " text[i]; exit } \
+    print "MISS " keys ": " failures " failures, each listed, the first: " first \
+  }
 
 define inject_runs
 	@mkdir -p $(SIM_DIR)/inject; rm -f $(SIM_DIR)/inject/$(2).*; failed=0; \
+	if [ ! -f $(INJECT_MISSES) ]; then echo "FAIL $(INJECT_MISSES) is missing, so no run can be judged"; echo 1 > $(SIM_DIR)/inject/$(2).failed; exit 0; fi; \
 	for seed in $(INJECT_SEEDS); do \
 	  clocks=$$(python3 scripts/inject_clocks.py $$seed); \
 	  for test in $(SIM_TESTS); do \
 	    log=$(SIM_DIR)/inject/$(2).$$test.$$seed.log; \
 	    $(1) +test=$$test +seed=$$seed +period_ns=$(SIM_PERIOD_NS) +inject_percent=$(INJECT_PERCENT) $$clocks > $$log 2>&1; \
 	    delayed=$$(grep -o 'INJECT delayed changes: [0-9]* of [0-9]*' $$log | cut -d' ' -f4-6); \
-	    listed=$$(awk -v test=$$test -v seed=$$seed '$$1 == test && $$2 == seed { $$1 = $$2 = ""; print substr($$0, 3) }' $(INJECT_MISSES)); \
-	    message=$$(grep -m 1 -e 'BENCH FAIL' -e 'Assertion failed' -e '%Error' $$log | sed 's/^BENCH FAIL [0-9]* //'); \
-	    if [ "$$(grep -v -e '^- ' -e '^INJECT ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
-	      if [ -n "$$listed" ]; then \
-	        echo "FAIL $$test seed $$seed, delayed $$delayed: passes, but is listed as a miss in $(INJECT_MISSES)"; failed=1; \
-	      else echo "PASS $$test seed $$seed, delayed $$delayed"; fi; \
-	    elif [ -n "$$listed" ] && [ "$${message#"$${listed#* }"}" != "$$message" ]; then \
-	      echo "MISS $$test seed $$seed, delayed $$delayed: listed as $${listed%% *}: $$message (see $$log)"; \
-	      echo "$$test $$seed" >> $(SIM_DIR)/inject/$(2).listed; \
-	    else \
-	      echo "FAIL $$test seed $$seed, delayed $$delayed: $$message (see $$log)"; failed=1; \
-	      echo "$$test $$seed" >> $(SIM_DIR)/inject/$(2).unlisted; \
-	    fi; \
+	    verdict=$$(awk -v test=$$test -v seed=$$seed -v list=$(INJECT_MISSES) '$(INJECT_JUDGE)' $(INJECT_MISSES) $$log) \
+	      || verdict="FAIL the judgement did not run"; \
+	    case "$$verdict" in \
+	      PASS) echo "PASS $$test seed $$seed, delayed $$delayed";; \
+	      MISS*) echo "MISS $$test seed $$seed, delayed $$delayed: listed as $${verdict#MISS } (see $$log)"; \
+	        echo "$$test $$seed" >> $(SIM_DIR)/inject/$(2).listed;; \
+	      STALE*) echo "FAIL $$test seed $$seed, delayed $$delayed: $${verdict#STALE }"; failed=1;; \
+	      *) echo "FAIL $$test seed $$seed, delayed $$delayed: $${verdict#FAIL } (see $$log)"; failed=1; \
+	        echo "$$test $$seed" >> $(SIM_DIR)/inject/$(2).unlisted;; \
+	    esac; \
 	  done; \
 	done; \
 	echo $$failed > $(SIM_DIR)/inject/$(2).failed
