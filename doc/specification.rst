@@ -150,45 +150,57 @@ The first transfer after each release comes a fixed number of clock edges
 later. The count starts at the first edge of the named clock after the pin
 rises, because an edge at the same instant still samples the reset. Where a
 row names two clocks, the second count starts after the last edge of the
-first. The ``resets`` test checks every row.
+first. A level that crosses a synchronizer from an asynchronous clock can be
+taken at the first or the second edge of its new clock, so a row with such a
+crossing can end later by the edges in its spread column. The counts take the
+pin to rise clear of a clock edge, and one that rises within the recovery
+time of its reset synchronizer can add an edge to the rows counted from it.
+The ``resets`` test checks every row.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 20 12 34 18
+   :widths: 14 17 9 19 27 14
 
    * - reset input
      - domain
      - cycles
+     - spread
      - first transfer
      - port
    * - ``reg_rst_n``
      - ``reg_clk``
      - 6
+     - none
      - ``cfg_ack`` of a request raised before the first edge
      - ``cfg_``
    * - ``core_rst_n``
      - ``core_clk``, then ``reg_clk``
      - 5, then 3
+     - 1 ``reg_clk`` edge
      - ``cfg_ack`` of the access held over the reset
      - ``cfg_``
    * - ``core_rst_n``
      - ``core_clk``
      - 259
+     - 1 ``phy_tx_clk`` edge at the lanes
      - link leaves down for send init
      - PHY transmit lanes
    * - ``phy_rx_rst_n``
      - ``phy_rx_clk``, then ``core_clk``
      - 4, then 3
+     - 1 ``core_clk`` edge, and 1 ``phy_tx_clk`` edge at the lanes
      - link leaves down for send init
      - PHY transmit lanes
    * - ``phy_tx_rst_n``
      - ``phy_tx_clk``
      - 35
+     - none
      - first empty cycle (header 2'b11)
      - PHY transmit lanes
    * - any but ``reg_rst_n``
      - ``afu_clk``
      - 2
+     - none
      - a waiting command taken, counted from the rise of ``afu_rx_link_up``
      - ``afu_tx_cmd``
 
@@ -197,10 +209,14 @@ edges come from the synchronizers and flops behind it. After ``reg_rst_n``
 the request flop in ``reg_clk`` takes the request at the third edge. The core sees it and
 raises its acknowledge well within one ``reg_clk`` period, because
 ``core_clk`` is 13.5 times faster, and the acknowledge takes two
-synchronizer edges and the ``cfg_ack`` flop, at edges 4 to 6. After
-``core_rst_n`` the request synchronizer needs edges 3 and 4 and the core
-acknowledge is set at edge 5, and the acknowledge then crosses to
-``reg_clk`` in three edges as before.
+synchronizer edges and the ``cfg_ack`` flop, at edges 4 to 6. The
+acknowledge has then been steady for 7 ns or more when edge 4 samples it,
+so this row has no spread. After ``core_rst_n`` the request synchronizer
+needs edges 3 and 4 and the core acknowledge is set at edge 5. The request
+was up before the pin rose, so it is steady when edge 3 samples it and
+these edges are exact. The acknowledge then crosses to ``reg_clk`` in three
+edges as before, but it now rises at a core edge that can fall anywhere in
+the ``reg_clk`` period.
 
 The link rows count from the edge at which the machine moves from down to
 send init. After ``core_rst_n`` that is 2 synchronizer edges, then the 256
@@ -208,12 +224,17 @@ cycles of the down wait, then the move itself. After ``phy_rx_rst_n`` the
 flush synchronizer in ``phy_rx_clk`` is held in reset with its domain, so
 the core sees no flush from there until 2 synchronizer edges and 2 flush
 edges have passed in ``phy_rx_clk`` and the flush has come back through two
-core edges. The move follows at the third core edge. This row holds when
-the reset lasts longer than the 256-cycle wait (190 ns), which started at
-the assertion. In both cases the lanes' link-down level falls at the next
-core edge and reaches ``phy_tx_clk`` two edges later. From there the lanes
-send exactly 128 more word cycles with link-down headers (64 blocks, the
-empty cycles not counted) before they can send the first init flit.
+core edges. The move follows at the third core edge. The flush level into
+``phy_rx_clk`` has been steady since the assertion, so only its way back
+into ``core_clk`` adds to the spread. This row holds when the reset lasts
+longer than the 256-cycle wait (190 ns), which started at the assertion.
+In both cases the lanes' link-down level falls at the next core edge and
+reaches ``phy_tx_clk`` two edges later. From there the lanes send exactly
+128 more word cycles with link-down headers (64 blocks, the empty cycles
+not counted) before they can send the first init flit. The ``core_clk``
+period is shorter than the ``phy_tx_clk`` period, so a late core edge
+moves the lanes by one ``phy_tx_clk`` edge at most, and the lanes of the
+``phy_rx_rst_n`` row end up to two ``phy_tx_clk`` edges late in all.
 
 After ``phy_tx_rst_n`` the cadence counter is at 0 up to the second edge
 and reaches 32 after edge 34, and the header flop sends the empty cycle at

@@ -464,11 +464,26 @@ module weaver_tldl_tb;
     cfg_ack_rise_ns = $realtime;
   end
 
+  // The crossing runs build the bench with the synchronizer model that holds a change back by
+  // one edge at random. There the rows take the spread of their crossings.
+  function automatic bit sync_delay_model();
+`ifdef SYNC_DELAY_MODEL
+    return inject_pkg::percent > 0;
+`else
+    return 1'b0;
+`endif
+  endfunction
+
   // The link leaves down at a core_clk edge that the reset path fixes. link_down_crossing falls
   // at the next edge, phy_tx_flush two phy_tx_clk edges after that, and from there the lanes
-  // send exactly 128 more link-down words.
+  // send exactly 128 more link-down words. Counted from those edges, each edge of a row's
+  // spread adds at most one word. A core_clk edge late moves the flush by one phy_tx_clk edge
+  // at most, because core_clk has the shorter period.
   task automatic check_link_leave(int which, real release_ns, string name);
     int down_words;
+    int most_words;
+    string expected;
+    string side;
     if (which == 0) begin
       edges_after(0, release_ns, 259);
     end else begin
@@ -485,8 +500,18 @@ module weaver_tldl_tb;
         down_words++;
       end
     end
-    check(down_words == 128, $sformatf("%0d link-down words after the flush fell, expected 128: the link left down %s the edge fixed by %s",
-                                       down_words, down_words < 128 ? "before" : "after", name));
+    most_words = 128;
+    if (sync_delay_model()) begin
+      most_words = which == 0 ? 129 : 130;
+    end
+    expected = most_words == 128 ? "128" : $sformatf("128 to %0d", most_words);
+    side = "after";
+    if (down_words < 128) begin
+      side = "before";
+    end
+    check(down_words >= 128 && down_words <= most_words,
+          $sformatf("%0d link-down words after the flush fell, expected %s: the link left down %s the edge fixed by %s",
+                    down_words, expected, side, name));
     first_cycle_checks++;
   endtask
 
@@ -500,6 +525,9 @@ module weaver_tldl_tb;
     real start;
     real release_ns;
     real ack_edge_ns;
+    real ack_late_ns;
+    bit ack_on_edge;
+    string ack_expected;
     int refused_first;
     logic [31:0] value;
     bit ok;
@@ -576,6 +604,7 @@ module weaver_tldl_tb;
 
     // First cycles after the release
     ack_edge_ns = -1.0;
+    ack_late_ns = -1.0;
     fork
       begin
         if (which == 0) begin
@@ -585,6 +614,8 @@ module weaver_tldl_tb;
           edges_after(4, release_ns, 6);
         end
         ack_edge_ns = $realtime;
+        clock_edge(4);
+        ack_late_ns = $realtime;
       end
     join_none
     if (which <= 1) begin
@@ -620,9 +651,18 @@ module weaver_tldl_tb;
       check(ok, $sformatf("cfg read right after %s did not complete", names[which]));
       check(value == 32'h0008_0300, $sformatf("REPLAY_CTRL %08h after %s, written value lost", value, names[which]));
     end
+    // Under the model both rows may take one more reg_clk edge. After core_rst_n silicon may
+    // too. After reg_rst_n the acknowledge has settled long before its first reg_clk edge, and
+    // only the model, which holds back a change however early it came, delays it.
     if (which == 0 || which == 4) begin
-      check(ack_edge_ns > 0.0 && cfg_ack_rise_ns > ack_edge_ns - 0.001 && cfg_ack_rise_ns < ack_edge_ns + 0.001,
-            $sformatf("cfg_ack rose at %0.3f ns after %s, expected at the edge of %0.3f ns", cfg_ack_rise_ns, names[which], ack_edge_ns));
+      ack_on_edge = ack_edge_ns > 0.0 && cfg_ack_rise_ns > ack_edge_ns - 0.001 && cfg_ack_rise_ns < ack_edge_ns + 0.001;
+      ack_expected = $sformatf("%0.3f ns", ack_edge_ns);
+      if (sync_delay_model()) begin
+        ack_on_edge |= ack_late_ns > 0.0 && cfg_ack_rise_ns > ack_late_ns - 0.001 && cfg_ack_rise_ns < ack_late_ns + 0.001;
+        ack_expected = $sformatf("%0.3f or %0.3f ns", ack_edge_ns, ack_late_ns);
+      end
+      check(ack_on_edge, $sformatf("cfg_ack rose at %0.3f ns after %s, expected at the edge of %s", cfg_ack_rise_ns, names[which],
+                                   ack_expected));
       first_cycle_checks++;
     end
 
