@@ -63,6 +63,11 @@ module afu_model
   int host_commands_taken = 0;
   int host_responses_taken = 0;
   int data_beats_taken = 0;
+
+  // Set between the two beats of a receive flit. A link fall drops the rest of a cut flit, so
+  // it is cleared there, and a count of beats would have the wrong parity from then on.
+  bit mid_flit = 0;
+
   int accepted_in_reset = 0;
   int link_up_checks = 0;
   int link_falls = 0;
@@ -71,7 +76,7 @@ module afu_model
   int holds_checked = 0;
   int owner_switches = 0;
   int lagged_commands = 0;
-  int odd_beats_at_fall = 0;
+  int falls_mid_flit = 0;
 
   // A command offered from the link-down cycles on: refused in the first cycle of link up and
   // taken in the second, counted in up_edges (edges that end a cycle with link_up high)
@@ -430,9 +435,10 @@ module afu_model
       end
       if (!sampled_link_up && link_before) begin
         link_falls++;
-        if (data_beats_taken % 2 == 1) begin
-          odd_beats_at_fall++;
+        if (mid_flit) begin
+          falls_mid_flit++;
         end
+        mid_flit = 0;
         link_went_down();
         purge_after_afu_fall();
         abandon();
@@ -501,6 +507,7 @@ module afu_model
       end
       if (sampled_rx_data_valid && rx_data_ready) begin
         data_beats_taken++;
+        mid_flit = !mid_flit;
         if (sampled_rx_data_owner) begin
           host_to_afu_rsp_data.deliver({256'h0, sampled_rx_data_payload});
         end else begin
@@ -561,7 +568,7 @@ module afu_model
       end
       next_rx_cmd_ready = !cmd_stop && rsp_queue.size() < 16 && ($urandom % 100) < cmd_ready_percent;
       next_rx_rsp_ready = !rsp_stop && ($urandom % 100) < rsp_ready_percent;
-      next_rx_data_ready = !data_stop && !(hold_mid_packet && data_beats_taken % 2 == 1) && ($urandom % 100) < data_ready_percent;
+      next_rx_data_ready = !data_stop && !(hold_mid_packet && mid_flit) && ($urandom % 100) < data_ready_percent;
     end
   end
 

@@ -515,13 +515,19 @@ module weaver_tldl_tb;
     first_cycle_checks++;
   endtask
 
+  // Wait for a receive flit to open at the AFU. A write queued on an idle link opens one about
+  // 35 ns later. Behind a full host queue of eight commands without data, and the responses
+  // sent between them, it waits for about six more control flits (15 ns at 390.6 M flits/s),
+  // and any data ahead of it opens a flit sooner. 200 ns leaves room for a credit stall.
+  localparam real CUT_WAIT_NS = 200.0;
+
   task automatic pulse_reset(int which, real width_ns);
     string names[5] = '{"core_rst_n", "phy_rx_rst_n", "phy_tx_rst_n", "afu_rst_n", "reg_rst_n"};
     int host_downs;
     int afu_falls;
     int down_runs;
     int lost;
-    int odd_falls;
+    int cut_falls;
     real start;
     real release_ns;
     real ack_edge_ns;
@@ -535,15 +541,27 @@ module weaver_tldl_tb;
     afu_falls = afu.link_falls;
     down_runs = host.down_runs_checked;
     lost = streams_lost();
-    odd_falls = afu.odd_beats_at_fall;
+    cut_falls = afu.falls_mid_flit;
 
-    // The AFU stops inside a receive data packet, so that the link down cuts one in two
+    // The AFU stops inside a receive data packet, so that the link down cuts one in two. The
+    // host queues one more write, so that receive data is in flight whatever the traffic mix.
     if (which != 4) begin
+      host.queue_command(1, host_write_flits, 0, host_tag);
+      host_tag = (host_tag + 1) % 64;
+      host_commands_queued++;
       afu.hold_mid_packet = 1;
+
+      // The ready that the AFU drives until its next edge was set before the hold, so a beat
+      // taken at that edge can still close the flit. From the falling edge after it, an open
+      // flit stays open. Sample between edges to avoid racing the AFU's own edge.
+      @(posedge afu_clk);
+      @(negedge afu_clk);
       start = $realtime;
-      while (afu.data_beats_taken % 2 == 0 && $realtime - start < 400.0) begin
-        @(posedge afu_clk);
+      while (!afu.mid_flit && $realtime - start < CUT_WAIT_NS) begin
+        @(negedge afu_clk);
       end
+      require(afu.mid_flit,
+              $sformatf("receive data packet open at the AFU within %0.0f ns, before %s", CUT_WAIT_NS, names[which]));
       repeat (3) @(posedge afu_clk);
     end
     progress($sformatf("reset: %s in mid-traffic, %0d receive beats taken", names[which], afu.data_beats_taken));
@@ -696,7 +714,7 @@ module weaver_tldl_tb;
       require(host.down_count > host_downs, $sformatf("host saw the link go down for %s", names[which]));
       require(host.down_runs_checked > down_runs, $sformatf("link-down headers for 64 blocks after %s", names[which]));
       require(streams_lost() > lost, $sformatf("items in flight abandoned at %s", names[which]));
-      require(afu.odd_beats_at_fall > odd_falls, $sformatf("%s cut a receive data packet at the AFU", names[which]));
+      require(afu.falls_mid_flit > cut_falls, $sformatf("%s cut a receive data packet at the AFU", names[which]));
       #100;
     end
     host.cadence_relaxed = 0;
