@@ -55,6 +55,17 @@ module host_link_model
   int corrupted_tx = 0;
   int corrupted_rx = 0;
 
+  // Replay requests and replay starts travel as rows of lone flits, row field counting down to 0
+  localparam int ROW_FLITS = 9;
+  logic [3:0] tx_row_kind = 0;
+  int tx_row_left = 0;
+  logic [7:0] tx_row_seq = 0;
+  logic [3:0] tx_row_due = 0;
+  logic [3:0] rx_row_kind = 0;
+  int rx_row_next = -1;
+  logic [7:0] rx_row_seq = 0;
+  logic [3:0] rx_row_due = 0;
+
   // Training with one init flit: sent once the receiver already holds the block's init, corrupted
   // in its second beat so that the lanes can still align on it, and followed by idle flits of which
   // the first few are corrupted
@@ -166,6 +177,7 @@ module host_link_model
   int host_starts_sent = 0;
   int host_requests_dropped = 0;
   int block_requests_dropped = 0;
+  int stale_requests_ignored = 0;
   longint tx_pin_flits = 0;
   longint rx_pin_flits = 0;
   longint rx_resent_flits = 0;
@@ -318,6 +330,7 @@ module host_link_model
     run_left = 0;
     resending = 0;
     replay_requests_in.delete();
+    clear_rows();
     for (int t = 0; t < 64; t++) begin
       xlated[t] = 0;
     end
@@ -693,8 +706,17 @@ module host_link_model
   function automatic void produce_up();
     logic [511:0] flit;
     logic [7:0] start;
-    int distance;
     int due;
+
+    // A row goes out whole, except that our own request row stops once discard has ended
+    if (tx_row_left > 0 && tx_row_kind == KIND_REPLAY_REQ && !rx_discard) begin
+      tx_row_left = 0;
+    end
+    if (tx_row_left > 0) begin
+      send_row_flit();
+      return;
+    end
+
     if (run_left > 0) begin
       run_position++;
       run_left--;
@@ -712,21 +734,17 @@ module host_link_model
       return;
     end
 
+    // A request for a number that is neither stored nor the next new one is ignored
+    while (replay_requests_in.size() > 0 && 8'(tx_seq - replay_requests_in[0]) > 8'(tx_seq - tx_acked)) begin
+      void'(replay_requests_in.pop_front());
+      stale_requests_ignored++;
+    end
     if (replay_requests_in.size() > 0) begin
       start = replay_requests_in.pop_front();
-      distance = 8'(tx_seq - start);
-      if (distance > 8'(tx_seq - tx_acked)) begin
-        fail($sformatf("host: replay request for %0d outside %0d..%0d", start, tx_acked, tx_seq));
-        return;
-      end
       due = (start == tx_seq || !replay_is_data[start]) ? 0 : replay_due[start];
-      send_lone(link_flit(KIND_REPLAY_START, 0, 0, start, due[3:0]), 6);
+      start_row(KIND_REPLAY_START, start, due[3:0]);
       host_starts_sent++;
-      tx_crc = '1;
-      resending = (start != tx_seq);
-      resend_pointer = start;
-      run_left = due;
-      run_position = 0;
+      send_row_flit();
       return;
     end
 
@@ -748,8 +766,9 @@ module host_link_model
 
     if (rx_discard && $realtime >= request_next_ns) begin
       request_next_ns = $realtime + replay_timeout_cycles * core_period_ns;
-      send_lone(link_flit(KIND_REPLAY_REQ, 0, 0, rx_committed, 0), 5);
+      start_row(KIND_REPLAY_REQ, rx_committed, 0);
       host_requests_sent++;
+      send_row_flit();
       return;
     end
 
@@ -1066,6 +1085,7 @@ module host_link_model
     bit span_good;
     bit duplicate;
     logic [7:0] number;
+    bit row_done;
     flit = received;
     kind = flit[451:448];
 
@@ -1077,7 +1097,8 @@ module host_link_model
     if (corrupt_rx_count > 0) begin
       if ((corrupt_rx_kind == 1 && rx_due == 0 && kind == KIND_CONTROL && !rx_discard && flit[455:452] != 0)
           || (corrupt_rx_kind == 2 && rx_due > 0 && !rx_discard && run_index == 1)
-          || (corrupt_rx_kind == 5 && rx_due == 0 && !rx_discard && kind == KIND_REPLAY_REQ)
+          || (corrupt_rx_kind == 5 && rx_due == 0 && !rx_discard && kind == KIND_REPLAY_REQ
+              && flit[455:452] == ROW_FLITS - 1)
           || (corrupt_rx_kind == 4 && state == STATE_SEND_INIT && kind == KIND_INIT)) begin
         if (corrupt_rx_kind == 5) begin
           block_requests_dropped++;
@@ -1099,6 +1120,8 @@ module host_link_model
       end
       return;
     end
+
+    row_done = track_row(flit, rx_due > 0 && !rx_discard);
 
     if (rx_due > 0 && !rx_discard) begin
       number = rx_next;
@@ -1124,16 +1147,12 @@ module host_link_model
 
     lone_good = crc_flit('1, without_crc(flit)) == flit[511:476];
 
+    // In discard only complete rows act; an init flit is ignored there
     if (rx_discard) begin
-      if (lone_good && kind == KIND_REPLAY_REQ) begin
-        block_requests_seen++;
-        take_ack(flit[463:456]);
-        replay_requests_in.push_back(flit[471:464]);
-      end else if (lone_good && kind == KIND_REPLAY_START) begin
-        block_starts_seen++;
-        resync(flit);
-      end else if (lone_good && kind == KIND_INIT && state == STATE_UP) begin
-        rx_saw_down = 1;
+      if (row_done && kind == KIND_REPLAY_REQ) begin
+        take_request(flit);
+      end else if (row_done && kind == KIND_REPLAY_START) begin
+        take_start(flit);
       end
       return;
     end
@@ -1180,16 +1199,13 @@ module host_link_model
         end
       end
       KIND_REPLAY_REQ: begin
-        if (lone_good) begin
-          block_requests_seen++;
-          take_ack(flit[463:456]);
-          replay_requests_in.push_back(flit[471:464]);
+        if (row_done) begin
+          take_request(flit);
         end
       end
       KIND_REPLAY_START: begin
-        if (lone_good) begin
-          block_starts_seen++;
-          resync(flit);
+        if (row_done) begin
+          take_start(flit);
         end
       end
       default: begin
@@ -1197,6 +1213,76 @@ module host_link_model
         enter_discard($sformatf("reserved kind %0d", kind));
       end
     endcase
+  endfunction
+
+  // Rows of replay requests and replay starts
+  function automatic void clear_rows();
+    tx_row_left = 0;
+    rx_row_next = -1;
+  endfunction
+
+  function automatic void start_row(logic [3:0] kind, logic [7:0] seq, logic [3:0] due);
+    tx_row_kind = kind;
+    tx_row_seq = seq;
+    tx_row_due = due;
+    tx_row_left = ROW_FLITS;
+  endfunction
+
+  // Each row flit carries the current ack. An injected error goes into the first flit, which
+  // breaks the row. The resend follows the last flit of a start row.
+  function automatic void send_row_flit();
+    int error_kind;
+    tx_row_left--;
+    error_kind = -1;
+    if (tx_row_left == ROW_FLITS - 1) begin
+      error_kind = (tx_row_kind == KIND_REPLAY_REQ) ? 5 : 6;
+    end
+    send_lone(link_flit(tx_row_kind, 4'(tx_row_left), 0, tx_row_seq, tx_row_due), error_kind);
+    if (tx_row_left == 0 && tx_row_kind == KIND_REPLAY_START) begin
+      tx_crc = '1;
+      resending = (tx_row_seq != tx_seq);
+      resend_pointer = tx_row_seq;
+      run_left = tx_row_due;
+      run_position = 0;
+    end
+  endfunction
+
+  // 1 at the last flit of a complete row: good lone flits of one kind, seq and due, with row
+  // fields from ROW_FLITS - 1 down to 0 and nothing between them. Any other flit breaks the row.
+  function automatic bit track_row(logic [511:0] flit, bit is_data);
+    logic [3:0] kind;
+    logic [3:0] row;
+    bit good;
+    kind = flit[451:448];
+    row = flit[455:452];
+    good = !is_data && (kind == KIND_REPLAY_REQ || kind == KIND_REPLAY_START)
+           && crc_flit('1, without_crc(flit)) == flit[511:476];
+    if (good && row == ROW_FLITS - 1) begin
+      rx_row_kind = kind;
+      rx_row_seq = flit[471:464];
+      rx_row_due = flit[475:472];
+    end else if (!(good && rx_row_next >= 0 && row == rx_row_next && kind == rx_row_kind
+                   && flit[471:464] == rx_row_seq && flit[475:472] == rx_row_due)) begin
+      rx_row_next = -1;
+      return 0;
+    end
+    if (row == 0) begin
+      rx_row_next = -1;
+      return 1;
+    end
+    rx_row_next = row - 1;
+    return 0;
+  endfunction
+
+  function automatic void take_request(logic [511:0] flit);
+    block_requests_seen++;
+    take_ack(flit[463:456]);
+    replay_requests_in.push_back(flit[471:464]);
+  endfunction
+
+  function automatic void take_start(logic [511:0] flit);
+    block_starts_seen++;
+    resync(flit);
   endfunction
 
   function automatic void resync(logic [511:0] flit);
