@@ -115,6 +115,9 @@
       "+test=slow_ack +seed=1",
       "+test=burst4 +seed=1",
       "+test=training +seed=1",
+      "+test=replay_full +seed=1",
+      "+test=replay_rows +seed=1",
+      "+test=error_counts +seed=1",
       "+test=mixed +seed=2"
     ]
   },

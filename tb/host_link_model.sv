@@ -65,6 +65,55 @@ module host_link_model
   int rx_row_next = -1;
   logic [7:0] rx_row_seq = 0;
   logic [3:0] rx_row_due = 0;
+  bit tx_row_in_discard = 0;
+  int corrupt_bit = 77;
+  int slots_per_flit = 4;
+
+  // Replay tests: the host's request repeat (0: every replay_timeout_cycles) and its answer
+  // delay, and a receiver that runs behind the lanes by a lag that wanders between two bounds
+  real request_repeat_min_ns = 0.0;
+  real request_repeat_max_ns = 0.0;
+  real answer_delay_max_ns = 0.0;
+  real receive_lag_min_ns = 0.0;
+  real receive_lag_max_ns = 0.0;
+
+  // Checks of the block's rows. A request row must name a number from the start of a span in
+  // which one of our flits failed up to that flit, when it was new, or else up to our next new
+  // number, since the block may already hold resent flits. A start row must name a number that
+  // one of our request rows named. span_start is the number that follows our last closing flit
+  // or start row.
+  bit check_request_rows = 0;
+  bit check_start_rows = 0;
+  logic [7:0] span_start = 0;
+  logic [7:0] failed_from[$];
+  logic [7:0] failed_to[$];
+  real failed_ns[$];
+  logic [7:0] requested_seq[$];
+  real requested_ns[$];
+  real request_ready_ns[$];
+
+  // Test flits: request rows for a number 64 below our ack, flits sent with a lone CRC in the
+  // place of a link flit, and commands whose data flits hold link flit images
+  // (0: a replay start and a control flit, 1: an init flit)
+  int stale_request_rows = 0;
+  logic [511:0] lone_flits[$];
+  int image_commands[$];
+
+  // Received flits held back by the receive lag
+  logic [511:0] lagged_flits[$];
+  real lagged_ns[$];
+  bit lag_release = 0;
+  real receive_lag_ns = 0.0;
+  real lag_change_ns = 0.0;
+  int lagged_most = 0;
+
+  // Contents of each numbered flit as first received, for checking its resends. A record is
+  // dropped once the number is 128 ahead of the committed one, since it then belongs to an
+  // earlier pass of the sequence.
+  logic [511:0] first_flit[256];
+  bit first_valid[256];
+  logic [7:0] records_kept_to = 0;
+  int records_up_count = -1;
 
   // Training with one init flit: sent once the receiver already holds the block's init, corrupted
   // in its second beat so that the lanes can still align on it, and followed by idle flits of which
@@ -178,6 +227,12 @@ module host_link_model
   int host_requests_dropped = 0;
   int block_requests_dropped = 0;
   int stale_requests_ignored = 0;
+  int stray_request_rows = 0;
+  int unrequested_start_rows = 0;
+  int stale_request_rows_sent = 0;
+  int lone_flits_sent = 0;
+  int image_commands_sent = 0;
+  int resends_checked = 0;
   longint tx_pin_flits = 0;
   longint rx_pin_flits = 0;
   longint rx_resent_flits = 0;
@@ -294,7 +349,7 @@ module host_link_model
   function automatic logic [511:0] corrupt(logic [511:0] flit);
     logic [511:0] result;
     result = flit;
-    result[77] = ~result[77];
+    result[corrupt_bit] = ~result[corrupt_bit];
     return result;
   endfunction
 
@@ -302,6 +357,7 @@ module host_link_model
     if (corrupt_tx_kind == kind && corrupt_tx_count > 0) begin
       corrupt_tx_count--;
       corrupted_tx++;
+      note_failure();
       return 1;
     end
     return 0;
@@ -330,7 +386,7 @@ module host_link_model
     run_left = 0;
     resending = 0;
     replay_requests_in.delete();
-    clear_rows();
+    clear_replay();
     for (int t = 0; t < 64; t++) begin
       xlated[t] = 0;
     end
@@ -502,7 +558,7 @@ module host_link_model
       slots = 1;
     end
     prefer_response = tx_seq[0];
-    while (slots < 4) begin
+    while (slots < slots_per_flit) begin
       took = 0;
       for (int pass = 0; pass < 2 && !took; pass++) begin
         if ((prefer_response ^ pass[0]) && response_queue.size() > 0 && response_release[0] <= $realtime) begin
@@ -675,9 +731,13 @@ module host_link_model
       tx_crc = '1;
       if (take_tx_corruption(1)) begin
         flit = corrupt(flit);
+        if (fresh) begin
+          failed_to[failed_to.size() - 1] = tx_seq - 8'd1;
+        end
       end else if (fresh) begin
         mark_ack_due();
       end
+      span_start = fresh ? tx_seq : resend_pointer;
     end
     push_flit(flit, fresh);
   endfunction
@@ -709,7 +769,7 @@ module host_link_model
     int due;
 
     // A row goes out whole, except that our own request row stops once discard has ended
-    if (tx_row_left > 0 && tx_row_kind == KIND_REPLAY_REQ && !rx_discard) begin
+    if (tx_row_left > 0 && tx_row_in_discard && !rx_discard) begin
       tx_row_left = 0;
     end
     if (tx_row_left > 0) begin
@@ -735,12 +795,15 @@ module host_link_model
     end
 
     // A request for a number that is neither stored nor the next new one is ignored
-    while (replay_requests_in.size() > 0 && 8'(tx_seq - replay_requests_in[0]) > 8'(tx_seq - tx_acked)) begin
+    while (replay_requests_in.size() > 0 && request_ready_ns[0] <= $realtime
+           && 8'(tx_seq - replay_requests_in[0]) > 8'(tx_seq - tx_acked)) begin
       void'(replay_requests_in.pop_front());
+      void'(request_ready_ns.pop_front());
       stale_requests_ignored++;
     end
-    if (replay_requests_in.size() > 0) begin
+    if (replay_requests_in.size() > 0 && request_ready_ns[0] <= $realtime) begin
       start = replay_requests_in.pop_front();
+      void'(request_ready_ns.pop_front());
       due = (start == tx_seq || !replay_is_data[start]) ? 0 : replay_due[start];
       start_row(KIND_REPLAY_START, start, due[3:0]);
       host_starts_sent++;
@@ -767,8 +830,33 @@ module host_link_model
     if (rx_discard && $realtime >= request_next_ns) begin
       request_next_ns = $realtime + replay_timeout_cycles * core_period_ns;
       start_row(KIND_REPLAY_REQ, rx_committed, 0);
+      tx_row_in_discard = 1;
+      requested_seq.push_back(rx_committed);
+      requested_ns.push_back($realtime);
       host_requests_sent++;
       send_row_flit();
+      return;
+    end
+
+    if (stale_request_rows > 0 && !rx_discard) begin
+      stale_request_rows--;
+      stale_request_rows_sent++;
+      start_row(KIND_REPLAY_REQ, rx_committed - 8'd64, 0);
+      send_row_flit();
+      return;
+    end
+
+    // The block takes the flit for a failed one, whatever its CRC
+    if (lone_flits.size() > 0) begin
+      send_lone(lone_flits.pop_front(), -1);
+      note_failure();
+      lone_flits_sent++;
+      return;
+    end
+
+    if (image_commands.size() > 0 && 8'(tx_seq - tx_acked) + 9 <= 128 && credits_free(0) >= 1
+        && credits_free(2) >= 2) begin
+      send_image_command(image_commands.pop_front());
       return;
     end
 
@@ -803,6 +891,7 @@ module host_link_model
     end else begin
       mark_ack_due();
     end
+    span_start = tx_seq;
     push_flit(flit, 0);
   endfunction
 
@@ -956,11 +1045,12 @@ module host_link_model
     end
   end
 
-  // Received flits from the block
+  // Received flits from the block. A number 1 to 128 below the committed one is a duplicate:
+  // a replay start sent with 128 flits stored can name a number 128 below by the time it arrives.
   function automatic bit is_duplicate(logic [7:0] number);
     logic [7:0] distance;
     distance = rx_committed - number;
-    return distance != 0 && distance < 128;
+    return distance != 0 && distance <= 128;
   endfunction
 
   function automatic void enter_discard(string reason);
@@ -1089,6 +1179,12 @@ module host_link_model
     flit = received;
     kind = flit[451:448];
 
+    if ((receive_lag_max_ns > 0.0 || lagged_flits.size() > 0) && !lag_release) begin
+      lagged_flits.push_back(received);
+      lagged_ns.push_back($realtime);
+      return;
+    end
+
     if (state == STATE_DOWN) begin
       return;
     end
@@ -1128,6 +1224,9 @@ module host_link_model
       rx_next++;
       rx_due--;
       rx_crc = crc_flit(rx_crc, flit);
+      if (flit == received) begin
+        check_resent(number, flit, 1);
+      end
       if (!is_duplicate(number)) begin
         if (run_index >= run_types.size()) begin
           fail("host: data flit beyond its run");
@@ -1175,6 +1274,7 @@ module host_link_model
           number = rx_next;
           rx_next++;
           duplicate = is_duplicate(number);
+          check_resent(number, flit, 0);
           if (!duplicate) begin
             rx_committed = rx_next;
             rx_replay_mode = 0;
@@ -1216,9 +1316,13 @@ module host_link_model
   endfunction
 
   // Rows of replay requests and replay starts
-  function automatic void clear_rows();
+  function automatic void clear_replay();
     tx_row_left = 0;
+    span_start = 0;
     rx_row_next = -1;
+    request_ready_ns.delete();
+    lagged_flits.delete();
+    lagged_ns.delete();
   endfunction
 
   function automatic void start_row(logic [3:0] kind, logic [7:0] seq, logic [3:0] due);
@@ -1226,6 +1330,13 @@ module host_link_model
     tx_row_seq = seq;
     tx_row_due = due;
     tx_row_left = ROW_FLITS;
+    tx_row_in_discard = 0;
+  endfunction
+
+  function automatic void note_failure();
+    failed_from.push_back(span_start);
+    failed_to.push_back(tx_seq);
+    failed_ns.push_back($realtime);
   endfunction
 
   // Each row flit carries the current ack. An injected error goes into the first flit, which
@@ -1238,7 +1349,12 @@ module host_link_model
       error_kind = (tx_row_kind == KIND_REPLAY_REQ) ? 5 : 6;
     end
     send_lone(link_flit(tx_row_kind, 4'(tx_row_left), 0, tx_row_seq, tx_row_due), error_kind);
+    if (tx_row_left == 0 && tx_row_in_discard && request_repeat_max_ns > 0.0) begin
+      request_next_ns = $realtime + request_repeat_min_ns
+                      + ($urandom % 1000) * (request_repeat_max_ns - request_repeat_min_ns) / 1000.0;
+    end
     if (tx_row_left == 0 && tx_row_kind == KIND_REPLAY_START) begin
+      span_start = tx_row_seq;
       tx_crc = '1;
       resending = (tx_row_seq != tx_seq);
       resend_pointer = tx_row_seq;
@@ -1275,15 +1391,157 @@ module host_link_model
   endfunction
 
   function automatic void take_request(logic [511:0] flit);
+    logic [7:0] seq;
+    bit explained;
+    seq = flit[471:464];
     block_requests_seen++;
     take_ack(flit[463:456]);
-    replay_requests_in.push_back(flit[471:464]);
+    if (check_request_rows) begin
+      while (failed_ns.size() > 0 && $realtime - failed_ns[0] > 4000.0) begin
+        void'(failed_ns.pop_front());
+        void'(failed_from.pop_front());
+        void'(failed_to.pop_front());
+      end
+      explained = 0;
+      foreach (failed_from[i]) begin
+        explained |= 8'(seq - failed_from[i]) <= 8'(failed_to[i] - failed_from[i]);
+      end
+      if (!explained) begin
+        stray_request_rows++;
+        fail($sformatf("host: replay request row for %0d, where none of our spans failed", seq));
+      end
+    end
+    if (8'(tx_seq - seq) > 8'(tx_seq - tx_acked)) begin
+      stale_requests_ignored++;
+      return;
+    end
+    replay_requests_in.push_back(seq);
+    request_ready_ns.push_back($realtime + ((answer_delay_max_ns > 0.0) ? ($urandom % 1000) * answer_delay_max_ns / 1000.0 : 0.0));
   endfunction
 
   function automatic void take_start(logic [511:0] flit);
+    logic [7:0] seq;
+    bit named;
+    seq = flit[471:464];
     block_starts_seen++;
+    if (check_start_rows) begin
+      while (requested_ns.size() > 0 && $realtime - requested_ns[0] > 4000.0) begin
+        void'(requested_ns.pop_front());
+        void'(requested_seq.pop_front());
+      end
+      named = 0;
+      foreach (requested_seq[i]) begin
+        named |= requested_seq[i] == seq;
+      end
+      if (!named) begin
+        unrequested_start_rows++;
+        fail($sformatf("host: replay start row for %0d due %0d, which none of our request rows named",
+                       seq, flit[475:472]));
+      end
+    end
     resync(flit);
   endfunction
+
+  // Every arrival of a number after its first must carry the same contents. A control flit
+  // is resent with a fresh ack and CRC.
+  function automatic void check_resent(logic [7:0] number, logic [511:0] flit, bit is_data);
+    logic [511:0] mask;
+    string what;
+    if (records_up_count != up_count) begin
+      records_up_count = up_count;
+      records_kept_to = rx_committed;
+      for (int n = 0; n < 256; n++) begin
+        first_valid[n] = 0;
+      end
+    end
+    while (records_kept_to != rx_committed) begin
+      first_valid[8'(records_kept_to + 8'd128)] = 0;
+      records_kept_to++;
+    end
+    mask = '1;
+    if (!is_data) begin
+      mask[511:476] = '0;
+      mask[463:456] = '0;
+    end
+    if (!first_valid[number]) begin
+      first_flit[number] = flit;
+      first_valid[number] = 1;
+    end else begin
+      resends_checked++;
+      if ((flit & mask) != (first_flit[number] & mask)) begin
+        what = is_data ? "data" : "control";
+        fail($sformatf("host: flit %0d arrived again with other contents (%s, %h first, %h now)", number,
+                       what, first_flit[number][127:0], flit[127:0]));
+      end
+    end
+  endfunction
+
+  // A command with one slot whose data flits hold link flit images, each with a CRC that is
+  // good for it as a link flit. Its control flit fails on the line at its first send.
+  function automatic logic [511:0] image_flit(int which, logic [7:0] number);
+    logic [511:0] image;
+    case (which)
+      0: image = link_flit(KIND_REPLAY_START, 0, rx_committed, number, 0);
+      1: begin
+        image = link_flit(KIND_CONTROL, 0, rx_committed, 0, 0);
+        image[111:0] = {4'd1, 16'h0, 4'd15, 6'd0, 2'd0, 64'hFA4E_FA4E_FA4E_FA4E, 16'h0};
+      end
+      default: return init_flit(8'h2A);
+    endcase
+    return with_crc(image, crc_flit('1, image));
+  endfunction
+
+  function automatic void send_image_command(int plan);
+    logic [511:0] flit;
+    logic [511:0] image;
+    logic [91:0] command;
+    int flits;
+    flits = (plan == 0) ? 2 : 1;
+    command_id++;
+    command = '0;
+    command[91:88] = 4'd1;
+    command[87:82] = 6'(command_id);
+    command[81:80] = 2'(flits);
+    command[79:16] = {8'h49, 56'(command_id)};
+    credit_used[0]++;
+    credit_used[2] += flits;
+    host_to_afu_cmd.expect_item({420'h0, command});
+    run_data.delete();
+    for (int f = 0; f < flits; f++) begin
+      image = image_flit((plan == 0) ? f : 2, tx_seq);
+      run_data.push_back(image);
+      host_to_afu_cmd_data.expect_item({256'h0, image[255:0]});
+      host_to_afu_cmd_data.expect_item({256'h0, image[511:256]});
+    end
+    flit = link_flit(KIND_CONTROL, 4'(flits), 0, 0, 0);
+    flit[111:0] = {4'd1, 16'h0, command};
+    run_left = flits;
+    run_position = 0;
+    corrupt_tx_kind = 1;
+    corrupt_tx_count = 1;
+    send_numbered(flit, 0, run_left, 0, 1);
+    image_commands_sent++;
+  endfunction
+
+  // Flits held back by the receive lag are processed in order once they are old enough
+  initial begin
+    forever begin
+      @(negedge phy_tx_clk);
+      if (receive_lag_max_ns > 0.0 && $realtime >= lag_change_ns) begin
+        lag_change_ns = $realtime + 400.0;
+        receive_lag_ns = receive_lag_min_ns + ($urandom % 1000) * (receive_lag_max_ns - receive_lag_min_ns) / 1000.0;
+      end
+      if (lagged_flits.size() > lagged_most) begin
+        lagged_most = lagged_flits.size();
+      end
+      while (lagged_flits.size() > 0 && (receive_lag_max_ns == 0.0 || $realtime - lagged_ns[0] >= receive_lag_ns)) begin
+        lag_release = 1;
+        process_flit(lagged_flits.pop_front());
+        lag_release = 0;
+        void'(lagged_ns.pop_front());
+      end
+    end
+  end
 
   function automatic void resync(logic [511:0] flit);
     int due;
@@ -1295,7 +1553,9 @@ module host_link_model
     due = flit[475:472];
     rx_due = due;
     rx_replay_mode = 1;
-    if (due > 0) begin
+
+    // A start for a committed number resends only duplicates, whose run is no longer ours
+    if (due > 0 && !is_duplicate(rx_next)) begin
       if (due > run_types.size()) begin
         fail($sformatf("host: replay start due %0d beyond the run of %0d", due, run_types.size()));
         rx_due = 0;

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
-module weaver_tldl_tb;
+module weaver_tldl_tb #(
+  parameter int SLOTS_PER_FLIT = 4
+);
   import bench_pkg::*;
 
   // Clocks
@@ -119,7 +121,7 @@ module weaver_tldl_tb;
   logic cfg_ack;
   logic [31:0] cfg_rdata;
 
-  weaver_tldl dut (
+  weaver_tldl #(.SLOTS_PER_FLIT(SLOTS_PER_FLIT)) dut (
     .core_clk(core_clk),
     .phy_rx_clk(phy_rx_clk),
     .phy_tx_clk(phy_tx_clk),
@@ -239,6 +241,8 @@ module weaver_tldl_tb;
   localparam logic [7:0] REPLAY_COUNT = 8'h06;
   localparam logic [7:0] PROTOCOL_ERRORS = 8'h07;
   localparam logic [7:0] LINK_DOWNS = 8'h08;
+
+  localparam logic [3:0] RESERVED_KINDS[4] = '{4'd0, 4'd6, 4'd9, 4'd15};
 
   // cfg_ack stays low while the core or register domain is in reset
   int cfg_reset_checks = 0;
@@ -1271,6 +1275,276 @@ module weaver_tldl_tb;
             "no CRC error or replay on either side");
   endtask
 
+  // The host fills no more slots than the block decodes
+  initial begin
+    host.slots_per_flit = SLOTS_PER_FLIT;
+  end
+
+  // AFU writes of one or two data flits, back to back
+  bit afu_mixed_writes = 0;
+
+  initial begin
+    forever begin
+      @(posedge afu_clk);
+      if (afu_mixed_writes && afu_rx_link_up && afu.cmd_queue.size() < 4) begin
+        void'(afu.queue_command(1, 1 + $urandom % 2, PLAN_DONE, 0));
+      end
+    end
+  end
+
+  // The block's replay buffer held full: unlimited credits, a host whose receiver runs 300 to
+  // 900 ns behind the lanes, and now and then one of the block's flits failing at the host, so
+  // that replays start from the oldest stored flit. The host checks every resent flit against
+  // the contents that its number first arrived with.
+  task automatic run_replay_full();
+    logic [31:0] replays;
+    int starts;
+    int checked;
+    cfg.write_register(TX_CREDITS, 32'hFFFF_FFFF);
+    for (int k = 0; k < 4; k++) begin
+      host.tx_credit_init[k] = 255;
+    end
+    host.send_init_while_up = 1;
+    #200;
+    wait_link_up(8000);
+    read_counter(REPLAY_COUNT, replays);
+    starts = host.block_starts_seen;
+    checked = host.resends_checked;
+
+    progress("replay_full: host receiver 300 to 900 ns behind, one failed block flit every 1.5 us");
+    host.receive_lag_min_ns = 300.0;
+    host.receive_lag_max_ns = 900.0;
+    host_read_percent = 100;
+    host_read_flits = 1;
+    host_traffic = 1;
+    afu_mixed_writes = 1;
+    for (int i = 0; i < 16; i++) begin
+      #1500;
+      host.corrupt_rx_kind = 1 + i % 2;
+      host.corrupt_rx_count = 1;
+    end
+    #1500;
+    host.corrupt_rx_count = 0;
+    host.corrupt_rx_kind = 0;
+    host.receive_lag_max_ns = 0.0;
+    afu_mixed_writes = 0;
+    drain(6000);
+
+    read_counter(REPLAY_COUNT, replays);
+    require(host.corrupted_rx >= 12, $sformatf("block flits failed at the host (%0d)", host.corrupted_rx));
+    require(host.block_starts_seen - starts >= host.corrupted_rx,
+            $sformatf("replay start rows for %0d failures (%0d)", host.corrupted_rx, host.block_starts_seen - starts));
+    require(host.resends_checked > checked, $sformatf("resent flits checked (%0d)", host.resends_checked - checked));
+    require(host.lagged_most > 256, $sformatf("flits held behind the lanes (at most %0d)", host.lagged_most));
+    check(replays == {16'h0, 16'(host.block_starts_seen - starts)},
+          $sformatf("replay_full: REPLAY_COUNT %08h, host saw %0d start rows and sent no failure", replays,
+                    host.block_starts_seen - starts));
+    check(host.rx_crc_errors == host.corrupted_rx,
+          $sformatf("replay_full: host saw %0d CRC errors for %0d failed flits", host.rx_crc_errors, host.corrupted_rx));
+    require(host.down_count == 1 && afu.link_falls == 1, "link stayed up after the retrain");
+    progress($sformatf("replay_full: %0d replays, %0d resent flits checked, up to %0d flits behind the lanes",
+                       host.block_starts_seen - starts, host.resends_checked - checked, host.lagged_most));
+    host.rx_crc_errors = 0;
+  endtask
+
+  // Replay rows: the host repeats its request row every 7 to 11 ns until the start row arrives,
+  // and sends request rows for a number 64 below its ack. Every start row from the block must
+  // name a number that a request row named, and the stale rows none.
+  task automatic run_replay_rows();
+    logic [31:0] replays;
+    logic [31:0] errors_count;
+    int starts;
+    int answered;
+    int requests;
+    int corrupted;
+    int downs;
+    int falls;
+    int taken;
+    read_counter(REPLAY_COUNT, replays);
+    read_counter(CRC_ERRORS, errors_count);
+    starts = host.block_starts_seen;
+    requests = host.host_requests_sent;
+
+    progress("replay_rows: host request rows repeated every 7 to 11 ns");
+    host.request_repeat_min_ns = 7.0;
+    host.request_repeat_max_ns = 11.0;
+    host.check_start_rows = 1;
+    host_read_percent = 50;
+    host_read_flits = 2;
+    host_write_flits = 2;
+    host_traffic = 1;
+    afu_mixed_writes = 1;
+    #500;
+    for (int i = 0; i < 8; i++) begin
+      corrupted = host.corrupted_rx;
+      host.corrupt_rx_kind = 1 + i % 2;
+      host.corrupt_rx_count = 1;
+      wait_corrupted(host.corrupted_rx, corrupted + 1, "block flit failed at the host");
+      #700;
+    end
+    host.request_repeat_max_ns = 0.0;
+    require(host.host_requests_sent - requests >= 16,
+            $sformatf("host repeated its request rows (%0d for 8 failures)", host.host_requests_sent - requests));
+
+    progress("replay_rows: request rows for a number 64 below the host's ack");
+    corrupted = host.block_starts_seen;
+    for (int i = 0; i < 4; i++) begin
+      host.stale_request_rows = 1;
+      wait (host.stale_request_rows == 0);
+      #500;
+    end
+    check(host.block_starts_seen == corrupted,
+          $sformatf("replay_rows: %0d start rows after request rows 64 below the host's ack", host.block_starts_seen - corrupted));
+    afu_mixed_writes = 0;
+    drain(4000);
+    host.check_start_rows = 0;
+    read_counter(REPLAY_COUNT, replays);
+    check(replays[15:0] == host.block_starts_seen - starts && replays[31:16] == 0,
+          $sformatf("replay_rows: REPLAY_COUNT %08h, host saw %0d start rows", replays, host.block_starts_seen - starts));
+    require(host.unrequested_start_rows == 0 && host.stale_request_rows_sent == 4, "start rows named requested numbers");
+
+    // A host control flit fails on the line, the block asks every 40 cycles, each time after its
+    // current run of up to 8 data flits, and the host answers each request row after 0 to 62 ns.
+    // Once a start row has ended discard, no request row may complete. Most host control flits
+    // carry no data, so that a resend often begins with the failed flit and the block's next
+    // expected number moves at once.
+    progress("replay_rows: replay_timeout 40, host answers after 0 to 62 ns");
+    cfg.write_register(REPLAY_CTRL, 32'h0008_0028);
+    host.send_init_while_up = 1;
+    #200;
+    wait_link_up(8000);
+    requests = host.block_requests_seen;
+    host.answer_delay_max_ns = 62.0;
+    host.check_request_rows = 1;
+    host_read_percent = 80;
+    host_write_flits = 1;
+    afu_read_percent = 0;
+    afu_write_flits = 2;
+    host_traffic = 1;
+    afu_traffic = 1;
+    #500;
+    for (int i = 0; i < 160; i++) begin
+      corrupted = host.corrupted_tx;
+      answered = host.host_starts_sent;
+      host.corrupt_tx_kind = 1;
+      host.corrupt_tx_count = 1;
+      wait_corrupted(host.corrupted_tx, corrupted + 1, "host control flit failed on the line");
+
+      // The next failure waits until the block has its start row, so that each one counts
+      for (int w = 0; w < 100 && host.host_starts_sent == answered; w++) begin
+        #10;
+      end
+      #60;
+    end
+    drain(4000);
+    host.corrupt_tx_kind = 0;
+    host.answer_delay_max_ns = 0.0;
+    read_counter(REPLAY_COUNT, replays);
+    read_counter(CRC_ERRORS, errors_count);
+    check(replays == {16'(host.block_requests_seen - requests), 16'h0},
+          $sformatf("replay_rows: REPLAY_COUNT %08h, host saw %0d request rows", replays, host.block_requests_seen - requests));
+    require(host.block_requests_seen - requests >= 160 && host.stray_request_rows == 0,
+            $sformatf("request rows only for failures (%0d rows, %0d stray)", host.block_requests_seen - requests,
+                      host.stray_request_rows));
+
+    // Host commands whose data flits hold the images of a replay start naming the command's own
+    // control flit, of a control flit with one command, and of an init flit, each with a good
+    // CRC, while their control flit fails on the line
+    progress("replay_rows: data flits holding link flit images behind a failed control flit");
+    downs = host.down_count;
+    falls = afu.link_falls;
+    taken = afu.host_commands_taken;
+    for (int i = 0; i < 4; i++) begin
+      host.image_commands.push_back(i % 2);
+      wait (host.image_commands.size() == 0);
+      #1500;
+    end
+    drain(4000);
+    read_counter(CRC_ERRORS, errors_count);
+    check(errors_count == 4, $sformatf("replay_rows: CRC_ERRORS %0d for 4 failed control flits", errors_count));
+    check(afu.host_commands_taken == taken + 4,
+          $sformatf("replay_rows: AFU took %0d host commands, 4 sent", afu.host_commands_taken - taken));
+    require(host.image_commands_sent == 4, "commands with link flit images sent");
+    require(host.down_count == downs && afu.link_falls == falls, "link stayed up through the link flit images");
+    host.check_request_rows = 0;
+    host.block_requests_seen = 0;
+    host.rx_crc_errors = 0;
+  endtask
+
+  // AFU protocol errors of both kinds in the same cycles, and the count that a kind field
+  // flipped on the line goes to
+  task automatic run_error_counts();
+    logic [31:0] value;
+    logic [31:0] errors_count;
+    logic [3:0] kind;
+    string what;
+    int corrupted;
+    int sent;
+    read_counter(PROTOCOL_ERRORS, value);
+
+    // The beats go to the carriers in random order, so that a command and a response reach
+    // their drop at varying distances
+    afu.data_order = 1;
+    for (int round = 0; round < 2; round++) begin
+      progress("error_counts: 100 dropped AFU commands beside 100 dropped AFU responses");
+      for (int i = 0; i < 50; i++) begin
+        afu.queue_bad_command();
+        require(afu.queue_refused_pair(1), "refused command queued");
+        afu.queue_bad_response();
+        afu.queue_bad_response();
+      end
+      #3000;
+      drain(4000);
+      read_counter(PROTOCOL_ERRORS, value);
+      check(value == 32'd200, $sformatf("error_counts: PROTOCOL_ERRORS %08h for 100 dropped AFU commands and 100 dropped AFU responses, expected 000000c8",
+                                        value));
+    end
+    afu.data_order = 0;
+
+    // The flit fails its CRC whatever its kind then reads: idle flits come while the host has
+    // nothing to send
+    for (int target = 0; target < 2; target++) begin
+      host_traffic = (target == 0);
+      afu_traffic = 1;
+      #500;
+      for (int b = 0; b < 4; b++) begin
+        kind = (target == 0 ? KIND_CONTROL : KIND_IDLE) ^ (4'd1 << b);
+        what = (target == 0) ? "control" : "idle";
+        progress($sformatf("error_counts: %s flit with kind bit %0d flipped, reads %0d", what, b, kind));
+        corrupted = host.corrupted_tx;
+        host.corrupt_bit = 448 + b;
+        host.corrupt_tx_kind = (target == 0) ? 1 : 3;
+        host.corrupt_tx_count = 1;
+        wait_corrupted(host.corrupted_tx, corrupted + 1, "kind bit flipped");
+        #1000;
+        read_counter(CRC_ERRORS, errors_count);
+        read_counter(PROTOCOL_ERRORS, value);
+        check(errors_count == 1 && value == 0,
+              $sformatf("error_counts: %s flit whose kind reads %0d after a line error: CRC_ERRORS %0d, PROTOCOL_ERRORS %08h; expected 1 and 00000000",
+                        what, kind, errors_count, value));
+      end
+    end
+    host.corrupt_bit = 77;
+    host.corrupt_tx_kind = 0;
+
+    // A reserved kind whose lone CRC is good is the host's error
+    foreach (RESERVED_KINDS[i]) begin
+      progress($sformatf("error_counts: reserved kind %0d with a good CRC", RESERVED_KINDS[i]));
+      sent = host.lone_flits_sent;
+      host.lone_flits.push_back(link_flit(RESERVED_KINDS[i], 0, 0, 0, 0));
+      wait (host.lone_flits_sent == sent + 1);
+      #1000;
+      read_counter(CRC_ERRORS, errors_count);
+      read_counter(PROTOCOL_ERRORS, value);
+      check(errors_count == 0 && value == 32'h0001_0000,
+            $sformatf("error_counts: reserved kind %0d with a good CRC: CRC_ERRORS %0d, PROTOCOL_ERRORS %08h; expected 0 and 00010000",
+                      RESERVED_KINDS[i], errors_count, value));
+    end
+    drain(4000);
+    require(host.down_count == 0 && host.rx_discard == 0, "link up and recovered after the kind errors");
+    host.block_requests_seen = 0;
+  endtask
+
   task automatic run_burst4();
     int taken;
     // One control flit with four writes of two flits, a run of 8, whose 16 beats commit at the
@@ -1561,6 +1835,9 @@ module weaver_tldl_tb;
     host.corrupt_tx_kind = 0;
     progress("link up");
     case (test_name)
+      "replay_full": run_replay_full();
+      "replay_rows": run_replay_rows();
+      "error_counts": run_error_counts();
       "workload": run_workload();
       "resets": run_resets();
       "crc_errors": run_crc_errors();
