@@ -11,6 +11,10 @@ SIM_SEEDS ?= 1 2 3 4 5
 SIM_PERIOD_NS ?= 0.7407
 
 SIM_TESTS := workload resets crc_errors xlate credits registers skew mixed slow_ack burst4 training
+SIM_TESTS += replay_full replay_rows error_counts
+
+# Tests that run again on the design built with two slots a control flit
+SIM_TWO_SLOT_TESTS := replay_full
 
 # The RTL's clock gates hold the kit's gate cell, whose model is written from the kit's own
 CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -34,6 +38,9 @@ sim:
 	for seed in $(SIM_SEEDS); do \
 	  for test in $(SIM_TESTS); do \
 	    $(MAKE) --no-print-directory sim-$$test SIM_SEED=$$seed || failed=1; \
+	  done; \
+	  for test in $(SIM_TWO_SLOT_TESTS); do \
+	    $(MAKE) --no-print-directory sim-two-slots-$$test SIM_SEED=$$seed || failed=1; \
 	  done; \
 	done; \
 	exit $$failed
@@ -60,6 +67,26 @@ ifneq ($(filter poppy,$(SIM_TOOLS)),)
 	-poppy sim -f $(SIM_DIR)/files.f --top weaver_tldl_tb --seed $(SIM_SEED) --build-threads 4 \
 	  $(SIM_PLUSARGS) > $(SIM_DIR)/$*.$(SIM_SEED).poppy.log 2>&1
 	$(call sim_verdict,$(SIM_DIR)/$*.$(SIM_SEED).poppy.log,$* seed $(SIM_SEED) poppy)
+endif
+
+SIM_TWO_SLOTS := $(SIM_DIR)/verilator_slots2/Vweaver_tldl_tb
+
+$(SIM_TWO_SLOTS): $(SIM_SOURCES)
+	@mkdir -p $(dir $@)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -GSLOTS_PER_FLIT=2 \
+	  --top-module weaver_tldl_tb -Mdir $(dir $@) $(SIM_SOURCES) > $(dir $@)build.log 2>&1
+
+.PHONY: $(addprefix sim-two-slots-,$(SIM_TWO_SLOT_TESTS))
+
+$(addprefix sim-two-slots-,$(SIM_TWO_SLOT_TESTS)): sim-two-slots-%: $(SIM_DIR)/files.f $(if $(filter verilator,$(SIM_TOOLS)),$(SIM_TWO_SLOTS))
+ifneq ($(filter verilator,$(SIM_TOOLS)),)
+	-$(SIM_TWO_SLOTS) $(SIM_PLUSARGS) > $(SIM_DIR)/$*.slots2.$(SIM_SEED).verilator.log 2>&1
+	$(call sim_verdict,$(SIM_DIR)/$*.slots2.$(SIM_SEED).verilator.log,$* seed $(SIM_SEED) two slots verilator)
+endif
+ifneq ($(filter poppy,$(SIM_TOOLS)),)
+	-poppy sim -f $(SIM_DIR)/files.f --top weaver_tldl_tb -G SLOTS_PER_FLIT=2 --seed $(SIM_SEED) --build-threads 4 \
+	  $(SIM_PLUSARGS) > $(SIM_DIR)/$*.slots2.$(SIM_SEED).poppy.log 2>&1
+	$(call sim_verdict,$(SIM_DIR)/$*.slots2.$(SIM_SEED).poppy.log,$* seed $(SIM_SEED) two slots poppy)
 endif
 
 # Random start: Verilator gives every variable a random value before the first edge, and the
