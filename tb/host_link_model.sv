@@ -1452,6 +1452,8 @@ module host_link_model
 
   // 1 at the last flit of a complete row: good lone flits of one kind, seq and due, with row
   // fields from ROW_FLITS - 1 down to 0 and nothing between them. Any other flit breaks the row.
+  // The block never changes seq or due within a row, since it cuts a request row short when
+  // its discard ends.
   function automatic bit track_row(logic [511:0] flit, bit is_data);
     logic [3:0] kind;
     logic [3:0] row;
@@ -1460,6 +1462,11 @@ module host_link_model
     row = flit[455:452];
     good = !is_data && (kind == KIND_REPLAY_REQ || kind == KIND_REPLAY_START)
            && crc_flit('1, without_crc(flit)) == flit[511:476];
+    if (good && rx_row_next >= 0 && row == rx_row_next && kind == rx_row_kind
+        && (flit[471:464] != rx_row_seq || flit[475:472] != rx_row_due)) begin
+      fail($sformatf("host: row of kind %0d changed from seq %0d due %0d to seq %0d due %0d at row %0d", kind,
+                     rx_row_seq, rx_row_due, flit[471:464], flit[475:472], row));
+    end
     if (good && row == ROW_FLITS - 1) begin
       rx_row_kind = kind;
       rx_row_seq = flit[471:464];
