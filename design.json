@@ -117,6 +117,9 @@
       "+test=training +seed=1",
       "+test=leave_down +seed=1",
       "+test=retrain +seed=1",
+      "+test=replay_full +seed=1",
+      "+test=replay_rows +seed=1",
+      "+test=error_counts +seed=1",
       "+test=mixed +seed=2"
     ]
   },
