@@ -251,7 +251,10 @@ grade.
        align on is corrupted, with one idle flit corrupted in each training
        step, and the block comes up with one replay request and no
        time-out. Both carry traffic afterwards with no CRC error (pass).
-       Reference model training test (pass)
+       ``+test=retrain``: a far end that locks after 64 good blocks leaves
+       down first, at start-up and after a link-down mid-run, and the link
+       comes up with no time-out (pass). Reference model training test
+       (pass)
    * - C6
      - The transmit header codes had no invalid header for link down, so
        the far end kept lock and the link hung.

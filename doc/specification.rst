@@ -1578,6 +1578,26 @@ following tests, each selected by ``+test=NAME``.
      - a full command credit of four-command flits, no loss
    * - ``training``
      - a corrupted init flit, link-down headers, the transmit cadence
+   * - ``leave_down``
+     - the link held down by ``link_enable``, a ``lane_enable`` bit and
+       each PHY and AFU reset for 1 us, and one hold ending between 512 and
+       767 core cycles, each leaving down within its bound; failed init
+       flits at training time-outs not counted in ``CRC_ERRORS``
+   * - ``retrain``
+     - a far end that locks after 64 good blocks and leaves down first,
+       at start-up and after a link-down mid-run, and one that locks on one
+       good block: up with no time-out
+   * - ``replay_full``
+     - acknowledgements 300 to 900 ns late with the replay buffer near
+       full and one failed flit every 1.5 us, every resent number carrying
+       its own contents; run again with two slots a flit
+   * - ``replay_rows``
+     - requests repeated every 7 to 11 ns, stale requests, requests ending
+       with discard, and data flits holding images of link flits with good
+       CRCs in discard
+   * - ``error_counts``
+     - AFU commands and responses dropped in the same cycle, reserved kinds
+       with a failed and with a good CRC
 
 RTL simulation moves every bit of a synchronized bus on the same edge, so a
 pointer that is not Gray coded would pass these tests. The crossing runs
