@@ -71,7 +71,7 @@ step sim_inject_binary make sim-inject-binary INJECT_SEEDS="1 2 3"
 # Layout at full size through detailed routing and the routed ECO
 step flow make ci_flow
 
-# The released layout is the file of release 1.4's record (runs/weaver_tldl.sha256): the
+# The released layout is the file of release 1.5's record (runs/weaver_tldl.sha256): the
 # speed grade's parameters change nothing in it
 step release_unchanged release_unchanged
 
