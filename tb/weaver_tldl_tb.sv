@@ -1560,9 +1560,13 @@ module weaver_tldl_tb #(
     afu.data_order = 0;
 
     // The flit fails its CRC whatever its kind then reads: idle flits come while the host has
-    // nothing to send
+    // nothing to send. The AFU sends writes alone while an idle flit is the target, because each
+    // read draws a response and two data flits from the host and can keep it busy past the wait.
+    // A write costs the host one response slot against at least two flits from the block, so
+    // the host sends idle flits between its responses on every seed.
     for (int target = 0; target < 2; target++) begin
       host_traffic = (target == 0);
+      afu_read_percent = (target == 0) ? 50 : 0;
       afu_traffic = 1;
       #500;
       for (int b = 0; b < 4; b++) begin
@@ -1584,6 +1588,7 @@ module weaver_tldl_tb #(
     end
     host.corrupt_bit = 77;
     host.corrupt_tx_kind = 0;
+    afu_read_percent = 50;
 
     // A reserved kind whose lone CRC is good is the host's error
     foreach (RESERVED_KINDS[i]) begin
