@@ -112,14 +112,9 @@
       "+test=registers +seed=1",
       "+test=skew +seed=1",
       "+test=mixed +seed=1",
-      "+test=slow_ack +seed=1",
       "+test=burst4 +seed=1",
-      "+test=training +seed=1",
-      "+test=leave_down +seed=1",
-      "+test=retrain +seed=1",
-      "+test=replay_full +seed=1",
-      "+test=replay_rows +seed=1",
-      "+test=error_counts +seed=1",
+      "+test=link_training +seed=1",
+      "+test=replay_errors +seed=1",
       "+test=mixed +seed=2"
     ]
   },

@@ -1598,6 +1598,15 @@ following tests, each selected by ``+test=NAME``.
    * - ``error_counts``
      - AFU commands and responses dropped in the same cycle, reserved kinds
        with a failed and with a good CRC
+   * - ``link_training``
+     - ``training``, ``leave_down`` and ``retrain`` in one run, then scan
+       mode
+   * - ``replay_errors``
+     - ``slow_ack``, ``error_counts``, ``replay_rows`` and ``replay_full``
+       in one run
+
+Sign-off takes at most twelve runs, so its list holds the two combined runs
+in place of the seven tests they contain.
 
 RTL simulation moves every bit of a synchronized bus on the same edge, so a
 pointer that is not Gray coded would pass these tests. The crossing runs

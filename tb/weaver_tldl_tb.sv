@@ -1,9 +1,15 @@
 `timescale 1ns/1ps
 
-module weaver_tldl_tb #(
-  parameter int SLOTS_PER_FLIT = 4
-);
+module weaver_tldl_tb;
   import bench_pkg::*;
+
+  // Slots a control flit. Only the two-slot build defines TWO_SLOTS_PER_FLIT, so every other
+  // build leaves the design's parameters at their defaults, as a netlist has them.
+`ifdef TWO_SLOTS_PER_FLIT
+  localparam int SLOTS_PER_FLIT = 2;
+`else
+  localparam int SLOTS_PER_FLIT = 4;
+`endif
 
   // Clocks
   real core_period_ns = 0.7407;
@@ -121,7 +127,11 @@ module weaver_tldl_tb #(
   logic cfg_ack;
   logic [31:0] cfg_rdata;
 
+`ifdef TWO_SLOTS_PER_FLIT
   weaver_tldl #(.SLOTS_PER_FLIT(SLOTS_PER_FLIT)) dut (
+`else
+  weaver_tldl dut (
+`endif
     .core_clk(core_clk),
     .phy_rx_clk(phy_rx_clk),
     .phy_tx_clk(phy_tx_clk),
@@ -1358,6 +1368,14 @@ module weaver_tldl_tb #(
     logic [31:0] replays;
     int starts;
     int checked;
+    int corrupted;
+    int crc_errors;
+    int downs;
+    int falls;
+    corrupted = host.corrupted_rx;
+    crc_errors = host.rx_crc_errors;
+    downs = host.down_count;
+    falls = afu.link_falls;
     cfg.write_register(TX_CREDITS, 32'hFFFF_FFFF);
     for (int k = 0; k < 4; k++) begin
       host.tx_credit_init[k] = 255;
@@ -1389,17 +1407,18 @@ module weaver_tldl_tb #(
     drain(6000);
 
     read_counter(REPLAY_COUNT, replays);
-    require(host.corrupted_rx >= 12, $sformatf("block flits failed at the host (%0d)", host.corrupted_rx));
-    require(host.block_starts_seen - starts >= host.corrupted_rx,
-            $sformatf("replay start rows for %0d failures (%0d)", host.corrupted_rx, host.block_starts_seen - starts));
+    corrupted = host.corrupted_rx - corrupted;
+    require(corrupted >= 12, $sformatf("block flits failed at the host (%0d)", corrupted));
+    require(host.block_starts_seen - starts >= corrupted,
+            $sformatf("replay start rows for %0d failures (%0d)", corrupted, host.block_starts_seen - starts));
     require(host.resends_checked > checked, $sformatf("resent flits checked (%0d)", host.resends_checked - checked));
     require(host.lagged_most > 256, $sformatf("flits held behind the lanes (at most %0d)", host.lagged_most));
     check(replays == {16'h0, 16'(host.block_starts_seen - starts)},
           $sformatf("replay_full: REPLAY_COUNT %08h, host saw %0d start rows and sent no failure", replays,
                     host.block_starts_seen - starts));
-    check(host.rx_crc_errors == host.corrupted_rx,
-          $sformatf("replay_full: host saw %0d CRC errors for %0d failed flits", host.rx_crc_errors, host.corrupted_rx));
-    require(host.down_count == 1 && afu.link_falls == 1, "link stayed up after the retrain");
+    check(host.rx_crc_errors - crc_errors == corrupted,
+          $sformatf("replay_full: host saw %0d CRC errors for %0d failed flits", host.rx_crc_errors - crc_errors, corrupted));
+    require(host.down_count == downs + 1 && afu.link_falls == falls + 1, "link stayed up after the retrain");
     progress($sformatf("replay_full: %0d replays, %0d resent flits checked, up to %0d flits behind the lanes",
                        host.block_starts_seen - starts, host.resends_checked - checked, host.lagged_most));
     host.rx_crc_errors = 0;
@@ -2189,60 +2208,65 @@ module weaver_tldl_tb #(
     require(scan_output_changes > 2, $sformatf("outputs moved in scan mode (%0d changes)", scan_output_changes));
   endtask
 
-  // Error counters at the end of a run, for runs that inject no such error
-  task automatic check_error_counters();
+  // Error counters at the end of a test, for tests that inject no such error
+  task automatic check_error_counters(string test);
     logic [31:0] value;
-    if (test_name != "registers") begin
+    if (test != "registers") begin
       cfg.read(PROTOCOL_ERRORS, value);
-      check(value == 32'h0, $sformatf("PROTOCOL_ERRORS %08h at the end of the run", value));
+      check(value == 32'h0, $sformatf("PROTOCOL_ERRORS %08h at the end of %s", value, test));
     end
-    if (test_name != "registers" && test_name != "crc_errors") begin
+    if (test != "registers" && test != "crc_errors") begin
       cfg.read(CRC_ERRORS, value);
-      check(value == 32'h0, $sformatf("CRC_ERRORS %08h at the end of the run", value));
+      check(value == 32'h0, $sformatf("CRC_ERRORS %08h at the end of %s", value, test));
     end
-    if (test_name != "crc_errors") begin
+    if (test != "crc_errors") begin
       check(host.rx_crc_errors == 0 && host.rx_reserved_kinds == 0,
-            $sformatf("host saw %0d CRC errors and %0d reserved kinds", host.rx_crc_errors, host.rx_reserved_kinds));
+            $sformatf("host saw %0d CRC errors and %0d reserved kinds in %s", host.rx_crc_errors, host.rx_reserved_kinds, test));
     end
-    if (test_name != "registers" && test_name != "crc_errors") begin
-      check(host.block_requests_seen == 0, $sformatf("block sent %0d replay requests", host.block_requests_seen));
+    if (test != "registers" && test != "crc_errors") begin
+      check(host.block_requests_seen == 0, $sformatf("block sent %0d replay requests in %s", host.block_requests_seen, test));
     end
   endtask
 
-  // Watchdog and sequencing
-  initial begin
-    #60000;
-    fail("watchdog: run did not finish");
-    $display("BENCH FAIL watchdog");
-    $finish(0);
-  end
+  // Combined runs, which keep sign-off's list within twelve runs. The order matters:
+  // error_counts expects a link that has never gone down, and replay_full leaves the credits
+  // unlimited, so it comes last.
+  typedef string test_list_t[$];
 
-  initial begin
-    #0;
-    void'($urandom(seed));
-    host.core_period_ns = core_period_ns;
-    if (test_name == "training") begin
-      host.corrupt_tx_kind = 4;
-      host.corrupt_tx_count = 8;
-    end
-    if (test_name == "skew") begin
-      int skews[8];
-      skews = '{0, 1, 2, 3, 4, 0, 2, 1};
-      for (int i = 0; i < 8; i++) begin
-        host.lane_skew[i] = skews[i];
-        host.lane_phase[i] = (i * 4) % 33;
-        host.lane_extra_gap[i] = skews[i] <= 2 ? 15 : 0;
-      end
-      host.late_lock_blocks[2] = 3;
-    end
-    progress($sformatf("test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns));
-    #12;
-    afu.judge = 1;
-    release_resets();
+  function automatic test_list_t tests_of(string name);
+    case (name)
+      "link_training": return '{"training", "leave_down", "retrain"};
+      "replay_errors": return '{"slow_ack", "error_counts", "replay_rows", "replay_full"};
+      default: return '{name};
+    endcase
+  endfunction
+
+  // Between two tests of a combined run: the link up and idle, the counters cleared, and the
+  // traffic settings and REPLAY_CTRL back at their starting values
+  task automatic next_test(string name);
+    logic [31:0] value;
+    drain(4000);
     wait_link_up(8000);
-    host.corrupt_tx_kind = 0;
-    progress("link up");
-    case (test_name)
+    read_counter(CRC_ERRORS, value);
+    read_counter(REPLAY_COUNT, value);
+    read_counter(PROTOCOL_ERRORS, value);
+    read_counter(LINK_DOWNS, value);
+    cfg.write_register(REPLAY_CTRL, 32'h0008_0400);
+    host_write_flits = 2;
+    host_read_percent = 50;
+    host_read_flits = 2;
+    afu_write_flits = 2;
+    afu_read_percent = 50;
+    afu_read_flits = 2;
+    afu_plan = PLAN_DONE;
+    host_command_limit = 0;
+    afu_command_limit = 0;
+    afu_mixed_writes = 0;
+    progress($sformatf("next test: %s", name));
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "replay_full": run_replay_full();
       "replay_rows": run_replay_rows();
       "error_counts": run_error_counts();
@@ -2259,10 +2283,59 @@ module weaver_tldl_tb #(
       "training": run_training();
       "leave_down": run_leave_down();
       "retrain": run_retrain();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
-    check_error_counters();
-    if (test_name == "training") begin
+  endtask
+
+  // Watchdog: 60 us for each test of the run
+  initial begin
+    #0;
+    #(60000.0 * tests_of(test_name).size());
+    fail("watchdog: run did not finish");
+    $display("BENCH FAIL watchdog");
+    $finish(0);
+  end
+
+  initial begin
+    test_list_t tests;
+    #0;
+    void'($urandom(seed));
+    tests = tests_of(test_name);
+    host.core_period_ns = core_period_ns;
+
+    // Start-up settings of the first test
+    if (tests[0] == "training") begin
+      host.corrupt_tx_kind = 4;
+      host.corrupt_tx_count = 8;
+    end
+    if (tests[0] == "skew") begin
+      int skews[8];
+      skews = '{0, 1, 2, 3, 4, 0, 2, 1};
+      for (int i = 0; i < 8; i++) begin
+        host.lane_skew[i] = skews[i];
+        host.lane_phase[i] = (i * 4) % 33;
+        host.lane_extra_gap[i] = skews[i] <= 2 ? 15 : 0;
+      end
+      host.late_lock_blocks[2] = 3;
+    end
+    progress($sformatf("test %s seed %0d core period %0.4f ns", test_name, seed, core_period_ns));
+    #12;
+    afu.judge = 1;
+    release_resets();
+    wait_link_up(8000);
+    host.corrupt_tx_kind = 0;
+    progress("link up");
+
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        next_test(tests[i]);
+      end
+      run_test(tests[i]);
+      check_error_counters(tests[i]);
+    end
+
+    // Scan mode loses the link, so it closes the run
+    if ("training" inside {tests}) begin
       run_scan_mode();
     end
     finish_streams();
