@@ -13,6 +13,9 @@ SIM_PERIOD_NS ?= 0.7407
 SIM_TESTS := workload resets crc_errors xlate credits registers skew mixed slow_ack burst4 training leave_down retrain
 SIM_TESTS += replay_full replay_rows error_counts
 
+# Runs that chain several of the tests above, as sign-off's list has them
+SIM_SEQUENCES := link_training replay_errors
+
 # Tests that run again on the design built with two slots a control flit
 SIM_TWO_SLOT_TESTS := replay_full
 
@@ -31,12 +34,12 @@ define sim_verdict
 	  echo "PASS $(2)"; else echo "FAIL $(2) (see $(1))"; exit 1; fi
 endef
 
-.PHONY: sim $(addprefix sim-,$(SIM_TESTS))
+.PHONY: sim $(addprefix sim-,$(SIM_TESTS) $(SIM_SEQUENCES))
 
 sim:
 	@failed=0; \
 	for seed in $(SIM_SEEDS); do \
-	  for test in $(SIM_TESTS); do \
+	  for test in $(SIM_TESTS) $(SIM_SEQUENCES); do \
 	    $(MAKE) --no-print-directory sim-$$test SIM_SEED=$$seed || failed=1; \
 	  done; \
 	  for test in $(SIM_TWO_SLOT_TESTS); do \
@@ -58,7 +61,7 @@ $(SIM_DIR)/verilator/Vweaver_tldl_tb: $(SIM_SOURCES)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
 	  --top-module weaver_tldl_tb -Mdir $(SIM_DIR)/verilator $(SIM_SOURCES) > $(SIM_DIR)/verilator/build.log 2>&1
 
-$(addprefix sim-,$(SIM_TESTS)): sim-%: $(SIM_DIR)/files.f $(if $(filter verilator,$(SIM_TOOLS)),$(SIM_DIR)/verilator/Vweaver_tldl_tb)
+$(addprefix sim-,$(SIM_TESTS) $(SIM_SEQUENCES)): sim-%: $(SIM_DIR)/files.f $(if $(filter verilator,$(SIM_TOOLS)),$(SIM_DIR)/verilator/Vweaver_tldl_tb)
 ifneq ($(filter verilator,$(SIM_TOOLS)),)
 	-$(SIM_DIR)/verilator/Vweaver_tldl_tb $(SIM_PLUSARGS) > $(SIM_DIR)/$*.$(SIM_SEED).verilator.log 2>&1
 	$(call sim_verdict,$(SIM_DIR)/$*.$(SIM_SEED).verilator.log,$* seed $(SIM_SEED) verilator)
@@ -73,7 +76,7 @@ SIM_TWO_SLOTS := $(SIM_DIR)/verilator_slots2/Vweaver_tldl_tb
 
 $(SIM_TWO_SLOTS): $(SIM_SOURCES)
 	@mkdir -p $(dir $@)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -GSLOTS_PER_FLIT=2 \
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -DTWO_SLOTS_PER_FLIT \
 	  --top-module weaver_tldl_tb -Mdir $(dir $@) $(SIM_SOURCES) > $(dir $@)build.log 2>&1
 
 .PHONY: $(addprefix sim-two-slots-,$(SIM_TWO_SLOT_TESTS))
@@ -84,7 +87,7 @@ ifneq ($(filter verilator,$(SIM_TOOLS)),)
 	$(call sim_verdict,$(SIM_DIR)/$*.slots2.$(SIM_SEED).verilator.log,$* seed $(SIM_SEED) two slots verilator)
 endif
 ifneq ($(filter poppy,$(SIM_TOOLS)),)
-	-poppy sim -f $(SIM_DIR)/files.f --top weaver_tldl_tb -G SLOTS_PER_FLIT=2 --seed $(SIM_SEED) --build-threads 4 \
+	-poppy sim -f $(SIM_DIR)/files.f --top weaver_tldl_tb -D TWO_SLOTS_PER_FLIT --seed $(SIM_SEED) --build-threads 4 \
 	  $(SIM_PLUSARGS) > $(SIM_DIR)/$*.slots2.$(SIM_SEED).poppy.log 2>&1
 	$(call sim_verdict,$(SIM_DIR)/$*.slots2.$(SIM_SEED).poppy.log,$* seed $(SIM_SEED) two slots poppy)
 endif
