@@ -581,9 +581,11 @@ would take its credits out of circulation for good.
 The receive capacity is 32 commands, 31 responses (one entry of 32 is kept
 for reissues) and 64 data flits shared by the two data kinds. The
 ``RX_CREDITS`` fields saturate at their reset values (32, 31, 32 and 32), so
-the host can never be given more credit than the queues hold. A write that finds its queue full
-is a host credit violation. It is dropped and counted as a host protocol
-error.
+the host can never be given more credit than the queues hold. A packet sent
+beyond the host's credits may still be delivered, because a queue can have
+room that the host has not yet been given credit for. A write that finds
+its queue full is a host credit violation. It is dropped and counted as a
+host protocol error.
 
 Registers
 ---------
