@@ -338,27 +338,27 @@ block's clock pin, given as mean / latest in ps.
      - TT
      - FF
    * - ``core_clk``
-     - 307.4 / 326.2
-     - 242.0 / 261.7
-     - 207.9 / 230.6
+     - 330.7 / 347.6
+     - 263.7 / 277.2
+     - 228.5 / 241.5
    * - ``phy_rx_clk``
-     - 204.7 / 210.7
-     - 156.1 / 161.8
-     - 130.9 / 136.8
+     - 208.8 / 216.4
+     - 160.0 / 166.9
+     - 134.9 / 141.9
    * - ``phy_tx_clk``
-     - 181.0 / 186.6
-     - 136.1 / 141.1
-     - 112.3 / 117.1
+     - 174.0 / 181.8
+     - 129.6 / 136.9
+     - 106.2 / 113.6
    * - ``afu_clk``
-     - 198.7 / 206.1
-     - 150.9 / 157.6
-     - 125.9 / 132.4
+     - 199.9 / 206.2
+     - 151.7 / 157.9
+     - 126.5 / 132.6
    * - ``reg_clk``
-     - 124.1 / 125.0
-     - 91.1 / 92.0
-     - 73.2 / 74.1
+     - 120.2 / 121.0
+     - 88.3 / 89.0
+     - 70.8 / 71.5
 
-The figures come from the routed layout's tree report of run 18
+The figures come from the routed layout's tree report of run 22
 (``build/pnr/final_trees.rpt``). Registers behind a clock gate count with
 the gate's delay in their arrival.
 
@@ -371,34 +371,34 @@ the gate's delay in their arrival.
      - TT
      - FF
    * - ``core_clk``
-     - 302.3 / 321.0
-     - 237.2 / 257.0
-     - 203.8 / 226.5
+     - 326.2 / 343.2
+     - 259.4 / 272.9
+     - 224.7 / 237.7
    * - ``phy_rx_clk``
-     - 323.8 / 329.8
-     - 265.0 / 270.7
-     - 235.8 / 241.8
+     - 334.1 / 341.7
+     - 274.8 / 281.7
+     - 245.7 / 252.8
    * - ``phy_tx_clk``
-     - 295.7 / 301.4
-     - 241.1 / 246.0
-     - 213.5 / 218.2
+     - 295.8 / 303.5
+     - 241.0 / 248.4
+     - 213.7 / 221.1
    * - ``afu_clk``
-     - 253.8 / 261.3
-     - 198.4 / 205.1
-     - 169.9 / 176.4
+     - 255.9 / 262.2
+     - 200.0 / 206.2
+     - 171.2 / 177.3
    * - ``reg_clk``
-     - 239.8 / 240.6
-     - 191.5 / 192.4
-     - 166.0 / 166.9
+     - 242.3 / 243.1
+     - 194.7 / 195.5
+     - 169.5 / 170.2
 
-The figures come from the same report of run 18.
+The figures come from the same report of run 22.
 
 Every tree is held under 380 ps of insertion delay and 60 ps of skew at
-every corner in both modes. In run 18 the project's clock check gave a worst
-insertion delay of 324.6 ps (``core_clk`` in ``func`` at SS) and a worst skew
-at the register clock pins of 46.5 ps (``core_clk`` at FF); the router's tree
-report above, from the router's own timer, gives up to 329.8 ps
-(``phy_rx_clk`` in ``shift`` at SS). The 1.5 GHz grade's trees (run 19)
+every corner in both modes. In run 22 the project's clock check gave a worst
+insertion delay of 346.5 ps (``core_clk`` in ``func`` at SS) and a worst skew
+at the register clock pins of 30.7 ps (``core_clk`` at FF); the router's tree
+report above, from the router's own timer, gives up to 347.6 ps
+(``core_clk`` in ``func`` at SS). The 1.5 GHz grade's trees (run 23)
 differ from these by 0.1 ps at most.
 
 Power
@@ -464,18 +464,18 @@ the block's, from the pads down. What lies above the pads, the bumps, the
 package and the board, is the chip's, and must be budgeted beside the
 block's figure.
 
-In run 18 (release 1.4) the block drew 350 mA on each net at the workload,
-on average 14.6 mA through each VDD bump and 17.5 mA through each VSS bump,
+In run 22 (release 1.5) the block drew 349 mA on each net at the workload,
+on average 14.5 mA through each VDD bump and 17.4 mA through each VSS bump,
 more through the bumps over the west macro columns. Sign-off's drop from the
 bump pads was 14.6 mV (2.08%) on VDD, at the receive command queue's low
 half, and 17.3 mV (2.47%) on VSS, at its high half on the west edge. That
 leaves 3.7 mV of the 3% on VSS for what lies above the pads, if the chip
-counts the requirement there too. The 1.5 GHz grade (run 19) drew 368 mA on
+counts the requirement there too. The 1.5 GHz grade (run 23) drew 367 mA on
 each net, with a drop of 2.19% on VDD and 2.59% (18.1 mV) on VSS.
 
 Sign-off's power at the sustained workload, which carried 24.98 GB/s each
-way, by its groups. Release 1.3 had no clock gate; release 1.4 has 15 gates
-in front of 3,204 of the 16,427 registers (19.5%), all in ``core_clk``
+way, by its groups. Release 1.3 had no clock gate; release 1.5 has 15 gates
+in front of 3,204 of the 16,465 registers (19.5%), all in ``core_clk``
 (specification, section Clock gating):
 
 .. list-table::
@@ -484,14 +484,14 @@ in front of 3,204 of the 16,427 registers (19.5%), all in ``core_clk``
 
    * - group (mW)
      - 1.35 GHz, release 1.3
-     - 1.35 GHz, run 18
+     - 1.35 GHz, run 22
      - 1.5 GHz, release 1.3
-     - 1.5 GHz, run 19
+     - 1.5 GHz, run 23
    * - total (``power_mw``)
      - 249.4
-     - 245.1
+     - 244.0
      - 262.6
-     - 257.7
+     - 256.6
    * - macros
      - 200.1
      - 200.1
@@ -499,32 +499,33 @@ in front of 3,204 of the 16,427 registers (19.5%), all in ``core_clk``
      - 210.6
    * - registers (sequential)
      - 24.4
-     - 21.1
+     - 20.7
      - 25.9
-     - 22.1
+     - 21.8
    * - clock tree buffers and gates
      - 13.6
-     - 13.5
+     - 13.2
      - 14.5
-     - 14.3
+     - 13.9
    * - combinational
      - 11.4
-     - 10.5
+     - 10.0
      - 11.6
-     - 10.7
+     - 10.3
    * - standard cells (total less macros)
      - 49.3
-     - 45.0
+     - 43.9
      - 52.0
-     - 47.0
+     - 46.0
    * - leakage, part of the groups above
      - not recorded
      - 3.5
      - not recorded
      - 3.5
 
-The gates take 8.7% (1.35 GHz) and 9.5% (1.5 GHz) off the standard cells'
-power; most of what remains is clock at the register pins of banks that
+The standard cells draw 10.9% (1.35 GHz) and 11.5% (1.5 GHz) less than in
+release 1.3, which had no gate and none of release 1.5's RTL mends; most of
+what remains is clock at the register pins of banks that
 load in nearly every cycle or stay ungated for their trees. The macros'
 figure, four fifths of the total, is the estimate of their typical Liberty
 views, which charge a fixed energy on every rising and falling edge of each
@@ -737,8 +738,8 @@ A second grade of the block, ``weaver_tldl_1500``, runs ``core_clk`` at
 1.5 GHz (666.7 ps) for a chip whose core PLL runs there. Its views come from
 ``make handoff GRADE=1500`` into ``build/weaver_tldl_1500/handoff/``, with the
 same file names as the released block's, and ``make check_handoff
-GRADE=1500`` checks them as above. Figures are from run 19 against run 18
-(release 1.4, ``runs/r15_clock_gating.rst``).
+GRADE=1500`` checks them as above. Figures are from run 23 against run 22
+(release 1.5, ``runs/r16_functional_defects.rst``).
 
 What is the same: the RTL and the synthesized netlist, the outline
 (215.136 x 144.720 um), every pin with its layer and place, the macro
@@ -754,8 +755,8 @@ What differs:
    :widths: 34 33 33
 
    * - item
-     - released block, run 18
-     - speed grade, run 19
+     - released block, run 22
+     - speed grade, run 23
    * - ``core_clk`` period, setup uncertainty
      - 740.7 ps, 22.3 ps
      - 666.7 ps, 20.1 ps
@@ -764,26 +765,26 @@ What differs:
      - 740.7 ps
      - 666.7 ps
    * - setup WNS at SS
-     - +24.0 ps
-     - +11.8 ps
+     - +17.9 ps
+     - +12.9 ps
    * - hold WNS, every corner and mode
-     - +9.7 ps
-     - +10.4 ps
+     - +10.6 ps
+     - +10.8 ps
    * - hold at TT, ``func`` and ``shift``
-     - +16.0 ps, +16.0 ps
-     - +16.6 ps, +16.6 ps
+     - +17.0 ps, +17.0 ps
+     - +17.0 ps, +17.0 ps
    * - hold buffers
      - 4.43% of cell area
      - 4.43%
    * - SLVT share of cells
-     - 10.8%
-     - 10.9%
+     - 7.2%
+     - 7.8%
    * - worst insertion delay (``core_clk`` in ``func`` at SS)
-     - 324.6 ps
-     - 324.7 ps
+     - 346.5 ps
+     - 346.5 ps
    * - power at the workload
-     - 245.1 mW
-     - 257.7 mW
+     - 244.0 mW
+     - 256.6 mW
    * - static drop from the bumps, VDD and VSS
      - 2.08%, 2.47%
      - 2.19%, 2.59%

@@ -985,7 +985,7 @@ and the register names that sign-off pairs with the RTL, and
 ``ICGx4_ASAP7_75t_L`` is the only gate cell it may use.
 
 All gated banks are in ``core_clk``. The 15 gates stand in front of 3,204 of
-the block's 16,427 registers (19.5%).
+the block's 16,465 registers (19.5%).
 
 .. list-table::
    :header-rows: 1
