@@ -234,3 +234,25 @@ report the figure.
      - 0
      - 19,490
      - ``r15_clock_gating.rst``
+   * - 22
+     - 93ce47b
+     - release 1.5's RTL: new layout from synthesis, routed ECO, whole
+       sign-off
+     - +17.9
+     - 0
+     - +10.6
+     - n/r
+     - 0
+     - 19,466
+     - ``r16_functional_defects.rst``
+   * - 23
+     - 93ce47b
+     - speed grade at 666.7 ps on run 22: threshold swaps, routed ECO,
+       whole sign-off
+     - +12.9
+     - 0
+     - +10.8
+     - n/r
+     - 0
+     - 19,465
+     - ``r16_functional_defects.rst``
