@@ -60,11 +60,11 @@ module rx_framer (
     return crc_beat(state, 256'd0);
   endfunction
 
-  // Sequence number a lies behind b, modulo 256
+  // Sequence number a lies 1 to 128 behind b, modulo 256
   function automatic logic behind(input logic [7:0] a, input logic [7:0] b);
     logic [7:0] distance;
-    distance = b - a;
-    return (distance != 8'd0) & ~distance[7];
+    distance = b - a - 8'd1;
+    return ~distance[7];
   endfunction
 
   logic link_is_down;
