@@ -22,6 +22,51 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Long clock branches
+# Repair leaves clock nets alone, so a tap hung far along a trunk net can
+# pass the slew limit at its input once routed. Such a pin gets a buffer
+# halfway to the nearest other pin of its net, and the net is routed again.
+set_mode func
+set dbu [$block getDbUnitsPerMicron]
+set branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_branch_slew} {
+      lappend branches [list $iterm $pin $slew]
+    }
+  }
+}
+foreach item $branches {
+  lassign $item iterm pin slew
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set nearest 1e18
+  foreach other [$net getITerms] {
+    if {$other eq $iterm} {
+      continue
+    }
+    lassign [$other getAvgXY] found other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set location [list [expr {($x + $other_x) / 2.0 / $dbu}] [expr {($y + $other_y) / 2.0 / $dbu}]]
+    }
+  }
+  insert_buffer -buffer_cell $clock_branch_buffer -load_pins [list $pin] -location $location \
+    -buffer_name clock_branch -net_name clock_branch
+  puts [format "clock branch: %s at %.1f ps on %s, buffered at %.1f %.1f" [get_full_name $pin] $slew \
+    [$net getName] {*}$location]
+}
+puts "clock branches: [llength $branches] buffered"
+
 # Both modes hold scan_en and scan_mode by case analysis, so repair passes
 # their nets by, while sign-off still holds them to the slew limit. They
 # are freed in both for a design repair on the extracted routes.

@@ -61,6 +61,11 @@ set gate_tap_reach 40
 set gate_taps_per_net 8
 set gate_tap_buffer BUFx12f_ASAP7_75t_SL
 set gate_pad_buffer BUFx4_ASAP7_75t_L
+# A clock pin over 310 ps of slew at SS on the routed database gets a buffer
+# halfway along its branch. Sign-off's limit is 320 ps, and at such a pin it
+# read 5 ps above the router.
+set clock_branch_slew 310
+set clock_branch_buffer BUFx12f_ASAP7_75t_SL
 # In shift the root muxes are moved until each tree's mean arrival is within
 # 10 ps of core_clk's.
 set shift_align_tolerance 10
