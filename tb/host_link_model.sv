@@ -47,7 +47,8 @@ module host_link_model
   logic [447:0] raw_controls[$];
   int raw_controls_sent = 0;
 
-  // Error injection: 1 control, 2 data mid-run, 3 idle, 4 init, 5 replay request
+  // Error injection: 1 control, 2 data mid-run, 3 idle, 4 init, 5 replay request, 7 new control
+  // flit with a command or response, 8 new control flit with no packet that returns command credits
   int corrupt_tx_kind = 0;
   int corrupt_tx_count = 0;
   int corrupt_rx_kind = 0;
@@ -76,6 +77,20 @@ module host_link_model
   real answer_delay_max_ns = 0.0;
   real receive_lag_min_ns = 0.0;
   real receive_lag_max_ns = 0.0;
+
+  // Fill the replay buffer to exactly 128 flits. A control flit then takes only the data flits
+  // that fit behind it, where normally it waits for room for a run of 8.
+  bit fill_replay_buffer = 0;
+
+  // Start rows that answer a request for the number of the previous start row, once every flit
+  // since that row has gone out whole and the last span is closed. The block then expects our
+  // next new number, and wrap_answers counts those that name a number exactly 128 below it.
+  bit answered_valid = 0;
+  logic [7:0] answered_seq = 0;
+  int answered_corrupted = 0;
+  bit span_closed = 1;
+  int repeat_answers = 0;
+  int wrap_answers = 0;
 
   // Checks of the block's rows. A request row must name a number from the start of a span in
   // which one of our flits failed up to that flit, when it was new, or else up to our next new
@@ -413,6 +428,7 @@ module host_link_model
     run_left = 0;
     resending = 0;
     replay_requests_in.delete();
+    answered_valid = 0;
     clear_replay();
     for (int t = 0; t < 64; t++) begin
       xlated[t] = 0;
@@ -607,6 +623,7 @@ module host_link_model
     bit prefer_response;
     bit took;
     int outstanding;
+    int run_limit;
     logic [91:0] command;
     logic [45:0] response;
     int flits;
@@ -615,7 +632,11 @@ module host_link_model
     slots = 0;
     run = 0;
     outstanding = 8'(tx_seq - tx_acked);
-    if (outstanding + 9 > 128) begin
+    run_limit = 8;
+    if (fill_replay_buffer) begin
+      run_limit = (127 - outstanding < 8) ? 127 - outstanding : 8;
+    end
+    if (run_limit < 0 || (!fill_replay_buffer && outstanding + 9 > 128)) begin
       return 0;
     end
     if (!credit_hold && (credits_owed(4) || (credits_owed(1) && ((command_queue.size() + response_queue.size()) > 0
@@ -632,7 +653,7 @@ module host_link_model
           response = response_queue[0];
           flits = response[35:34];
           code = response[45:42];
-          if (credits_free(1) >= 1 && credits_free(3) >= flits && run + flits <= 8) begin
+          if (credits_free(1) >= 1 && credits_free(3) >= flits && run + flits <= run_limit) begin
             response_queue.pop_front();
             response_release.pop_front();
             credit_used[1]++;
@@ -655,7 +676,7 @@ module host_link_model
         end else if (!(prefer_response ^ pass[0]) && command_queue.size() > 0 && enable_commands) begin
           command = command_queue[0];
           flits = command[81:80];
-          if (credits_free(0) >= 1 && credits_free(2) >= flits && run + flits <= 8) begin
+          if (credits_free(0) >= 1 && credits_free(2) >= flits && run + flits <= run_limit) begin
             command_queue.pop_front();
             credit_used[0]++;
             credit_used[2] += flits;
@@ -787,6 +808,7 @@ module host_link_model
       replay_due[tx_seq] = due;
       tx_seq++;
     end
+    span_closed = !is_data;
     if (is_data) begin
       tx_crc = crc_flit(tx_crc, flit);
       if (run_position == 2 && take_tx_corruption(2)) begin
@@ -796,7 +818,7 @@ module host_link_model
       flit[463:456] = ack_value();
       flit = with_crc(flit, crc_flit(tx_crc, flit));
       tx_crc = '1;
-      if (take_tx_corruption(1)) begin
+      if (take_control_corruption(body, fresh)) begin
         flit = corrupt(flit);
         if (fresh) begin
           failed_to[failed_to.size() - 1] = tx_seq - 8'd1;
@@ -807,6 +829,42 @@ module host_link_model
       span_start = fresh ? tx_seq : resend_pointer;
     end
     push_flit(flit, fresh);
+  endfunction
+
+  function automatic bit take_control_corruption(logic [511:0] flit, bit fresh);
+    bit packet;
+    bit command_credit;
+    if (take_tx_corruption(1)) begin
+      return 1;
+    end
+    if (!fresh) begin
+      return 0;
+    end
+    packet = 0;
+    command_credit = 0;
+    for (int s = 0; s < 4; s++) begin
+      packet |= flit[112*s+108 +: 4] == 4'd1 || flit[112*s+108 +: 4] == 4'd2;
+      command_credit |= flit[112*s+108 +: 4] == 4'd3 && flit[112*s +: 8] != 0;
+    end
+    if (packet) begin
+      return take_tx_corruption(7);
+    end
+    return command_credit && take_tx_corruption(8);
+  endfunction
+
+  function automatic void note_start_answer(logic [7:0] start);
+    if (answered_valid && start == answered_seq && corrupted_tx == answered_corrupted
+        && (!resending || resend_pointer == tx_seq) && span_closed) begin
+      repeat_answers++;
+      if (8'(tx_seq - start) == 8'd128) begin
+        wrap_answers++;
+        progress($sformatf("host: start row for %0d answers a repeat request, 128 below the block's next expected %0d",
+                           start, tx_seq));
+      end
+    end
+    answered_valid = 1;
+    answered_seq = start;
+    answered_corrupted = corrupted_tx;
   endfunction
 
   function automatic void mark_ack_due();
@@ -872,6 +930,7 @@ module host_link_model
       start = replay_requests_in.pop_front();
       void'(request_ready_ns.pop_front());
       due = (start == tx_seq || !replay_is_data[start]) ? 0 : replay_due[start];
+      note_start_answer(start);
       start_row(KIND_REPLAY_START, start, due[3:0]);
       host_starts_sent++;
       send_row_flit();
@@ -959,6 +1018,7 @@ module host_link_model
       mark_ack_due();
     end
     span_start = tx_seq;
+    span_closed = 1;
     push_flit(flit, 0);
   endfunction
 
@@ -1442,6 +1502,7 @@ module host_link_model
     end
     if (tx_row_left == 0 && tx_row_kind == KIND_REPLAY_START) begin
       span_start = tx_row_seq;
+      span_closed = 1;
       tx_crc = '1;
       resending = (tx_row_seq != tx_seq);
       resend_pointer = tx_row_seq;
