@@ -297,6 +297,7 @@ module weaver_tldl_tb;
   bit host_traffic = 0;
   bit afu_traffic = 0;
   int host_write_flits = 2;
+  bit host_mixed_writes = 0;
   int host_read_percent = 50;
   int host_read_flits = 2;
   int afu_write_flits = 2;
@@ -317,7 +318,7 @@ module weaver_tldl_tb;
         if (($urandom % 100) < host_read_percent) begin
           host.queue_command(0, 0, host_read_flits, host_tag);
         end else begin
-          host.queue_command(1, host_write_flits, 0, host_tag);
+          host.queue_command(1, host_mixed_writes ? 1 + $urandom % 2 : host_write_flits, 0, host_tag);
         end
         host_tag = (host_tag + 1) % 64;
         host_commands_queued++;
@@ -1548,6 +1549,90 @@ module weaver_tldl_tb;
     host.rx_crc_errors = 0;
   endtask
 
+  // A repeat request answered with all 128 flits stored. The host keeps its replay buffer full,
+  // its receiver runs 0.6 to 1 us behind the lanes, and one of its new control flits fails at the
+  // block, which repeats its request row every 415 ns. The host answers the first row with a
+  // resend of everything it holds and then fills the buffer again, so that a row sent before
+  // that resend reached the block is answered with a start row exactly 128 below the block's next
+  // expected number. Every flit of that resend is a duplicate. The failed flit carries a packet
+  // or, every other time, only command credits, which are the block's binding credits here.
+  //
+  // The host sends one slot a control flit. Its credit returns then go in flits of their own,
+  // which fill the buffer beyond the block's receive credits within one acknowledgement delay.
+  localparam int REPEAT_FAILURES = 8;
+
+  task automatic run_replay_repeat();
+    logic [31:0] value;
+    int corrupted;
+    int requests;
+    int repeats;
+    int wraps;
+    int downs;
+    int falls;
+    int taken;
+    int done;
+    cfg.write_register(REPLAY_CTRL, 32'h00FF_0230);
+    host.send_init_while_up = 1;
+    #200;
+    wait_link_up(8000);
+    read_counter(CRC_ERRORS, value);
+    read_counter(REPLAY_COUNT, value);
+    downs = host.down_count;
+    falls = afu.link_falls;
+    requests = host.block_requests_seen;
+    repeats = host.repeat_answers;
+    wraps = host.wrap_answers;
+    taken = afu.host_commands_taken;
+    done = afu.commands_done;
+
+    progress("replay_repeat: host buffer full, receiver 0.6 to 1 us behind, replay_timeout 560");
+    host.fill_replay_buffer = 1;
+    host.slots_per_flit = 1;
+    host.receive_lag_min_ns = 600.0;
+    host.receive_lag_max_ns = 1000.0;
+    host_read_percent = 0;
+    host_mixed_writes = 1;
+    afu_read_percent = 50;
+    afu_read_flits = 2;
+    afu_write_flits = 1;
+    host_traffic = 1;
+    afu_traffic = 1;
+    #3000;
+    for (int i = 0; i < REPEAT_FAILURES; i++) begin
+      corrupted = host.corrupted_tx;
+      host.corrupt_tx_kind = (i % 2 == 0) ? 7 : 8;
+      host.corrupt_tx_count = 1;
+      wait_corrupted(host.corrupted_tx, corrupted + 1, "host control flit failed on the line");
+      #4000;
+    end
+    host.corrupt_tx_kind = 0;
+    host.receive_lag_max_ns = 0.0;
+    drain(6000);
+    host.fill_replay_buffer = 0;
+    host.slots_per_flit = SLOTS_PER_FLIT;
+    host_mixed_writes = 0;
+
+    read_counter(CRC_ERRORS, value);
+    check(value == REPEAT_FAILURES,
+          $sformatf("replay_repeat: CRC_ERRORS %0d for %0d failed control flits", value, REPEAT_FAILURES));
+    read_counter(REPLAY_COUNT, value);
+    check(value == {16'(host.block_requests_seen - requests), 16'h0},
+          $sformatf("replay_repeat: REPLAY_COUNT %08h, host saw %0d request rows", value,
+                    host.block_requests_seen - requests));
+    check_credits_back("after replay_repeat");
+    require(host.down_count == downs && afu.link_falls == falls, "replay_repeat: link stayed up");
+    require(afu.host_commands_taken - taken > 100 && afu.commands_done - done > 100,
+            $sformatf("replay_repeat: traffic both ways (%0d host commands taken, %0d AFU commands done)",
+                      afu.host_commands_taken - taken, afu.commands_done - done));
+    require(host.wrap_answers - wraps > 0,
+            $sformatf("replay_repeat: a repeat request answered 128 below the block's next expected number (%0d of %0d repeat answers)",
+                      host.wrap_answers - wraps, host.repeat_answers - repeats));
+    progress($sformatf("replay_repeat: %0d failures, %0d request rows, %0d repeat answers, %0d of them 128 below",
+                       REPEAT_FAILURES, host.block_requests_seen - requests, host.repeat_answers - repeats,
+                       host.wrap_answers - wraps));
+    host.block_requests_seen = 0;
+  endtask
+
   // AFU protocol errors of both kinds in the same cycles, and the count that a kind field
   // flipped on the line goes to
   task automatic run_error_counts();
@@ -2241,7 +2326,7 @@ module weaver_tldl_tb;
   function automatic test_list_t tests_of(string name);
     case (name)
       "link_training": return '{"training", "leave_down", "retrain"};
-      "replay_errors": return '{"slow_ack", "error_counts", "replay_rows", "replay_full"};
+      "replay_errors": return '{"slow_ack", "error_counts", "replay_rows", "replay_repeat", "replay_full"};
       default: return '{name};
     endcase
   endfunction
@@ -2267,6 +2352,7 @@ module weaver_tldl_tb;
     host_command_limit = 0;
     afu_command_limit = 0;
     afu_mixed_writes = 0;
+    host_mixed_writes = 0;
     progress($sformatf("next test: %s", name));
   endtask
 
@@ -2274,6 +2360,7 @@ module weaver_tldl_tb;
     case (name)
       "replay_full": run_replay_full();
       "replay_rows": run_replay_rows();
+      "replay_repeat": run_replay_repeat();
       "error_counts": run_error_counts();
       "workload": run_workload();
       "resets": run_resets();
