@@ -11,13 +11,13 @@ SIM_SEEDS ?= 1 2 3 4 5
 SIM_PERIOD_NS ?= 0.7407
 
 SIM_TESTS := workload resets crc_errors xlate credits registers skew mixed slow_ack burst4 training leave_down retrain
-SIM_TESTS += replay_full replay_rows error_counts
+SIM_TESTS += replay_full replay_rows replay_repeat error_counts
 
 # Runs that chain several of the tests above, as sign-off's list has them
 SIM_SEQUENCES := link_training replay_errors
 
 # Tests that run again on the design built with two slots a control flit
-SIM_TWO_SLOT_TESTS := replay_full
+SIM_TWO_SLOT_TESTS := replay_full replay_repeat
 
 # The RTL's clock gates hold the kit's gate cell, whose model is written from the kit's own
 CELL_MODEL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
