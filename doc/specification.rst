@@ -386,8 +386,9 @@ while the transmitter sends a row of replay requests at the end of its
 current run and again every ``replay_timeout`` core cycles. A good row of
 replay starts ends discard and sets the number of the next flit to arrive
 and the data flits still due. Slots and data of a flit whose number lies
-below the next expected number are dropped, so a flit that is sent twice is
-delivered once.
+1 to 128 below the next expected number are dropped, so a flit that is sent
+twice is delivered once. The far end can resend a flit exactly 128 below,
+when it answers a repeated request while all 128 of its flits are stored.
 
 Rows are there because discard loses the run lengths. A data flit may hold
 anything, including a copy of a link flit with a valid CRC, and in discard
@@ -953,6 +954,13 @@ against the 7% budget in run 8. Setup at the macro inputs gains what the
 lead loses. On the read side a short lead costs setup margin at the
 registers beside the read pins, and setup is met there. The difference between plan and
 layout stays listed as an open item.
+
+Timing repair leaves clock nets alone, so a tap hung far along the trunk
+can pass the 320 ps clock slew limit once routed. The routed ECO therefore
+puts a buffer halfway along every clock branch that reads over 310 ps at
+the slow corner, ahead of its timing repair. In run 24 this was the
+receive queues' ``core_clk`` tap, 116 um from the trunk's driver, at
+319.9 ps; the worst clock pin then read 287.4 ps on the router's timer.
 
 The two PHY trees are local to the east edge and kept short, because both
 PHY budgets are taken at the clock pin. Receive data may arrive only 60 ps
@@ -1597,6 +1605,12 @@ following tests, each selected by ``+test=NAME``.
      - requests repeated every 7 to 11 ns, stale requests, requests ending
        with discard, and data flits holding images of link flits with good
        CRCs in discard
+   * - ``replay_repeat``
+     - the host's replay buffer held at 128 flits, its acknowledgements
+       0.6 to 1 us late and its control flits failing at the block, so that
+       a repeated request is answered with a resend from exactly 128 below
+       the next expected number; nothing delivered or credited twice, and
+       the case reached at least once; run again with two slots a flit
    * - ``error_counts``
      - AFU commands and responses dropped in the same cycle, reserved kinds
        with a failed and with a good CRC
@@ -1604,11 +1618,11 @@ following tests, each selected by ``+test=NAME``.
      - ``training``, ``leave_down`` and ``retrain`` in one run, then scan
        mode
    * - ``replay_errors``
-     - ``slow_ack``, ``error_counts``, ``replay_rows`` and ``replay_full``
-       in one run
+     - ``slow_ack``, ``error_counts``, ``replay_rows``, ``replay_repeat``
+       and ``replay_full`` in one run
 
 Sign-off takes at most twelve runs, so its list holds the two combined runs
-in place of the seven tests they contain.
+in place of the eight tests they contain.
 
 RTL simulation moves every bit of a synchronized bus on the same edge, so a
 pointer that is not Gray coded would pass these tests. The crossing runs
