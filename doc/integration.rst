@@ -10,8 +10,7 @@ on its routing track (section Outline and orientation).
 The ports and their behaviour are given in the Weaver-TLDL interface. The
 design and the derivation of the sizes below are in the Weaver-TLDL
 specification. Every figure here names the run of the run records that
-gave it. Run 8 is the released layout, with the RTL fixes, the spare
-cells and the via stacks that feed the macros from M9.
+gave it. Run 24 (release 1.6) is the released layout.
 
 Views
 -----
@@ -43,8 +42,8 @@ Views
      - ``scan_clk`` at 100 MHz on all five trees, ``scan_mode`` at 1
 
 The LEF abstract obstructs M1 to M9 over every drawn shape, and the
-threshold-voltage implant layers. It blocks 86, 91, 90, 93, 70, 78, 56, 81
-and 95% of the outline on M1 to M9 (hand-off check of the run 8 layout).
+threshold-voltage implant layers. It blocks 86, 91, 90, 94, 70, 79, 58, 95
+and 95% of the outline on M1 to M9 (hand-off check of the run 24 layout).
 
 The macro timing views are ASAP7's own typical views with a 10% derate, so
 every figure that involves a macro is an estimate (section Estimates). ASAP7
@@ -65,7 +64,7 @@ mode's constraints, without port budgets, uncertainty and path delays) and,
 in another session, the Liberty view alone as one cell with the same
 ports. Every input is timed from a zero delay against each clock, and every
 output's clock-to-output time is read. Both sessions keep the 5% derates.
-The tolerance is 1 ps, a tenth of the hold uncertainty. In run 8 every
+The tolerance is 1 ps, a tenth of the hold uncertainty. In run 24 every
 figure passed.
 
 .. list-table::
@@ -141,10 +140,10 @@ Outline and orientation
    * - item
      - value
    * - die outline
-     - 215.136 x 144.720 um (31,134.5 um2, run 8)
+     - 215.136 x 144.720 um (31,134.5 um2, run 24)
    * - core
      - 210.816 x 140.400 um, 65 rows of 2.16 um, 2.16 um inside the die on
-       every side (run 8)
+       every side (run 24)
    * - signal routing
      - M1 to M7
    * - supply
@@ -152,7 +151,7 @@ Outline and orientation
        to the macros' supply pins
 
 The core is sized from the netlist, so a change in the cell area can move
-it by a row or a column of tracks. Run 8 gave the same outline as run 6.
+it by a row or a column of tracks. Run 24 gave the same outline as run 6.
 
 Both copies are placed in R0, as drawn, with the PHY on the east edge and
 ``core_clk`` near the southwest corner. A mirrored copy cannot put every
@@ -162,7 +161,7 @@ pins use both layers, and a mirror in y turns their common phase from
 0.004 um into 0.012 um modulo 0.016 um, which no shift of the block can
 undo. The north and south pins on M5 and M7 do the same under a mirror in
 x. So MX, MY and R180 are not allowed, and the hand-off check shows why for
-each (run 8). Turning the block by 90 degrees is not allowed either,
+each (run 24). Turning the block by 90 degrees is not allowed either,
 because its pins and straps would then lie across their layers.
 
 In R0 the M9 straps stand with VSS at 3.24 k um and VDD at 1.62 + 3.24 k um
@@ -171,7 +170,7 @@ chip's M9 lattice has its VSS straps at g + 3.24 k um and its VDD straps
 1.62 um east of them, a copy must stand with its west edge at g modulo
 3.24 um. The hand-off check finds that a shift of 0 um, with the chip's
 tracks on the kit's own offsets, puts every pin on its track and every
-strap on the lattice in both x and y (run 8). For example, with g = 0 the
+strap on the lattice in both x and y (run 24). For example, with g = 0 the
 two copies can stand at x = 324.000 um and x = 648.000 um.
 
 Pins
@@ -271,8 +270,8 @@ registers on these port paths stand close to that mean, as sign-off's clock
 check requires, so the mean is a fair reference for every one of them.
 
 The block met every budget in both modes at SS, TT and FF with 5% OCV in
-run 8 (sign-off checks slack, sdc and clocks all pass), with a worst setup
-slack of +27.1 ps at SS and a worst hold slack of +9.5 ps at FF.
+run 24 (sign-off checks slack, sdc and clocks all pass), with a worst setup
+slack of +20.4 ps at SS and a worst hold slack of +9.8 ps at FF.
 
 Clocks
 ------
@@ -338,27 +337,27 @@ block's clock pin, given as mean / latest in ps.
      - TT
      - FF
    * - ``core_clk``
-     - 330.7 / 347.6
-     - 263.7 / 277.2
-     - 228.5 / 241.5
+     - 333.5 / 346.2
+     - 267.7 / 277.9
+     - 233.2 / 246.5
    * - ``phy_rx_clk``
-     - 208.8 / 216.4
-     - 160.0 / 166.9
-     - 134.9 / 141.9
+     - 212.4 / 221.3
+     - 162.7 / 172.0
+     - 137.2 / 147.4
    * - ``phy_tx_clk``
-     - 174.0 / 181.8
-     - 129.6 / 136.9
-     - 106.2 / 113.6
+     - 188.0 / 191.0
+     - 141.8 / 144.6
+     - 117.4 / 120.2
    * - ``afu_clk``
-     - 199.9 / 206.2
-     - 151.7 / 157.9
-     - 126.5 / 132.6
+     - 195.0 / 202.2
+     - 147.4 / 154.2
+     - 122.5 / 129.4
    * - ``reg_clk``
-     - 120.2 / 121.0
-     - 88.3 / 89.0
-     - 70.8 / 71.5
+     - 136.3 / 137.0
+     - 101.4 / 102.1
+     - 82.5 / 83.3
 
-The figures come from the routed layout's tree report of run 22
+The figures come from the routed layout's tree report of run 24
 (``build/pnr/final_trees.rpt``). Registers behind a clock gate count with
 the gate's delay in their arrival.
 
@@ -371,35 +370,36 @@ the gate's delay in their arrival.
      - TT
      - FF
    * - ``core_clk``
-     - 326.2 / 343.2
-     - 259.4 / 272.9
-     - 224.7 / 237.7
+     - 328.8 / 341.5
+     - 263.2 / 273.5
+     - 229.3 / 242.6
    * - ``phy_rx_clk``
-     - 334.1 / 341.7
-     - 274.8 / 281.7
-     - 245.7 / 252.8
+     - 333.0 / 342.0
+     - 273.3 / 282.6
+     - 244.0 / 254.3
    * - ``phy_tx_clk``
-     - 295.8 / 303.5
-     - 241.0 / 248.4
-     - 213.7 / 221.1
+     - 306.2 / 309.2
+     - 249.9 / 252.8
+     - 221.8 / 224.6
    * - ``afu_clk``
-     - 255.9 / 262.2
-     - 200.0 / 206.2
-     - 171.2 / 177.3
+     - 256.3 / 263.5
+     - 200.8 / 207.6
+     - 172.4 / 179.2
    * - ``reg_clk``
-     - 242.3 / 243.1
-     - 194.7 / 195.5
-     - 169.5 / 170.2
+     - 252.8 / 253.5
+     - 202.7 / 203.3
+     - 176.1 / 176.9
 
-The figures come from the same report of run 22.
+The figures come from the same report of run 24.
 
 Every tree is held under 380 ps of insertion delay and 60 ps of skew at
-every corner in both modes. In run 22 the project's clock check gave a worst
-insertion delay of 346.5 ps (``core_clk`` in ``func`` at SS) and a worst skew
-at the register clock pins of 30.7 ps (``core_clk`` at FF); the router's tree
-report above, from the router's own timer, gives up to 347.6 ps
-(``core_clk`` in ``func`` at SS). The 1.5 GHz grade's trees (run 23)
-differ from these by 0.1 ps at most.
+every corner in both modes. In run 24 the project's clock check gave a worst
+insertion delay of 344.9 ps (``core_clk`` in ``func`` at SS) and a worst skew
+at the register clock pins of 46.3 ps (``core_clk`` at SS, in both modes).
+The router's tree report above, from the router's own timer, gives up to
+346.2 ps (``core_clk`` in ``func`` at SS). The clock check gives the same
+figures for the 1.5 GHz grade's trees (run 25), and the router's report
+differs from the one above by 0.1 ps at most.
 
 Power
 -----
@@ -464,17 +464,17 @@ the block's, from the pads down. What lies above the pads, the bumps, the
 package and the board, is the chip's, and must be budgeted beside the
 block's figure.
 
-In run 22 (release 1.5) the block drew 349 mA on each net at the workload,
-on average 14.5 mA through each VDD bump and 17.4 mA through each VSS bump,
+In run 24 (release 1.6) the block drew 350 mA on each net at the workload,
+on average 14.6 mA through each VDD bump and 17.5 mA through each VSS bump,
 more through the bumps over the west macro columns. Sign-off's drop from the
-bump pads was 14.6 mV (2.08%) on VDD, at the receive command queue's low
+bump pads was 14.6 mV (2.09%) on VDD, at the receive command queue's low
 half, and 17.3 mV (2.47%) on VSS, at its high half on the west edge. That
 leaves 3.7 mV of the 3% on VSS for what lies above the pads, if the chip
-counts the requirement there too. The 1.5 GHz grade (run 23) drew 367 mA on
+counts the requirement there too. The 1.5 GHz grade (run 25) drew 368 mA on
 each net, with a drop of 2.19% on VDD and 2.59% (18.1 mV) on VSS.
 
 Sign-off's power at the sustained workload, which carried 24.98 GB/s each
-way, by its groups. Release 1.3 had no clock gate; release 1.5 has 15 gates
+way, by its groups. Release 1.3 had no clock gate; release 1.6 has 15 gates
 in front of 3,204 of the 16,465 registers (19.5%), all in ``core_clk``
 (specification, section Clock gating):
 
@@ -484,14 +484,14 @@ in front of 3,204 of the 16,465 registers (19.5%), all in ``core_clk``
 
    * - group (mW)
      - 1.35 GHz, release 1.3
-     - 1.35 GHz, run 22
+     - 1.35 GHz, run 24
      - 1.5 GHz, release 1.3
-     - 1.5 GHz, run 23
+     - 1.5 GHz, run 25
    * - total (``power_mw``)
      - 249.4
-     - 244.0
+     - 245.0
      - 262.6
-     - 256.6
+     - 257.7
    * - macros
      - 200.1
      - 200.1
@@ -499,33 +499,33 @@ in front of 3,204 of the 16,465 registers (19.5%), all in ``core_clk``
      - 210.6
    * - registers (sequential)
      - 24.4
-     - 20.7
+     - 21.2
      - 25.9
-     - 21.8
+     - 22.3
    * - clock tree buffers and gates
      - 13.6
-     - 13.2
+     - 13.4
      - 14.5
-     - 13.9
+     - 14.2
    * - combinational
      - 11.4
-     - 10.0
+     - 10.4
      - 11.6
-     - 10.3
+     - 10.6
    * - standard cells (total less macros)
      - 49.3
-     - 43.9
+     - 45.0
      - 52.0
-     - 46.0
+     - 47.1
    * - leakage, part of the groups above
      - not recorded
      - 3.5
      - not recorded
      - 3.5
 
-The standard cells draw 10.9% (1.35 GHz) and 11.5% (1.5 GHz) less than in
-release 1.3, which had no gate and none of release 1.5's RTL mends; most of
-what remains is clock at the register pins of banks that
+The standard cells draw 8.8% (1.35 GHz) and 9.4% (1.5 GHz) less than in
+release 1.3, which had no gate and none of the RTL mends of releases 1.5
+and 1.6. Most of what remains is clock at the register pins of banks that
 load in nearly every cycle or stay ungated for their trees. The macros'
 figure, four fifths of the total, is the estimate of their typical Liberty
 views, which charge a fixed energy on every rising and falling edge of each
@@ -592,7 +592,7 @@ Scan
      - out
      - serial outputs of chains 0 to 15
 
-In run 8 the 16 chains hold 16,133 scan flops, 1,008 or 1,009 each, and four
+In run 24 the 16 chains hold 16,171 scan flops, 1,010 or 1,011 each, and four
 lockup latches where a chain crosses between clock trees, so they shift
 correctly with one test clock. Every chain runs mainly on ``core_clk`` and
 reaches one other tree from a ``core_clk`` segment. The scan flops' QN
@@ -738,8 +738,8 @@ A second grade of the block, ``weaver_tldl_1500``, runs ``core_clk`` at
 1.5 GHz (666.7 ps) for a chip whose core PLL runs there. Its views come from
 ``make handoff GRADE=1500`` into ``build/weaver_tldl_1500/handoff/``, with the
 same file names as the released block's, and ``make check_handoff
-GRADE=1500`` checks them as above. Figures are from run 23 against run 22
-(release 1.5, ``runs/r16_functional_defects.rst``).
+GRADE=1500`` checks them as above. Figures are from run 25 against run 24
+(release 1.6).
 
 What is the same: the RTL and the synthesized netlist, the outline
 (215.136 x 144.720 um), every pin with its layer and place, the macro
@@ -755,8 +755,8 @@ What differs:
    :widths: 34 33 33
 
    * - item
-     - released block, run 22
-     - speed grade, run 23
+     - released block, run 24
+     - speed grade, run 25
    * - ``core_clk`` period, setup uncertainty
      - 740.7 ps, 22.3 ps
      - 666.7 ps, 20.1 ps
@@ -765,28 +765,28 @@ What differs:
      - 740.7 ps
      - 666.7 ps
    * - setup WNS at SS
-     - +17.9 ps
-     - +12.9 ps
+     - +20.4 ps
+     - +14.4 ps
    * - hold WNS, every corner and mode
-     - +10.6 ps
-     - +10.8 ps
+     - +9.8 ps
+     - +9.8 ps
    * - hold at TT, ``func`` and ``shift``
-     - +17.0 ps, +17.0 ps
-     - +17.0 ps, +17.0 ps
+     - +14.7 ps, +14.7 ps
+     - +14.7 ps, +14.7 ps
    * - hold buffers
-     - 4.43% of cell area
-     - 4.43%
+     - 4.78% of cell area
+     - 4.85%
    * - SLVT share of cells
-     - 7.2%
-     - 7.8%
+     - 11.4%
+     - 11.4%
    * - worst insertion delay (``core_clk`` in ``func`` at SS)
-     - 346.5 ps
-     - 346.5 ps
+     - 344.9 ps
+     - 344.9 ps
    * - power at the workload
-     - 244.0 mW
-     - 256.6 mW
+     - 245.0 mW
+     - 257.7 mW
    * - static drop from the bumps, VDD and VSS
-     - 2.08%, 2.47%
+     - 2.09%, 2.47%
      - 2.19%, 2.59%
 
 The grade's cells differ from the released block's only in threshold class
