@@ -256,3 +256,25 @@ report the figure.
      - 0
      - 19,465
      - ``r16_functional_defects.rst``
+   * - 24
+     - 6582875
+     - release 1.6's RTL: new layout from synthesis, routed ECO with one
+       clock branch buffered, whole sign-off
+     - +20.4
+     - 0
+     - +9.8
+     - n/r
+     - 0
+     - 19,536
+     - ``r17_duplicate_128.rst``
+   * - 25
+     - 6582875
+     - speed grade at 666.7 ps on run 24: threshold swaps, routed ECO,
+       whole sign-off
+     - +14.4
+     - 0
+     - +9.8
+     - n/r
+     - 0
+     - 19,545
+     - ``r17_duplicate_128.rst``
