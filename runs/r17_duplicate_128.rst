@@ -142,7 +142,11 @@ Release runs, each on its own ``--out`` on the builds of runs 24 and 25:
 The test command's simulation steps were run in the working tree before
 the records were committed: ``make sim-inject`` over seeds 1 to 3 (51 runs
 pass, ``replay_repeat`` among them, no listed miss) and ``make sim`` at
-seed 3 in Verilator (21 runs pass).
+seed 3 in Verilator (21 runs pass). The second simulator passes
+``replay_repeat`` at seed 1. The test command (``.ci/run``) then ran on a
+clean clone of 583db32 with a bare ``PATH`` and no home folder: 16 of 16
+steps passed in 48 min, and the clone's layout was run 24's ``final.def``
+and ``final.gds`` byte for byte.
 
 Clock-gating checks at the gates' ``ENA`` pins on the routed layouts
 (``scripts/gate_checks.tcl``, a report without a verdict, in func with
@@ -155,6 +159,6 @@ propagated clocks and the routed SPEF):
    run 25    +29.7 ps  u_tx_queues.u_cmd_head...entry2      +101.0 ps  g_ahead[3]
 
 Not run: the Murphi models
-(not brought in line with rows of nine; ``murphi-link-model``), the crossing
-runs with synchronizer delay and the second simulator on ``replay_repeat``
-outside CI, and a clean-clone rebuild of the grade.
+(not brought in line with rows of nine; ``murphi-link-model``), the second
+simulator on ``replay_repeat`` beyond seed 1 and on the two-slot build, and
+a clean-clone rebuild of the grade.
