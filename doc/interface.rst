@@ -404,7 +404,8 @@ core cycles instead of 256. In send idle the end also sends a replay request
 when a received flit fails its check.
 
 The link goes down replay_timeout core cycles after the last of
-replay_limit unanswered replay requests, and both fields must be at least 1.
+replay_limit unanswered replay requests falls due, and both fields must be
+at least 1.
 
 Lane alignment
 ~~~~~~~~~~~~~~
@@ -439,7 +440,8 @@ numbers flits and uses discard as in up, and the transmitter sends and
 answers replay requests.
 Meanwhile its transmitter sends a replay request carrying the receiver's
 next expected number, at once and then every replay_timeout core cycles,
-each time at the end of its own current run.
+each time at the end of its own current run. A request that falls due
+while a row of replay requests is still going out goes with the next row.
 
 Outside discard and send init, a link flit with a reserved kind whose CRC,
 checked as a lone flit, passes raises the host protocol error count by one,

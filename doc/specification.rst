@@ -1416,7 +1416,8 @@ Throughput
        43.2 GB/s each way, 1.73 times the link
    * - replay buffer
      - one macro access a beat on a first send, 2 accesses a flit, so 675 M
-       flits/s (reading every flit back would give 337.5 M, below the link)
+       flits/s (a replay reads one beat a cycle and resends at 675 M
+       flits/s)
    * - goal
      - 24.5 GB/s each way at the PHY pins in the sustained workload, 98% of
        the link, counting control and data flits and leaving out idle, init
