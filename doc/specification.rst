@@ -383,9 +383,9 @@ on any other transfer.
 After a CRC error the framer enters discard. It checks every flit as a lone
 flit and acts only on whole rows of replay requests and replay starts,
 while the transmitter sends a row of replay requests at the end of its
-current run and again every ``replay_timeout`` core cycles. A good row of
-replay starts ends discard and sets the number of the next flit to arrive
-and the data flits still due. Slots and data of a flit whose number lies
+current run and then every ``replay_timeout`` core cycles, or back to back
+when a row takes longer. A good row of replay starts ends discard and sets
+the number of the next flit to arrive and the data flits still due. Slots and data of a flit whose number lies
 1 to 128 below the next expected number are dropped, so a flit that is sent
 twice is delivered once. The far end can resend a flit exactly 128 below,
 when it answers a repeated request while all 128 of its flits are stored.
