@@ -158,7 +158,16 @@ propagated clocks and the routed SPEF):
    run 24   +101.5 ps  u_tx_queues.u_cmd_head...entry2      +101.0 ps  g_ahead[3]
    run 25    +29.7 ps  u_tx_queues.u_cmd_head...entry2      +101.0 ps  g_ahead[3]
 
-Not run: the Murphi models
-(not brought in line with rows of nine; ``murphi-link-model``), the second
-simulator on ``replay_repeat`` beyond seed 1 and on the two-slot build, and
-a clean-clone rebuild of the grade.
+Later runs on 5c95550 (the release's RTL, layout and bench, with one
+sentence of the specification changed): the second simulator passes
+``replay_repeat`` at seeds 2 and 3 and on the two-slot build at seed 1; on
+a clean clone, ``make eco gds`` and then ``make eco gds GRADE=1500`` rebuilt
+run 24's and run 25's ``final.def`` and ``final.gds`` byte for byte
+(ebe3eb0a... and ffdc263a... for the grade) in about ten minutes; the test
+command (``.ci/run``) on a clean clone with a bare ``PATH`` and no home
+folder passed 16 of 16 steps in 43 min.
+
+Not run: the Murphi models (not brought in line with rows of nine;
+``murphi-link-model``), the second simulator on ``replay_repeat`` beyond
+seed 3, and sign-off on the clean clone's grade (its layout files are run
+25's byte for byte).
